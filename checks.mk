@@ -2,7 +2,10 @@
 # checks.mk : test command, sign-off and own checks
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/cgw.toml
+SIGNOFF_CONFIG  := signoff/cgw.toml
+RELEASE_VARIANT := rc3
+RELEASE_RESULTS := $(WORK_HOME)/results/sky130hd/cgw/$(RELEASE_VARIANT)
+SIGNOFF_OUT     := build/signoff/cgw
 CI_VARIANT     := ci
 CI_RESULTS     := $(WORK_HOME)/results/sky130hd/cgw/$(CI_VARIANT)
 ORFS_CI         = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -22,7 +25,7 @@ ci: bench place-ci early-ci own-ci
 # Mutants in a run of their own: sharing one run with the bench raced on the
 # bench's build folder.
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j 8 --out build/signoff/ci_function
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j 8 --out build/signoff/ci_mutants
 
 # Through detailed placement, scan chains stitched
@@ -52,10 +55,16 @@ own-faults:
 # Sign-off from a clean checkout
 # ----------------------------------------------------------------------------
 
-signoff: synth floorplan place cts route final
-	CHECK_ODB=$(RESULTS)/6_final.odb CHECK_GRID=1 openroad -no_init -exit flow/place_checks.tcl
-	signoff run $(SIGNOFF_CONFIG) -j 12
-	scripts/run_own_checks.sh signoff
+# The release variant is the one that signoff/cgw.toml reads. The own checks
+# read sign-off's extracted parasitics, and the target fails if either fails.
+signoff:
+	$(MAKE) synth floorplan place cts route final VARIANT=$(RELEASE_VARIANT)
+	CHECK_ODB=$(RELEASE_RESULTS)/6_final.odb CHECK_GRID=1 openroad -no_init -exit flow/place_checks.tcl
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_OUT) || status=1; \
+	VARIANT=$(RELEASE_VARIANT) SPEF_MAX=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+	  SPEF_MIN=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef scripts/run_own_checks.sh signoff || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Hand-off views from the final database
@@ -69,14 +78,14 @@ SRAM_VIEW_LIBS = $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_$(1).lib
 .PHONY: handoff
 handoff: views
 	mkdir -p $(HANDOFF)
-	CGW_TIMING_VIEW=1 HANDOFF_CORNER=ss_100C_1v60 HANDOFF_FIRST=1 HANDOFF_DIR=$(HANDOFF) HANDOFF_RESULTS=$(RESULTS) \
+	CGW_TIMING_VIEW=1 HANDOFF_CORNER=ss_100C_1v60 HANDOFF_FIRST=1 HANDOFF_DIR=$(HANDOFF) HANDOFF_RESULTS=$(RELEASE_RESULTS) \
 	  HANDOFF_SDC=constraints/cgw_func.sdc \
 	  HANDOFF_LIBS="$(HD_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(call SRAM_VIEW_LIBS,slow)" \
 	  openroad -no_init -exit flow/handoff.tcl
-	CGW_TIMING_VIEW=1 HANDOFF_CORNER=ff_n40C_1v95 HANDOFF_FIRST=0 HANDOFF_DIR=$(HANDOFF) HANDOFF_RESULTS=$(RESULTS) \
+	CGW_TIMING_VIEW=1 HANDOFF_CORNER=ff_n40C_1v95 HANDOFF_FIRST=0 HANDOFF_DIR=$(HANDOFF) HANDOFF_RESULTS=$(RELEASE_RESULTS) \
 	  HANDOFF_SDC=constraints/cgw_func.sdc \
 	  HANDOFF_LIBS="$(HD_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(call SRAM_VIEW_LIBS,fast)" \
 	  openroad -no_init -exit flow/handoff.tcl
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/cgw.gds
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/cgw.spef
+	cp $(RELEASE_RESULTS)/6_final.gds $(HANDOFF)/cgw.gds
+	cp $(RELEASE_RESULTS)/6_final.spef $(HANDOFF)/cgw.spef
 	cp constraints/cgw_func.sdc constraints/cgw_shift.sdc $(HANDOFF)/

@@ -54,8 +54,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 
 # The SRAM address and mask pins carry a 0.04 ns limit that no cell meets,
-# so every pin is held to this design limit instead.
-set_max_transition 0.75 [current_design]
+# so every pin is held to the cell library's own 1.5 ns limit instead. A
+# tighter 0.75 ns limit cost 6,589 repair buffers, a fifth of the cell area,
+# in a block that is short of routing room (run 07).
+set_max_transition 1.5 [current_design]
 
 # ----------------------------------------------------------------------------
 # Ports, each against the tree that serves it

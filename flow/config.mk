@@ -97,6 +97,13 @@ export TNS_END_PERCENT        = 10
 export MIN_ROUTING_LAYER     = met1
 export MAX_ROUTING_LAYER     = met4
 export PRE_GLOBAL_ROUTE_TCL  = $(CGW_ROOT)/flow/global_route.tcl
+
+# Global routing does not converge on this netlist and outline (runs 04, 06
+# and 07), so the first full pass routes through its overflow with a bounded
+# detailed route, and timing repair waits for extracted parasitics.
+export GLOBAL_ROUTE_ARGS           = -allow_congestion -congestion_iterations 10 -verbose
+export SKIP_INCREMENTAL_REPAIR     = 1
+export DETAILED_ROUTE_END_ITERATION = 5
 export SKIP_ANTENNA_REPAIR   = 1
 export POST_GLOBAL_ROUTE_TCL = $(CGW_ROOT)/flow/post_global_route.tcl
 
