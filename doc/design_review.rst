@@ -211,3 +211,21 @@ lane is full keeps its granule at the head of the inbound buffer. If both
 homes reach that state at once, each holds the other's response ready low.
 The message model is too small to reach this case, and no fix has been
 adopted. The specification, section 17.4, describes the case.
+
+3. Weaknesses found while listing the crossings
+===============================================
+
+Listing the block's crossings for sign-off brought up the following two
+points. Neither is covered by a kept run, and the sign-off check judges
+structure only.
+
+The reset synchronizers of the crossings take the OR of rst_core_n and
+rst_link_n. When one reset is released just as the other is asserted, the
+pulse that reaches them can be shorter than a flip-flop's minimum reset
+pulse. The flush would then bring the Gray pointers back into line, but no
+run drives such overlapping resets.
+
+The head register of each header lane loads from the entry array in every
+cycle, also while the write side is writing the slot that it reads. Such a
+load is discarded because head_valid stays low. This is sound only while
+every user of read_data also reads read_valid, as cgw.sv does now.
