@@ -106,6 +106,7 @@ export SKIP_INCREMENTAL_REPAIR     = 1
 export DETAILED_ROUTE_END_ITERATION = 5
 export SKIP_ANTENNA_REPAIR   = 1
 export POST_GLOBAL_ROUTE_TCL = $(CGW_ROOT)/flow/post_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(CGW_ROOT)/flow/trunk_rule.tcl
 
 # ----------------------------------------------------------------------------
 # Reports

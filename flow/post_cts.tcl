@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# post_cts.tcl : macro clock pins, repair and trunk rule after the tree
+# post_cts.tcl : macro clock pins and repair after the tree
 # ----------------------------------------------------------------------------
 
 global block dbu
@@ -161,28 +161,6 @@ source $::env(CGW_ROOT)/flow/padding.tcl
 detailed_placement
 estimate_parasitics -placement
 
-# ----------------------------------------------------------------------------
-# Trunk rule
-# ----------------------------------------------------------------------------
-
-# Trunks (every tree net that drives another tree buffer) take double width
-# and double spacing. It is set after repair, since the resizer stops on
-# clock nets that carry a rule of their own.
-create_ndr -name clock_trunk \
-    -width   {met1 0.28 met2 0.28 met3 0.60 met4 0.60} \
-    -spacing {met1 0.28 met2 0.28 met3 0.60 met4 0.60}
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-
-set trunks 0
-foreach port {clk_core clk_link pclk} {
-    lassign [tree_nets $port] nets leaves
-    foreach net $nets {
-        if {$net in $leaves} continue
-        $net setNonDefaultRule $trunk_rule
-        incr trunks
-    }
-}
-puts "post_cts: clock_trunk rule on $trunks nets"
 
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
