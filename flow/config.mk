@@ -106,6 +106,12 @@ export SKIP_INCREMENTAL_REPAIR     = 1
 export DETAILED_ROUTE_END_ITERATION = 5
 export SKIP_ANTENNA_REPAIR   = 1
 export POST_GLOBAL_ROUTE_TCL = $(CGW_ROOT)/flow/post_global_route.tcl
+export CGW_ANTENNA_ROUNDS   ?= 0
+
+# After detailed routing the stock flow repairs antennas and routes again, up
+# to five times. The first full pass leaves that out, as it does the rounds
+# above, and lists the antenna violations instead.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_DETAIL_ROUTE_TCL  = $(CGW_ROOT)/flow/trunk_rule.tcl
 
 # ----------------------------------------------------------------------------

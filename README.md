@@ -31,7 +31,7 @@ estimates, since the views are typical only.
 | Testbench runs on the RTL | all pass | 11 of 11, 9.1 s of simulation | `signoff --only bench` (RTL b8b7e3a, bench 857fed8) | met |
 | Core cycles per request | at most 2.0 | 2.005 | workload run (b8b7e3a) | open: see `signoff/pending` |
 | Link cycles per granule, in / out | at most 4.0 | 4.000 / 4.000 | workload run (b8b7e3a) | met |
-| Line and branch coverage | 90% | passed | `signoff --only coverage` (b8b7e3a) | met |
+| Line and branch coverage | 90% | 98.2% of lines, 96.9% of branches | `signoff --only coverage` (RTL b8b7e3a, run at 12bd453) | met; in CI |
 | Synthesized cells | at most 76,000 | 54,224 (TABLE_DEPTH 24) | rc2 (b8b7e3a) | met |
 | Starting utilization | 48% | 48.2% (scan-inserted, globally placed) | rc2 (b8b7e3a) | met |
 | Aspect ratio | at most 1.5 | 1.30 | outline 1,550 x 2,010 um | met |
@@ -68,8 +68,9 @@ The project needs the installed tools below and nothing else.
 
 CI runs `.ci/run`, which runs `make ci`:
 
-1. `signoff run signoff/cgw.toml --only lock,design,bench` (the testbench on the RTL),
-   then `--only mutants` in a run of its own;
+1. `signoff run signoff/cgw.toml --only lock,design,bench,coverage` (the testbench
+   on the RTL and its line and branch coverage), then `--only mutants` in a run of
+   its own;
 2. the flow through global placement with scan chains stitched, then
    `flow/place_checks.tcl` (macros placed, inside the core, on the grid and apart;
    every supply pin connected; the grid whole on the floorplan);
@@ -79,8 +80,9 @@ CI runs `.ci/run`, which runs `make ci`:
 
 Open items stand in `signoff/pending` with their figures; a check whose every
 failing item is listed there reports OPEN. On this machine, with other runs
-beside it, the whole command took about 40 minutes (bench 3, mutants 15,
-synthesis to detailed placement 20, early sign-off 2).
+beside it, the whole command took about 31 minutes at commit 864249e (bench 3,
+mutants 15, synthesis to detailed placement 20, early sign-off 2), and coverage
+adds about 6 minutes (352 s alone, at three threads).
 
 ## Known limits of the checks
 
