@@ -99,11 +99,13 @@ export MAX_ROUTING_LAYER     = met4
 export PRE_GLOBAL_ROUTE_TCL  = $(CGW_ROOT)/flow/global_route.tcl
 
 # Global routing does not converge on this netlist and outline (runs 04, 06
-# and 07), so the first full pass routes through its overflow with a bounded
-# detailed route, and timing repair waits for extracted parasitics.
+# and 07), so the first full pass routes through its overflow, and timing
+# repair waits for extracted parasitics. Detailed routing stops after its
+# first pass: on this overflow that pass alone took about an hour at eight
+# threads, and the pass exists to feed sign-off, not to close the layout.
 export GLOBAL_ROUTE_ARGS           = -allow_congestion -congestion_iterations 10 -verbose
 export SKIP_INCREMENTAL_REPAIR     = 1
-export DETAILED_ROUTE_END_ITERATION = 5
+export DETAILED_ROUTE_END_ITERATION = 1
 export SKIP_ANTENNA_REPAIR   = 1
 export POST_GLOBAL_ROUTE_TCL = $(CGW_ROOT)/flow/post_global_route.tcl
 export CGW_ANTENNA_ROUNDS   ?= 0
