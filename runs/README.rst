@@ -22,6 +22,7 @@ Run    Commit    Stage reached  WNS (ns)   TNS (ns)   Hold      Overflow  DRC   
 04     5557ccc   global route   -1.257     -567.6     +0.050    no conv.  -            731,331    04_rc1.rst
 05     33af70b   tree           -0.345     -          +0.050    -         -            -          05_clock_tree_rework.rst
 06     b8b7e3a   global route   -0.264     -          +0.050    no conv.  -            735,627    06_rc2.rst
+07     000a7ba   see record     -0.753     -          +0.050    122,539   see record   676,902    07_rc3.rst
 =====  ========  =============  =========  =========  ========  ========  ===========  =========  ==============================
 
 Run 03 used the working tree between commits 4fc28c0 and 116e56c (record 03

@@ -44,6 +44,11 @@ run() {
     if [ -z "$rules" ]; then
         open=0
     fi
+    # A session that did not run, or a figure that was not reported, is a
+    # failure even where the rule is listed with a figure.
+    if grep -qE 'session: exit|not reported|FAIL extraction' "$log"; then
+        open=0
+    fi
     for rule in $rules; do
         if ! grep -qx "${name}_${rule}" <<< "$listed"; then
             open=0

@@ -44,7 +44,7 @@ def parasitics(odb, spef, scratch, parallel, timeout, report):
         if spef.get(corner):
             chosen[corner] = f"spef:{pathlib.Path(spef[corner]).resolve()}"
         elif is_routed(odb):
-            target = pathlib.Path(scratch) / f"{pathlib.Path(odb).stem}_{rules}.spef"
+            target = pathlib.Path(scratch).resolve() / f"{pathlib.Path(odb).stem}_{rules}.spef"
             extract.append((corner, rules, target))
             chosen[corner] = f"spef:{target}"
         else:

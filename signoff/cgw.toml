@@ -59,6 +59,33 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches between the clock domains of each scan chain"
 
+# Ports that the interface fixes or ignores
+[[allow]]
+what   = "constant_output"
+names  = ["ace_araddr[0]", "ace_araddr[1]", "ace_araddr[2]", "ace_araddr[3]", "ace_araddr[4]",
+          "ace_awaddr[0]", "ace_awaddr[1]", "ace_awaddr[2]", "ace_awaddr[3]", "ace_awaddr[4]",
+          "ace_arlen[2]", "ace_arlen[3]", "ace_arlen[4]", "ace_arlen[5]", "ace_arlen[6]", "ace_arlen[7]",
+          "ace_arsnoop[1]", "ace_awid[5]"]
+reason = "addresses are granule aligned, read bursts are of one or four beats, ReadOnce and MakeInvalid differ in the other snoop bits, and write IDs are table entries below 32"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+          "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+          "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
+          "srio_rx_header[29]", "srio_rx_header[30]", "srio_rx_header[31]", "srio_rx_header[32]",
+          "srio_rx_header[33]", "srio_rx_header[34]", "srio_rx_header[35]",
+          "srio_rx_header[44]", "srio_rx_header[45]", "srio_rx_header[46]", "srio_rx_header[47]",
+          "srio_rx_header[48]", "srio_rx_header[49]", "srio_rx_header[50]", "srio_rx_header[51]"]
+reason = "no register field lies above bit 15, and the block reads neither the reserved bits nor sec_pe and dst_pe of inbound headers, since the endpoint routes by dst_pe and every answer goes to the sender"
+
+# Registers that synthesis recodes
+[[retimed]]
+registers = ["u_core.u_resp_builder.rsp_tail[63]", "u_core.u_resp_builder.rsp_tail[62]",
+             "u_core.u_resp_builder.rsp_tail[60]", "out_rsp_header[60]", "out_rsp_header[62]"]
+reason    = "synthesis keeps no flip-flop for these ftype bits of a response header, whose values follow from other bits of the same word, and computes them after the register"
+
 # ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------

@@ -10,14 +10,21 @@ sky130hd with OpenROAD-flow-scripts: 24 transaction-table entries, eight SRAM
 macros, clk_core 83.3 MHz, clk_link 62.5 MHz, pclk 25 MHz, functional and
 scan-shift modes, slow and fast corners.
 
-![placed layout](runs/layout.png)
+![final layout of rc3u](runs/layout.png)
 
 **Status: not signed off.** The RTL is frozen at commit b8b7e3a, and every
-testbench run passes on it with 90% line and branch coverage. The layout has been
-taken from the frozen outline through clock-tree synthesis, but global routing
-does not converge, so there is no routed database, GDS or whole sign-off run yet.
-The picture shows run rc2 after the clock trees (`runs/06_rc2.rst`). What is
-open stands in `signoff/pending` and in the table below.
+testbench run passes on it and on the final netlist, with 98.2% line and 96.9%
+branch coverage. The first full pass (run 07, `runs/07_rc3.rst`) took the frozen
+outline, die 1,550 x 2,010 um, core 1,546.3 x 2,004.6 um, through scan, clock
+trees and global routing, and to GDS. Global routing does not converge on four
+layers: demand is 86.9% of the capacity left after the layer adjustments and
+72% of the raw tracks, so the pass routes through the overflow. `signoff run`
+has run whole, in both modes and at both corners, on rc3u, which is rc3 taken to
+GDS with detailed routing skipped while rc3's own detailed route ran. Function,
+equivalence, structure, crossings, placement, macros, grid and DRC pass there.
+Routing, LVS (opens) and everything that needs extracted parasitics are open.
+The picture shows rc3u's final database. What is open stands in
+`signoff/pending` and in the table below.
 
 ## Targets
 
@@ -28,26 +35,28 @@ estimates, since the views are typical only.
 
 | Target | Limit | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| Testbench runs on the RTL | all pass | 11 of 11, 9.1 s of simulation | `signoff --only bench` (RTL b8b7e3a, bench 857fed8) | met |
+| Testbench runs on the RTL and the final netlist | all pass | 11 of 11 on the RTL; gatesim passes on rc3u's final netlist | whole `signoff run` on rc3u (000a7ba) | met |
 | Core cycles per request | at most 2.0 | 2.005 | workload run (b8b7e3a) | open: see `signoff/pending` |
 | Link cycles per granule, in / out | at most 4.0 | 4.000 / 4.000 | workload run (b8b7e3a) | met |
 | Line and branch coverage | 90% | 98.2% of lines, 96.9% of branches | `signoff --only coverage` (RTL b8b7e3a, run at 12bd453) | met; in CI |
-| Synthesized cells | at most 76,000 | 54,224 (TABLE_DEPTH 24) | rc2 (b8b7e3a) | met |
-| Starting utilization | 48% | 48.2% (scan-inserted, globally placed) | rc2 (b8b7e3a) | met |
+| Equivalence, structure, crossings | pass | equiv, crossings pass; structure passes with the listed constant outputs and unread inputs | whole run on rc3u; structure again after the [[allow]] entries | met |
+| Placement, macros, grid | pass | pass | whole run on rc3u (000a7ba) | met |
+| Synthesized cells | at most 76,000 | 54,216 (TABLE_DEPTH 24) | whole `signoff run` on rc3u (000a7ba) | met |
+| Starting utilization | 48% | 48.2% (scan-inserted, globally placed); 53.0% placed, 56.7% after the tree | rc3 (000a7ba) | met |
 | Aspect ratio | at most 1.5 | 1.30 | outline 1,550 x 2,010 um | met |
-| Setup, ss_100C_1v60 | slack at least 0 | -0.264 ns after the tree (2.2% of the period) | rc2 (b8b7e3a) | open |
-| Hold, ff_n40C_1v95 | slack at least 0 | +0.050 ns at the flow's repair | rc2 (b8b7e3a) | not signed off |
-| Insertion delay | at most 3.5 ns | clk_core 4.471, clk_link 3.700, pclk 1.895 (best tree so far: 3.809, 3.519, 1.767 in run 05) | rc2, own clock report | open |
-| Skew within a domain | at most 0.6 ns | clk_core 1.003, clk_link 1.111, pclk 0.110 (run 05: 0.620, 0.639, 0.069) | rc2, own clock report | open |
-| Hold buffers | under 8% of cell area | 0.23% (163 buffers, all paths within one domain) | rc2, own hold report | met at the tree; not routed |
-| Port budgets, modes, exceptions | as locked | sdc, constrained, exceptions pass | CI early run | met before routing |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff --only mutants` on the RTL of b8b7e3a | met |
-| Scan | 8 chains within 10%, lockups | 8 chains of 1,300 to 1,303 flops, a dlxtn_1 at each change of domain | CI placement (b8b7e3a) | met |
-| Four-state reset simulation | no control output unknown after each reset | 22 control outputs known after each 320 ns reset (Icarus, RTL as Yosys elaborates it) | `scripts/reset_sim.py` (b8b7e3a) | met on the RTL; netlist not run |
-| Scan shift through every chain | length and content | not run on a final netlist (run on a stitched stand-in only) | - | open |
-| Routing on met1 to met4 | no overflow, no DRC | global routing does not converge (61.6% utilization, 71.7% of rows after the tree) | rc1, rc2 | open |
-| Static IR drop | at most 3% | not run (no routed database) | - | open |
-| DRC, LVS, antennas, GDS, views | clean | not reached | - | open |
+| Setup, ss_100C_1v60 | slack at least 0 | -0.753 ns after the tree (6.3% of the period, placement estimates); no extracted figure | rc3 (000a7ba) | open |
+| Hold, ff_n40C_1v95 | slack at least 0 | +0.050 ns at the flow's repair (placement estimates); no extracted figure | rc3 (000a7ba) | not signed off |
+| Insertion delay | at most 3.5 ns | clk_core 4.535, clk_link 3.692, pclk 1.887 (best tree so far: 3.809, 3.519, 1.767 in run 05) | rc3 tree, own clock report, placement estimates | open |
+| Skew within a domain | at most 0.6 ns | clk_core 1.150, clk_link 1.127, pclk 0.101 (run 05: 0.620, 0.639, 0.069) | rc3 tree, own clock report, placement estimates | open |
+| Hold buffers | under 8% of cell area | 123 buffers at the tree (see `runs/07_rc3.rst`) | rc3, own hold report | met at the tree; not routed |
+| Port budgets, modes, exceptions | as locked | sdc, constrained, exceptions pass in the early run; the whole run could not judge them without extracted parasitics | CI early run; rc3u | open in the whole run |
+| Mutants | 26 of 30, 14 of 20 in control | passed (26 of 30, 17 of 20 at b8b7e3a) | whole `signoff run` on rc3u (000a7ba) | met |
+| Scan | 8 chains within 10%, lockups | 8 chains of 1,300 to 1,303 flops, a dlxtn_1 at each change of domain | rc3 (000a7ba) | met |
+| Four-state reset simulation | no control output unknown after each reset | 22 control outputs known after each 320 ns reset (Icarus, RTL as Yosys elaborates it); netlists: see `runs/07_rc3.rst` | `scripts/reset_sim.py` on rc3u | met on the RTL |
+| Scan shift through every chain | length and content | 8 chains, 2,622 shift cycles, no mismatch | `scripts/scan_shift.py` on rc3u's `6_final.v` | met |
+| Routing on met1 to met4 | no overflow, no DRC | global routing overflows: 122,539 at 86.9% of capacity after adjustment; the bounded detailed route of rc3 had not ended; rc3u has no wires | rc3, rc3u (000a7ba) | open |
+| Static IR drop | at most 3% | not computed: power needs extracted parasitics | whole run on rc3u | open |
+| DRC, LVS, antennas, GDS, views | clean | GDS written; DRC passes on rc3u (no wires, density not checked); LVS fails only on 58,047 opens; 1,199 antenna nets on the global routes; views not written | whole run on rc3u | open |
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -90,8 +99,13 @@ adds about 6 minutes (352 s alone, at three threads).
   arrays in `cgw_dir_pipe.sv` and `cgw_txn_table.sv`), so the four-state reset
   simulation runs on the RTL as Yosys elaborates it, where an unknown condition
   gives an unknown result rather than the else branch.
-- The scan shift, clock and hold scripts have run on stand-ins and on the
-  databases after the clock trees, not on a final routed database.
+- The scan shift simulation has run on rc3u's final netlist. The clock and hold
+  reports have run on rc3's tree database with placement estimates; on rc3u,
+  which has no wires, they stopped without parasitics and were counted as
+  failures. None of the three has run on a routed database.
+- The sign-off figures of run 07 come from rc3u, whose layout has no wires, so
+  the whole run could not extract parasitics, and every timing, power and IR
+  check stands open on that account.
 - The model counterexamples in `tests/cases` are written as directed sequences;
   the testbench does not read them (`doc/design_review.rst` names the runs that
   drive each case).
