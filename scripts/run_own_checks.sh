@@ -184,6 +184,20 @@ faults() {
         failures+=("fault_scan_shift_case")
     fi
 
+    # A report that did not run fails, though its rules are pending by figure
+    echo "=== fault runner"
+    local caught
+    caught="$(WORK="$cases"; failures=(); \
+        run clock_report bash -c "cat tests/cases/clock_report_not_run.txt; exit 1" > "$cases/runner.out"; \
+        echo "${#failures[@]}")"
+    cat "$cases/runner.out"
+    if [ "$caught" = "1" ] && grep -q "=== clock_report: FAIL" "$cases/runner.out"; then
+        echo "=== fault runner: failed as planted"
+    else
+        echo "=== fault runner: NOT CAUGHT"
+        failures+=("fault_runner")
+    fi
+
     echo "=== fault reset_sim"
     "$PYTHON" scripts/reset_sim.py --netlist tests/cases/reset_x_netlist.v --work "$cases/reset_sim" \
         > "$cases/reset_sim.out" 2>&1
