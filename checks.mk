@@ -70,6 +70,9 @@ signoff:
 # Hand-off views from the final database
 # ----------------------------------------------------------------------------
 
+# The platform has no extraction rules for the flow, so the SPEF of each
+# corner is the one that sign-off extracted (make signoff first).
+
 HANDOFF := build/handoff
 HD_LIB  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_VIEW_LIBS = $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_$(1).lib \
@@ -78,14 +81,15 @@ SRAM_VIEW_LIBS = $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_$(1).lib
 .PHONY: handoff
 handoff: views
 	mkdir -p $(HANDOFF)
-	CGW_TIMING_VIEW=1 HANDOFF_CORNER=ss_100C_1v60 HANDOFF_FIRST=1 HANDOFF_DIR=$(HANDOFF) HANDOFF_RESULTS=$(RELEASE_RESULTS) \
+	CGW_TIMING_VIEW=1 HANDOFF_CORNER=ss_100C_1v60 HANDOFF_FIRST=1 HANDOFF_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef HANDOFF_DIR=$(HANDOFF) HANDOFF_RESULTS=$(RELEASE_RESULTS) \
 	  HANDOFF_SDC=constraints/cgw_func.sdc \
 	  HANDOFF_LIBS="$(HD_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(call SRAM_VIEW_LIBS,slow)" \
 	  openroad -no_init -exit flow/handoff.tcl
-	CGW_TIMING_VIEW=1 HANDOFF_CORNER=ff_n40C_1v95 HANDOFF_FIRST=0 HANDOFF_DIR=$(HANDOFF) HANDOFF_RESULTS=$(RELEASE_RESULTS) \
+	CGW_TIMING_VIEW=1 HANDOFF_CORNER=ff_n40C_1v95 HANDOFF_FIRST=0 HANDOFF_SPEF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef HANDOFF_DIR=$(HANDOFF) HANDOFF_RESULTS=$(RELEASE_RESULTS) \
 	  HANDOFF_SDC=constraints/cgw_func.sdc \
 	  HANDOFF_LIBS="$(HD_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(call SRAM_VIEW_LIBS,fast)" \
 	  openroad -no_init -exit flow/handoff.tcl
 	cp $(RELEASE_RESULTS)/6_final.gds $(HANDOFF)/cgw.gds
-	cp $(RELEASE_RESULTS)/6_final.spef $(HANDOFF)/cgw.spef
+	cp $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef $(HANDOFF)/cgw_ss_100C_1v60.spef
+	cp $(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef $(HANDOFF)/cgw_ff_n40C_1v95.spef
 	cp constraints/cgw_func.sdc constraints/cgw_shift.sdc $(HANDOFF)/

@@ -12,7 +12,7 @@ foreach lib $::env(HANDOFF_LIBS) {
     read_liberty $lib
 }
 read_db $results/6_final.odb
-read_spef $results/6_final.spef
+read_spef $::env(HANDOFF_SPEF)
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
