@@ -130,7 +130,9 @@ Database               Utilization    Of the rows
 
 After the tree the flow's repair ended at -0.673 ns (setup, slow corner, worst
 endpoint u_out_rsp_lane/entry[2][51]) with 123 hold buffers, and at -0.753 ns
-after detailed placement. The own clock report with placement estimates gave
+after detailed placement. The own hold report (placement estimates) gives all
+123 buffers to paths within one domain, 1,231 um2 or 0.19% of cell area, most
+of them needed in shift mode at the fast corner. The own clock report with placement estimates gave
 the following figures at ss_100C_1v60, in both modes. The fast corner passes.
 
 =========  ============  ===========  ======================================
@@ -208,7 +210,8 @@ which synthesis keeps no flip-flop.
 The own checks on rc3u gave the following results. The floorplan and scan rules
 pass. The scan shift simulation flushed 2,622 cycles through the 8 chains of
 6_final.v (1,300 to 1,303 flops each) with no mismatch. The reset simulation
-passed on the RTL as Yosys elaborates it. The clock and hold reports found no
+passed on the RTL as Yosys elaborates it, on the synthesized netlist and on
+6_final.v. The clock and hold reports found no
 parasitics for a database without wires and failed, which the own-check runner
 first counted as open under the clock rows of the pending list; the runner now
 counts a report that did not run as a failure.

@@ -48,11 +48,11 @@ estimates, since the views are typical only.
 | Hold, ff_n40C_1v95 | slack at least 0 | +0.050 ns at the flow's repair (placement estimates); no extracted figure | rc3 (000a7ba) | not signed off |
 | Insertion delay | at most 3.5 ns | clk_core 4.535, clk_link 3.692, pclk 1.887 (best tree so far: 3.809, 3.519, 1.767 in run 05) | rc3 tree, own clock report, placement estimates | open |
 | Skew within a domain | at most 0.6 ns | clk_core 1.150, clk_link 1.127, pclk 0.101 (run 05: 0.620, 0.639, 0.069) | rc3 tree, own clock report, placement estimates | open |
-| Hold buffers | under 8% of cell area | 123 buffers at the tree (see `runs/07_rc3.rst`) | rc3, own hold report | met at the tree; not routed |
+| Hold buffers | under 8% of cell area | 0.19% (123 buffers, 1,231 um2, all on paths within one domain, most needed in shift mode at the fast corner) | rc3 tree, own hold report, placement estimates | met at the tree; not routed |
 | Port budgets, modes, exceptions | as locked | sdc, constrained, exceptions pass in the early run; the whole run could not judge them without extracted parasitics | CI early run; rc3u | open in the whole run |
 | Mutants | 26 of 30, 14 of 20 in control | passed (26 of 30, 17 of 20 at b8b7e3a) | whole `signoff run` on rc3u (000a7ba) | met |
 | Scan | 8 chains within 10%, lockups | 8 chains of 1,300 to 1,303 flops, a dlxtn_1 at each change of domain | rc3 (000a7ba) | met |
-| Four-state reset simulation | no control output unknown after each reset | 22 control outputs known after each 320 ns reset (Icarus, RTL as Yosys elaborates it); netlists: see `runs/07_rc3.rst` | `scripts/reset_sim.py` on rc3u | met on the RTL |
+| Four-state reset simulation | no control output unknown after each reset | 22 control outputs known after each 320 ns reset, on the RTL (as Yosys elaborates it), the synthesized netlist and rc3u's final netlist (Icarus) | `scripts/reset_sim.py` on rc3u | met |
 | Scan shift through every chain | length and content | 8 chains, 2,622 shift cycles, no mismatch | `scripts/scan_shift.py` on rc3u's `6_final.v` | met |
 | Routing on met1 to met4 | no overflow, no DRC | global routing overflows: 122,539 at 86.9% of capacity after adjustment; the bounded detailed route of rc3 had not ended; rc3u has no wires | rc3, rc3u (000a7ba) | open |
 | Static IR drop | at most 3% | not computed: power needs extracted parasitics | whole run on rc3u | open |
