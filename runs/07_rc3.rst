@@ -200,7 +200,11 @@ goals                             open        core cycles per request 2.005 agai
 record                            open        no runs/signoff.csv yet
 ================================  ==========  ==============================================
 
-The structure check passed in a run of its own after the [[allow]] entries. The
+The structure and rtl checks passed in a run of their own after the [[allow]]
+and [[retimed]] entries. The rtl check notes that 423 of its 32,515 compare
+points rest on 20,000 random cycles, and that u_core.u_resp_builder.rsp_head[63],
+behind the recoded bits, never changed in those cycles, so that bit is not
+compared by the random runs. The
 constant outputs are the granule-aligned address bits, the unused burst-length
 and snoop bits and the top bit of the write ID. The unread inputs are the upper
 half of the APB write data and header fields that the block does not read. The

@@ -39,7 +39,7 @@ estimates, since the views are typical only.
 | Core cycles per request | at most 2.0 | 2.005 | workload run (b8b7e3a) | open: see `signoff/pending` |
 | Link cycles per granule, in / out | at most 4.0 | 4.000 / 4.000 | workload run (b8b7e3a) | met |
 | Line and branch coverage | 90% | 98.2% of lines, 96.9% of branches | `signoff --only coverage` (RTL b8b7e3a, run at 12bd453) | met; in CI |
-| Equivalence, structure, crossings | pass | equiv, crossings pass; structure passes with the listed constant outputs and unread inputs | whole run on rc3u; structure again after the [[allow]] entries | met |
+| Equivalence, structure, crossings | pass | equiv, crossings pass; structure and rtl pass with the listed constant outputs, unread inputs and recoded header bits (rsp_head[63] never changed in rtl's random cycles) | whole run on rc3u; structure and rtl again after the entries | met |
 | Placement, macros, grid | pass | pass | whole run on rc3u (000a7ba) | met |
 | Synthesized cells | at most 76,000 | 54,216 (TABLE_DEPTH 24) | whole `signoff run` on rc3u (000a7ba) | met |
 | Starting utilization | 48% | 48.2% (scan-inserted, globally placed); 53.0% placed, 56.7% after the tree | rc3 (000a7ba) | met |
