@@ -116,8 +116,8 @@ adds about 6 minutes (352 s alone, at three threads).
 |---|---|
 | `make synth floorplan place cts route final` | each flow stage from the saved database of the one before (`VARIANT=` selects the build) |
 | `make ci` | the CI test command above |
-| `make signoff` | the whole flow from a clean checkout, `signoff run`, and every own check |
-| `make handoff` | GDS, abstract LEF, Liberty per corner (each in its own session), netlist, SPEF and the SDC of both modes under `build/handoff` |
+| `make signoff` | the whole flow of the release variant rc3 from a clean checkout, `signoff run`, and every own check on sign-off's parasitics; fails if either fails |
+| `make handoff` | GDS, abstract LEF, Liberty per corner (each in its own session), netlist, sign-off's SPEF of each corner and the SDC of both modes under `build/handoff`, from the release variant rc3 after `make signoff` |
 | `make own-signoff`, `make own-faults` | own checks on the final database, and each own check on its bad input |
 | `make model` | the Murphi protocol models and their fault variants |
 
