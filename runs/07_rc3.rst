@@ -165,13 +165,28 @@ for 1,863 violations, and its re-route through the overflow had not ended after
 18 minutes, so this pass runs no antenna repair (flow/post_global_route.tcl,
 CGW_ANTENNA_ROUNDS). A first detailed route with five iterations reached 20% of
 its first iteration in ten minutes and was stopped; the pass then ran one
-iteration from the same global route.
+iteration from the same global route. That iteration reported the following
+progress, and was stopped after 2 hours 42 minutes, 40 minutes after it had
+reached 90%, so that the session could end between runs. rc3 therefore has no
+routed database.
+
+========  =============  ===========
+Share     Elapsed        Violations
+========  =============  ===========
+10%       0:02:08        0
+20%       0:10:00        0
+30%       0:38:31        301,619
+50%       1:17:50        301,619
+60%       1:19:52        634,257
+80%       1:59:14        919,034
+90%       2:01:58        919,034
+========  =============  ===========
 
 5. Sign-off on rc3u
 ===================
 
 Detailed routing of rc3 was slow on the overflowing guides (40% of its first
-iteration after 40 minutes, with 301,619 violations). So that sign-off could run
+iteration after 40 minutes, with 301,619 violations; section 4). So that sign-off could run
 whole, rc3's databases up to global routing were copied to a variant rc3u and
 finished to GDS with the stock SKIP_DETAILED_ROUTE = 1:
 ``make -C $FLOW_HOME ... FLOW_VARIANT=rc3u SKIP_DETAILED_ROUTE=1 do-5_2_route

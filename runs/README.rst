@@ -22,13 +22,17 @@ Run    Commit    Stage reached  WNS (ns)   TNS (ns)   Hold      Overflow  DRC   
 04     5557ccc   global route   -1.257     -567.6     +0.050    no conv.  -            731,331    04_rc1.rst
 05     33af70b   tree           -0.345     -          +0.050    -         -            -          05_clock_tree_rework.rst
 06     b8b7e3a   global route   -0.264     -          +0.050    no conv.  -            735,627    06_rc2.rst
-07     000a7ba   see record     -0.753     -          +0.050    122,539   see record   676,902    07_rc3.rst
+07     000a7ba   global route   -0.753     -          +0.050    122,539   -            676,902    07_rc3.rst
 =====  ========  =============  =========  =========  ========  ========  ===========  =========  ==============================
+
+Run 07 routes through its overflow. Its detailed route was stopped at 90% of
+the first iteration, and its variant rc3u, finished to GDS without detailed
+routing, carries the first whole sign-off run (record 07).
 
 Run 03 used the working tree between commits 4fc28c0 and 116e56c (record 03
 explains), so it names no commit. Run 02 was at TABLE_DEPTH 32 in the planned
 outline; later runs are at 24. Hold is the slack that the flow's repair reached
-with placement estimates, not a signed-off figure. No run has reached detailed
+with placement estimates, not a signed-off figure. No run has finished detailed
 routing, so there is no DRC count and no ``runs/signoff.csv`` yet.
 
 The own checks were each seen to fail on their bad inputs in ``tests/cases``

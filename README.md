@@ -20,7 +20,9 @@ trees and global routing, and to GDS. Global routing does not converge on four
 layers: demand is 86.9% of the capacity left after the layer adjustments and
 72% of the raw tracks, so the pass routes through the overflow. `signoff run`
 has run whole, in both modes and at both corners, on rc3u, which is rc3 taken to
-GDS with detailed routing skipped while rc3's own detailed route ran. Function,
+GDS with detailed routing skipped while rc3's own detailed route ran. That
+route was stopped at 90% of its first iteration with 919,034 violations, so
+there is no routed database. Function,
 equivalence, structure, crossings, placement, macros, grid and DRC pass there.
 Routing, LVS (opens) and everything that needs extracted parasitics are open.
 The picture shows rc3u's final database. What is open stands in
@@ -54,7 +56,7 @@ estimates, since the views are typical only.
 | Scan | 8 chains within 10%, lockups | 8 chains of 1,300 to 1,303 flops, a dlxtn_1 at each change of domain | rc3 (000a7ba) | met |
 | Four-state reset simulation | no control output unknown after each reset | 22 control outputs known after each 320 ns reset, on the RTL (as Yosys elaborates it), the synthesized netlist and rc3u's final netlist (Icarus) | `scripts/reset_sim.py` on rc3u | met |
 | Scan shift through every chain | length and content | 8 chains, 2,622 shift cycles, no mismatch | `scripts/scan_shift.py` on rc3u's `6_final.v` | met |
-| Routing on met1 to met4 | no overflow, no DRC | global routing overflows: 122,539 at 86.9% of capacity after adjustment; the bounded detailed route of rc3 had not ended; rc3u has no wires | rc3, rc3u (000a7ba) | open |
+| Routing on met1 to met4 | no overflow, no DRC | global routing overflows: 122,539 at 86.9% of capacity after adjustment; rc3's one-iteration detailed route was stopped at 90% after 2 h 42 min with 919,034 violations; rc3u has no wires | rc3, rc3u (000a7ba) | open |
 | Static IR drop | at most 3% | not computed: power needs extracted parasitics | whole run on rc3u | open |
 | DRC, LVS, antennas, GDS, views | clean | GDS written; DRC passes on rc3u (no wires, density not checked); LVS fails only on 58,047 opens; 1,199 antenna nets on the global routes; views not written | whole run on rc3u | open |
 
