@@ -16,15 +16,16 @@ scan-shift modes, slow and fast corners.
 testbench run passes on it and on the final netlist, with 98.2% line and 96.9%
 branch coverage. The first full pass (run 07, `runs/07_rc3.rst`) took the frozen
 outline, die 1,550 x 2,010 um, core 1,546.3 x 2,004.6 um, through scan, clock
-trees and global routing, and to GDS. Global routing does not converge on four
-layers: demand is 86.9% of the capacity left after the layer adjustments and
-72% of the raw tracks, so the pass routes through the overflow. `signoff run`
-has run whole, in both modes and at both corners, on rc3u, which is rc3 taken to
-GDS with detailed routing skipped while rc3's own detailed route ran. That
-route was stopped at 90% of its first iteration with 919,034 violations, so
-there is no routed database. Function,
-equivalence, structure, crossings, placement, macros, grid and DRC pass there.
-Routing, LVS (opens) and everything that needs extracted parasitics are open.
+trees and global routing. Global routing does not converge on four layers: its
+demand is 86.9% of the capacity left after the layer adjustments, and 72% of the
+raw tracks on rc2's placement, so the pass routes through the overflow. Its
+detailed route was stopped at 90% of the first iteration with 919,034
+violations, so there is no routed database.
+
+`signoff run` has run whole, in both modes and at both corners, on rc3u, which
+is rc3 taken to GDS with detailed routing skipped. On rc3u, function,
+equivalence, structure, crossings, placement, macros, grid and DRC pass, and
+routing, LVS (opens) and every check that needs extracted parasitics are open.
 The picture shows rc3u's final database. What is open stands in
 `signoff/pending` and in the table below.
 
