@@ -91,10 +91,9 @@ CI runs `.ci/run`, which runs `make ci`:
    orientations, routing layers, scan chains).
 
 Open items stand in `signoff/pending` with their figures; a check whose every
-failing item is listed there reports OPEN. On this machine, with other runs
-beside it, the whole command took about 31 minutes at commit 864249e (bench 3,
-mutants 15, synthesis to detailed placement 20, early sign-off 2), and coverage
-adds about 6 minutes (352 s alone, at three threads).
+failing item is listed there reports OPEN. On this machine, a clean clone of commit 00f00b1 ran
+`.ci/run` in 28 minutes with an empty HOME and little else running (bench and
+coverage 7, mutants 10, synthesis to detailed placement and the early run 11).
 
 ## Known limits of the checks
 
