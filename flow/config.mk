@@ -99,15 +99,15 @@ export MIN_ROUTING_LAYER     = met1
 export MAX_ROUTING_LAYER     = met4
 export PRE_GLOBAL_ROUTE_TCL  = $(CGW_ROOT)/flow/global_route.tcl
 
-# Global routing does not converge on this netlist and outline: the split
-# directory of run 08 cut the overflow from 122,539 to about 52,000 but not to
-# zero, so the pass still routes through it, and timing repair waits for
-# extracted parasitics. Detailed routing stops after its first iteration: on
-# run 08's overflow that iteration took over an hour at eight threads and left
-# 426,900 violations, and the next ones do not fit a session.
+# Global routing does not converge on this netlist and outline: in the east
+# region the guides ask for more met2 than it has tracks (run 09), so the pass
+# routes through the overflow and timing repair waits for extracted
+# parasitics. Detailed routing stops after its initial pass (iteration 0): on
+# rc5's guides that pass took 91 minutes at eight threads and left 542,685
+# violations, and the next iteration had not ended an hour later.
 export GLOBAL_ROUTE_ARGS           = -allow_congestion -congestion_iterations 10 -verbose
 export SKIP_INCREMENTAL_REPAIR     = 1
-export DETAILED_ROUTE_END_ITERATION = 1
+export DETAILED_ROUTE_END_ITERATION = 0
 export SKIP_ANTENNA_REPAIR   = 1
 export POST_GLOBAL_ROUTE_TCL = $(CGW_ROOT)/flow/post_global_route.tcl
 export CGW_ANTENNA_ROUNDS   ?= 0

@@ -198,6 +198,11 @@ faults() {
         failures+=("fault_runner")
     fi
 
+    echo "=== fault route_demand"
+    "$PYTHON" scripts/route_demand.py tests/cases/route_guide_truncated.guide > "$cases/route_demand.out" 2>&1
+    cat "$cases/route_demand.out"
+    expect_failure route_demand "$cases/route_demand.out" "line 8: expected a guide box" "^ROUTE_DEMAND FAIL"
+
     echo "=== fault reset_sim"
     "$PYTHON" scripts/reset_sim.py --netlist tests/cases/reset_x_netlist.v --work "$cases/reset_sim" \
         > "$cases/reset_sim.out" 2>&1
