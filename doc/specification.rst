@@ -611,6 +611,14 @@ aspect ratio is 1.30, within the limit of 1.5. Figures that rest on the SRAM
 LEF sizes are exact, and timing figures that rest on the typical-only SRAM
 models are estimates.
 
+The area beside the macros includes their 10 um halos and the tap cells, which
+the global placer counts as fixed (0.223 mm2 together). It therefore sees
+0.970 mm2 of free area, and the 551,290 um2 of movable cells with its
+pin-density allowance fill 60.4% of it (rc5). On met1 to
+met4 that density leaves too few tracks in the east region, where the
+transaction table and its readers sit, and routing does not converge at this
+outline (run 09).
+
 17. Protocol models
 ===================
 
