@@ -105,8 +105,9 @@ foreach domain $domains {
     dict set segments $domain [bands [dict get $members $domain] $chains]
 }
 
-# The chain's last flop drives scan_out, so a synchronizer's first stage at
-# the end of a band swaps places with the nearest ordinary flop before it.
+# A band's last flop drives scan_out or a lockup latch, so a synchronizer's
+# first stage at the end of a band swaps places with the nearest ordinary flop
+# before it. Either load would be a second one on the first stage.
 proc end_safely {segment} {
     for {set i [expr {[llength $segment] - 1}]} {$i >= 0} {incr i -1} {
         if {![is_first_stage [lindex $segment $i]]} {
@@ -118,12 +119,11 @@ proc end_safely {segment} {
 }
 
 for {set chain 0} {$chain < $chains} {incr chain} {
-    foreach domain [lreverse $domains] {
+    foreach domain $domains {
         set bands_of_domain [dict get $segments $domain]
         set segment [lindex $bands_of_domain $chain]
         if {![llength $segment]} continue
         dict set segments $domain [lreplace $bands_of_domain $chain $chain [end_safely $segment]]
-        break
     }
 }
 

@@ -319,6 +319,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
     foreach element $elements {
         lassign $element kind name root parity master
         if {$kind eq "latch"} {
+            # The lockup latch takes the segment's last flop as a second load
+            if {$previous_kind eq "flop" && [trace::is_first_stage [$block findInst [lindex $previous_element 1]]]} {
+                lappend end_errors "chain $index: [lindex $previous_element 1] ends its segment before $name"
+            }
             set previous_kind latch
             set previous_element $element
             continue
@@ -390,7 +394,7 @@ verdict [expr {[llength $order_errors] == 0}] scan_order \
     "order core, link, APB; [llength $order_errors] faults[expr {[llength $order_errors] ? ": [names_of $order_errors]" : ""}]"
 
 verdict [expr {[llength $end_errors] == 0}] scan_ends \
-    "[llength $end_errors] chains end on a synchronizer first stage[expr {[llength $end_errors] ? ": [names_of $end_errors]" : ""}]"
+    "[llength $end_errors] chains or domain segments end on a synchronizer first stage[expr {[llength $end_errors] ? ": [names_of $end_errors]" : ""}]"
 
 # Full scan: every flop is a scan flop, on exactly one chain
 set plain     {}
