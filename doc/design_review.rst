@@ -142,7 +142,8 @@ in the following table.
        turned to the band between them, and the buffer block moved into the
        band against the west corridor.
      - Run 08 (the same netlist at 0.1 layer adjustment: overflow 101,590
-       before, 37,339 after). Routing is still open.
+       before, 37,339 after). Routing is still open: run 09 finds the east
+       region's guides at 103% of its met2 tracks.
    * - R2-1
      - Two homes deadlock when every open request holds outbound response
        space reserved at the pop.

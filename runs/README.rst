@@ -25,7 +25,15 @@ Run    Commit    Stage reached  WNS (ns)   TNS (ns)   Hold      Overflow  DRC   
 07     000a7ba   global route   -0.753     -          +0.050    122,539   -            676,902    07_rc3.rst
 08a    14255c1   detailed rte.  -0.960     -          +0.050    52,299    426,900      669,586    08_split_directory.rst
 08b    34ea11c   global route   -0.074     -          +0.050    66,808    -            667,724    08_split_directory.rst
+09     480afbb   GDS, signoff   -4.526     -6,091     -0.850    66,808    77,246       650,466    09_routed_rc5.rst
 =====  ========  =============  =========  =========  ========  ========  ===========  =========  ==============================
+
+Run 09 is rc5 taken through the initial pass of detailed routing (542,685
+router violations), fill and GDS, with the whole sign-off run on it. Its WNS,
+TNS, hold (shift mode, ff_n40C_1v95), DRC count and area are sign-off's
+figures on that layout, which has 184,430 shorts, so they are not the design's
+reachable timing. Its rows in ``runs/signoff.csv`` were written by ``signoff
+run --record``.
 
 Runs 08a (rc4) and 08b (rc5) are on the split directory. WNS is the flow's
 figure after the tree, and rc4's DRC count is the router's own at the end of
@@ -39,12 +47,16 @@ routing, carries the first whole sign-off run (record 07).
 
 Run 03 used the working tree between commits 4fc28c0 and 116e56c (record 03
 explains), so it names no commit. Run 02 was at TABLE_DEPTH 32 in the planned
-outline; later runs are at 24. Hold is the slack that the flow's repair reached
-with placement estimates, not a signed-off figure. Until run 08 no run had
-finished an iteration of detailed routing.
+outline; later runs are at 24. Up to run 08, hold is the slack that the flow's repair
+reached with placement estimates, not a signed-off figure. Until run 08 no run
+had finished an iteration of detailed routing, and until run 09 none had a
+routed database.
 
 The own checks were each seen to fail on their bad inputs in ``tests/cases``
 (``make own-faults``). ``flow/place_checks.tcl`` was seen to fail on a real bad
 input: the grid check on the floorplan while its tie cells sat unplaced on each
 other (PSM-0069), and the supply check on a placement whose repair buffers were
 not yet connected (25,344 pins). Both led to fixes in the flow.
+The extended scan_ends rule of ``scripts/check_floorplan.tcl`` was seen to
+fail on a real bad input as well: rc5's placement, where a synchronizer's
+first stage ends chain 7's link segment (record 09).
