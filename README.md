@@ -98,8 +98,8 @@ CI runs `.ci/run`, which runs `make ci`:
    orientations, routing layers, scan chains).
 
 Open items stand in `signoff/pending` with their figures; a check whose every
-failing item is listed there reports OPEN. On this machine, a clean clone of commit 34ea11c ran
-`.ci/run` in 26 minutes with an empty HOME while a detailed route ran beside it
+failing item is listed there reports OPEN. On this machine, a clean clone of commit f1e17c5 ran
+`.ci/run` in 31 minutes with an empty HOME while a detailed route ran beside it
 at eight threads.
 
 ## Known limits of the checks
