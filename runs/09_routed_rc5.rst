@@ -132,8 +132,12 @@ chain but not off the end of a domain segment, where the lockup latch is its
 second load. The own scan_ends rule had the same gap. Commit 0805a17 fixes the
 stitch and extends the rule to segment ends. The extended rule fails on rc5's
 placement for this flop and passes on a placement with the fixed stitch
-(variant rc6, to ``3_place``). rc5 itself keeps the fault, and its row stands
-in ``signoff/pending``.
+(variant rc6, to ``3_place``). rc6 was then taken from the tree to GDS with
+the committed flow at eight threads (global routing overflow 66,727, the
+initial detailed-route pass 531,090 violations), and ``signoff run --only
+crossings`` on it passed all 32 items. rc5 itself keeps the fault, and its row
+stands in ``signoff/pending``. The release variant stays rc5, since the whole
+run was made on it.
 
 The own checks ran on rc5's routed database with sign-off's parasitics
 (``scripts/run_own_checks.sh signoff``). The scan shift simulation flushed
@@ -169,8 +173,8 @@ shorts, and how much of the rise the shorts cause was not measured.
    flop area (99,100 um2 of its 176,429 um2). Each needs a report as its
    reason, which this record gives, and is judged at global routing with
    ``scripts/route_demand.py``.
-2. Scan. The next routed database takes the stitch of commit 0805a17, which
-   clears the crossings failure.
+2. Scan. The next release takes the stitch of commit 0805a17, which cleared
+   the crossings failure on rc6.
 3. Antenna and timing repair with extracted parasitics follow once detailed
    routing converges. Until then, slack, clock and electrical figures on the
    shorted routes are not worth repairing.

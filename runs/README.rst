@@ -26,6 +26,7 @@ Run    Commit    Stage reached  WNS (ns)   TNS (ns)   Hold      Overflow  DRC   
 08a    14255c1   detailed rte.  -0.960     -          +0.050    52,299    426,900      669,586    08_split_directory.rst
 08b    34ea11c   global route   -0.074     -          +0.050    66,808    -            667,724    08_split_directory.rst
 09     480afbb   GDS, signoff   -4.526     -6,091     -0.850    66,808    77,246       650,466    09_routed_rc5.rst
+09r6   0805a17   GDS            -          -          -         66,727    531,090 (r)  -          09_routed_rc5.rst
 =====  ========  =============  =========  =========  ========  ========  ===========  =========  ==============================
 
 Run 09 is rc5 taken through the initial pass of detailed routing (542,685
@@ -33,7 +34,10 @@ router violations), fill and GDS, with the whole sign-off run on it. Its WNS,
 TNS, hold (shift mode, ff_n40C_1v95), DRC count and area are sign-off's
 figures on that layout, which has 184,430 shorts, so they are not the design's
 reachable timing. Its rows in ``runs/signoff.csv`` were written by ``signoff
-run --record``.
+run --record``. Run 09r6 is rc6, the same flow with the scan stitch fix of
+commit 0805a17, taken to GDS to check that fix; its DRC figure, marked (r), is
+the router's count after the initial pass, and only the crossings check ran
+on it.
 
 Runs 08a (rc4) and 08b (rc5) are on the split directory. WNS is the flow's
 figure after the tree, and rc4's DRC count is the router's own at the end of
