@@ -162,8 +162,10 @@ module cgw_core_regs (
     end
   end
 
-  // Link-side protocol errors arrive as a toggle. Its changes are ignored until
-  // the link has been up for three cycles, because a link reset clears it.
+  // Link-side protocol errors arrive as a toggle. A link reset clears it, so
+  // its changes count only while link_alive is high and has been for three
+  // cycles. link_alive falls at once with the link reset, before the cleared
+  // toggle can pass its synchronizer.
   logic       toggle_seen;
   logic       toggle_last;
   logic [2:0] link_armed;
@@ -176,7 +178,7 @@ module cgw_core_regs (
     .q     (toggle_seen)
   );
 
-  assign link_protocol_event = link_armed[2] && (toggle_seen != toggle_last);
+  assign link_protocol_event = link_alive && link_armed[2] && (toggle_seen != toggle_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
