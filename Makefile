@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        CGW_ROOT=$(ROOT) \
        $(ORFS_ARGS)
 
-.PHONY: views synth floorplan place cts route final judge eco model clean
+.PHONY: views synth floorplan place cts grt route final judge eco model clean
 
 # ----------------------------------------------------------------------------
 # Run-time SRAM views
@@ -49,6 +49,10 @@ cts: views $(RESULTS)/3_place.odb
 
 route: views $(RESULTS)/4_cts.odb
 	$(ORFS) do-route
+
+# Global route alone, which stops on overflow
+grt: views $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
 
 final: views $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds

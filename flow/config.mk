@@ -62,6 +62,13 @@ export TAPCELL_TCL         = $(CGW_ROOT)/flow/tapcell.tcl
 export PDN_TCL             = $(CGW_ROOT)/flow/pdn.tcl
 export POST_FLOORPLAN_TCL  = $(CGW_ROOT)/flow/scan_replace.tcl
 
+# ABC's fanout buffers are built without positions, and their trees cross the
+# transaction table. Removed at the floorplan, they leave buffering to
+# placement repair: 10,973 overflow and 4.57 m of guides against 41,413 and
+# 5.31 m (run 11). The flow lists the variable as deprecated, so
+# scan_replace.tcl stops if any synthesis buffer is left.
+export REMOVE_ABC_BUFFERS  = 1
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -73,7 +80,7 @@ export PLACE_PINS_ARGS        = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
-export PRE_GLOBAL_PLACE_TCL   = $(CGW_ROOT)/flow/sram_anchors.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(CGW_ROOT)/flow/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(CGW_ROOT)/flow/post_global_place.tcl
 export PRE_RESIZE_TCL         = $(CGW_ROOT)/flow/pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL   = $(CGW_ROOT)/flow/padding.tcl

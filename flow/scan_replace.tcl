@@ -5,6 +5,19 @@
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# The flow removes the synthesis buffers (REMOVE_ABC_BUFFERS), so that every
+# buffer of the placed design comes from placement-aware repair. Their fanout
+# trees, built without positions, took 0.74 m of the route guides (run 11).
+set synthesis_buffers 0
+foreach inst [$block getInsts] {
+    if {[regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]]} {
+        incr synthesis_buffers
+    }
+}
+if {$synthesis_buffers > 0} {
+    error "scan_replace: $synthesis_buffers synthesis buffers left in the floorplan"
+}
+
 set scan_twin [dict create \
     dfxtp  sdfxtp \
     dfrtp  sdfrtp \
