@@ -4,7 +4,10 @@
 
 source $::env(CGW_ROOT)/flow/padding.tcl
 
-set_routing_layers -signal met1-met4 -clock met3-met4
+# CGW_CLOCK_LAYERS is a probe setting (run 11); the kept flow routes clocks on
+# met3 and met4.
+set clock_layers [expr {[info exists ::env(CGW_CLOCK_LAYERS)] ? $::env(CGW_CLOCK_LAYERS) : "met3-met4"}]
+set_routing_layers -signal met1-met4 -clock $clock_layers
 
 # Demand stands near the raw track count of met1 to met4 (run 07), so only
 # a small reserve is kept for pin access.
