@@ -3490,6 +3490,97 @@ module cgw_tb;
     home_in_set(owner, K_READ_TO_OWN_HOME, victim);
   endtask
 
+  // Undefined {ftype, ttype} codes of both classes, with their beats
+  bit [7:0] undefined_codes[6] = '{8'h24, 8'h70, 8'hD1, 8'hD5, 8'h52, 8'h1F};
+  int       undefined_beats[6] = '{1, 4, 1, 4, 4, 1};
+  bit       irq_quiet;
+
+  // Only the protocol interrupt is enabled, so apb_irq must stay low from the
+  // link reset until STATUS has been read after it
+  always @(posedge pclk) begin
+    if (irq_quiet && apb_irq === 1'b1) begin
+      fail("apb_irq high across a link reset with only the protocol interrupt enabled");
+      irq_quiet = 0;
+    end
+  end
+
+  task automatic send_undefined(output Packet packet);
+    int pick;
+    pick = random_range(0, 5);
+    packet = make_packet({undefined_codes[pick], 4'(random_remote_pe()), 4'(home_pe), 4'd0, 8'($urandom), 7'd0, 29'($urandom)},
+                         random_granule(), undefined_beats[pick]);
+    send_packet(packet);
+  endtask
+
+  // One undefined packet sets STATUS.protocol alone
+  task automatic protocol_error(string what);
+    Packet   packet;
+    realtime deadline;
+    send_undefined(packet);
+    deadline = $realtime + 20000.0;
+    while (!packet.sent && $realtime < deadline) @(posedge clk_link);
+    if (!packet.sent) begin
+      fail({what, ": undefined packet not taken"});
+      return;
+    end
+    link_cycles(40);
+    expect_irq(1, what);
+    check_status(4'b0100, 4'b1111, what);
+    expect_irq(0, {what, ", protocol bit cleared"});
+  endtask
+
+  // Errors, each seen and cleared, then a link reset that sets link_reset alone
+  task automatic protocol_reset_round(int errors, realtime length_ns);
+    string what;
+    for (int n = 1; n <= errors; n++)
+      protocol_error($sformatf("error %0d of %0d before a link reset of %0.1f ns", n, errors, length_ns));
+    what = $sformatf("link reset of %0.1f ns after %0d protocol error(s)", length_ns, errors);
+    #(real'($urandom % 1600) / 100.0);
+    irq_quiet = 1;
+    assert_resets(0, 1, 0, length_ns);
+    wait_link_ready(what);
+    link_cycles(40);
+    check_status(4'b0001, 4'b1111, what);
+    irq_quiet = 0;
+  endtask
+
+  // A link reset reports no protocol error of its own. The first error of
+  // each round after the first follows a link reset and must still count.
+  task automatic protocol_across_link_resets();
+    realtime long_ns;
+    Packet   packet;
+    realtime released;
+    realtime deadline;
+
+    apb_write(REG_STATUS, 32'hF);
+    apb_expect(REG_STATUS, 32'hF, 0, "STATUS cleared before the first undefined packet");
+    apb_write(REG_IRQ_ENABLE, 32'h4);
+
+    // 64 link cycles, then the shortest legal pulse
+    long_ns = 64.0 * link_period_ns + real'($urandom % 1600) / 100.0;
+    for (int errors = 1; errors <= 3; errors++) protocol_reset_round(errors, long_ns);
+    for (int errors = 1; errors <= 3; errors++) protocol_reset_round(errors, RESET_LENGTH_NS);
+
+    // an error offered during the reset is taken in the first ready cycle
+    #(real'($urandom % 1600) / 100.0);
+    rst_link_n = 0;
+    #(8.0 * link_period_ns);
+    send_undefined(packet);
+    #(RESET_LENGTH_NS - 8.0 * link_period_ns);
+    rst_link_n = 1;
+    released = $realtime;
+    wait_link_ready("link reset with an undefined packet waiting");
+    link_cycles(1);
+    #1;
+    if (packet.first_beat_time <= released)
+      fail("undefined packet waiting at a link reset not taken in the first ready cycle");
+    deadline = $realtime + 20000.0;
+    while (!packet.sent && $realtime < deadline) @(posedge clk_link);
+    link_cycles(40);
+    check_status(4'b0101, 4'b1111, "link reset with an undefined packet waiting");
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
   task automatic test_link_reset();
     bit [28:0] line;
     bit [28:0] second_line;
@@ -3623,6 +3714,10 @@ module cgw_tb;
     safe_stop = 0;
     wait_idle(200000.0);
     random_traffic(100, 6, 5, 8, 10);
+    wait_idle(200000.0);
+
+    protocol_across_link_resets();
+    random_traffic(30, 4, 3, 4, 10);
     wait_idle(200000.0);
   endtask
 
