@@ -292,9 +292,10 @@ its reader advances only on a valid head (run 10d).
 3. Fault found by a probe run
 =============================
 
-After an odd number of link-side protocol errors, a link reset sets
-``STATUS.protocol`` although no new error arrived: the core counts toggle
-changes for three core cycles after ``link_alive`` falls, and the cleared
-toggle reaches it within two (run 10d, record section 9). A test of the rule
-would fail on RTL freeze 2, so it is not in the bench, and the fault stands
-in ``signoff/pending``.
+After an odd number of link-side protocol errors, a link reset set
+``STATUS.protocol`` although no new error arrived: the core counted toggle
+changes for three core cycles after ``link_alive`` fell, and the cleared
+toggle reached it within two (run 10d, record section 9). RTL freeze 3 gates
+the event with ``link_alive`` itself, and the ``link_reset`` run of the bench
+checks the rule after one, two and three errors; it fails on freeze 2 and
+passes on freeze 3 (run 11, record section 6).

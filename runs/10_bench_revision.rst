@@ -292,7 +292,9 @@ the core counts that change as an error. The core keeps counting toggle
 changes for three core cycles after ``link_alive`` falls, and the cleared
 toggle reaches it through its two-stage synchronizer within two. ``STATUS.protocol`` is then set with no protocol error. On mutant 7
 the same probe read 1 in every round. A test of this rule would fail on the
-RTL as it stands, so it is not in the bench, and the fault is open.
+RTL as it stands, so it is not in the bench, and the fault is open. RTL
+freeze 3 fixes it, and the ``link_reset`` run now tests the rule
+(``runs/11_abc_buffers.rst`` section 6).
 
 10. On the revised RTL
 ======================
@@ -311,7 +313,7 @@ delayed copy.
 The passing path of the two-gateway run has been seen only on RTL freeze 2
 (section 10). Of the survivors of section 8, mutant 11 has no test that
 reaches it at the ports, and the fault of section 9 has no test in the
-bench, since a failing run stops the mutants check; it stands in
-``signoff/pending``. Only the new case of ``scripts/bench_faults.sh`` was
+bench, since a failing run stops the mutants check; it stood in
+``signoff/pending`` until RTL freeze 3 fixed it (section 9). Only the new case of ``scripts/bench_faults.sh`` was
 built and run for the last revision, after the whole script had passed on
 freeze 2 (section 10). Gate-level simulation was not run for this revision.

@@ -116,17 +116,113 @@ were worse (table above).
 5. rc8
 ======
 
-rc8 is the kept flow from the committed files at eight threads, on RTL
-freeze 3 (the protocol-status fix of commit bb5ecf7, one gate in
-``cgw_core_regs``). Its figures are given in the following table.
+rc8 is the kept flow from the committed files at the flow's eight threads,
+on RTL freeze 3 (section 6; one gate more in ``cgw_core_regs``). It was
+taken through ``make synth floorplan place judge cts grt VARIANT=rc8``, and
+its figures are given in the following table beside rc7's. Clock figures are
+the project's clock report on ``4_cts.odb`` with placement estimates of wire
+RC, and the SRAM pins rest on the typical-only views.
 
-=============================  ===========================
-Item                           rc8
-=============================  ===========================
-Cells after synthesis          37,590
-Overflow at make judge         8,462
-Guides at make judge           4.587 m
-Worst tile met1/2/3/4          87 / 122 / 115 / 98%
-Utilization                    49.6% of the core less macros
-Setup at placement (ss)        -3.902 ns
-=============================  ===========================
+===================================  ========================  ========================
+Item                                 rc7 (run 10g)             rc8
+===================================  ========================  ========================
+Cells after synthesis                38,022                    37,590
+Overflow at make judge               41,413                    8,462
+Guides at make judge                 5.312 m                   4.587 m
+Worst tile met1/2/3/4                102 / 173 / 131 / 104%    87 / 122 / 115 / 98%
+Setup at placement (ss, no repair)   -4.207 ns                 -3.902 ns
+Setup after the tree and repair      -0.551 ns                 -0.332 ns
+Hold after the tree                  +0.050 ns                 +0.049 ns
+Hold buffers (own report)            282, 0.45%                268, 0.43%
+clk_core insertion / skew (ss)       3.454 / 0.367 ns          3.569 / 0.457 ns
+clk_link insertion / skew (ss)       3.350 / 0.406 ns          3.455 / 0.464 ns
+pclk insertion / skew (ss)           3.326 / 0.151 ns          3.516 / 0.176 ns
+Flow's global route overflow         79,916                    22,268
+Flow's global route wire             6.55 m                    5.37 m
+===================================  ========================  ========================
+
+The flow's own global route (pin access first, 30 congestion iterations)
+still stops on GRT-0116:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            224861        150246           66.82%             5 /  2 / 4970
+   met2            256657        197409           76.92%             1 /  8 / 10958
+   met3            213554        138320           64.77%             9 /  2 / 3623
+   met4            132228         72885           55.12%             1 /  5 / 2717
+   Total           827300        558860           67.55%            16 / 17 / 22268
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Of that overflow, 7,886 lies in gcells with tracks left, most of it in the
+table's part of the centre column (x 800 to 1,100 um, y 800 to 1,400 um),
+and 12,837 in gcells with no track at all over the east buffer macros,
+where the router pushed detours out of the centre. The flow's route with
+pin access asks for more than ``make judge`` on the same placement (rc7:
+79,916 against 41,413), so the judge's figure is a lower bound.
+
+The tree of rc8 misses the 3.5 ns insertion limit on clk_core (3.569 ns) and
+pclk (3.516 ns) by these estimates. The balance stage pads pclk to within
+0.28 ns of clk_core's median (3.420 ns), and clk_core's own latest sink
+(a directory pipeline register) is 0.149 ns past its median. Both hold at
+ff_n40C_1v95 (1.443 and 1.322 ns). Hold buffers are all on paths within one
+domain.
+
+The starting utilization on ``3_3_place_gp`` fell from 46.92% to 45.59%, below
+the floorplan check's window of 46 to 50%, because the 2,928 synthesis
+buffers are no longer counted there. The outline is fixed at freeze and no
+cell is added to reach a size, so the rule stands open in
+``signoff/pending``.
+
+.. image:: fp_rc8.png
+
+6. RTL freeze 3: STATUS.protocol across a link reset
+====================================================
+
+Run 10d found that a link reset after an odd number of link-side protocol
+errors sets ``STATUS.protocol`` (``runs/10_bench_revision.rst`` section 9).
+The core side of the error toggle counted changes while its three-cycle
+arming shift register still held ``link_alive`` from before the reset, and
+the toggle cleared by the reset reached it within two cycles. Commit bb5ecf7
+gates the event with ``link_alive`` itself, which falls at once with the
+link reset, before the cleared toggle can pass its synchronizer.
+
+The ``link_reset`` run of the bench gained rounds of one, two and three
+undefined packets, each round followed by a link reset of 64 link cycles
+and then of the minimum 320 ns. After every packet the run checks
+``STATUS`` for exactly the protocol bit and the interrupt, and after every
+reset ``STATUS`` for exactly ``link_reset`` with the interrupt low. The
+first error of each later round follows a link reset, so an error on a link
+that is up again is checked too. On RTL freeze 2 the run fails as the probe
+did:
+
+.. code-block:: text
+
+   BENCH FAIL 172715.961 ns: link reset of 1038.6 ns after 1 protocol error(s): STATUS 5, expected 1 under f
+   BENCH FAIL 190843.961 ns: link reset of 1038.6 ns after 3 protocol error(s): STATUS 5, expected 1 under f
+   BENCH FAIL 8 checks failed in run link_reset
+
+On freeze 3 it passes, and a copy of the RTL with the event tied to 0 fails
+26 of its checks. ``signoff run signoff/cgw.toml --only
+lock,design,bench,coverage`` and ``--only mutants`` on freeze 3 gave the
+figures in the following table.
+
+========================  ===============  ===============
+Figure                    Freeze 2         Freeze 3
+========================  ===============  ===============
+Bench items               17 of 17         17 of 17
+Lines, branches           98.3%, 96.9%     98.27%, 96.94%
+Main bench alone          97.9%, 96.4%     97.9%, 96.4%
+Mutants, all modules      26 of 30         26 of 30
+Mutants, control logic    17 of 20         17 of 20
+========================  ===============  ===============
+
+The survivors are the same (7, 11, 16 and 26; 98, 108 and 109). Mutant 7
+leaves ``protocol_toggle`` unreset. On freeze 3 a link reset no longer
+shows at the ports through the toggle either way, since the core ignores
+the toggle while ``link_alive`` is low, so by reading the RTL no port test
+can tell the mutant apart; this was not proved formally. Two cases stay
+untested: a core reset after an odd number of link-side errors, where only
+the three-cycle arming keeps the cleared synchronizer from counting, and an
+error in the last link cycles before a link reset, which the specification
+leaves open. Gate-level simulation was not run on freeze 3.
