@@ -33,7 +33,17 @@ Run    Commit    Stage reached  WNS (ns)   TNS (ns)   Hold      Overflow  DRC   
 10e    341a918   tree           -0.639     -          +0.051    50,984    -            618,863    10_floorplan.rst
 10f    94ef4e4   global route   -3.922 (p) -          -         41,413    -            560,311    10_revised_netlist.rst
 10g    e75990a   tree           -0.551     -          +0.050    41,413    -            560,311    10_revised_netlist.rst
+11     87198a3   global route   -3.913 (p) -          -         10,973    -            -          11_abc_buffers.rst
+11rc8  87198a3   global route   -0.332     -          +0.049    22,268    -            591,928    11_abc_buffers.rst
 =====  ========  =============  =========  =========  ========  ========  ===========  =========  ==============================
+
+Run 11 is the probe of the synthesis buffers on rc7's netlist (variant rb,
+four threads) with the overflow of ``make judge``; the record gives the
+other probes of that run, all with more overflow. Run 11rc8 is the kept flow
+on RTL freeze 3 at eight threads. Its setup and hold are after the tree and
+its repair with placement estimates, its overflow is the flow's own global
+route with pin access (``make judge`` on its placement gave 8,462), and its
+area is cells and taps on ``3_place``.
 
 Run 10a synthesized the design with its hierarchy kept, before and after the
 table reads moved into read ports of the table, with ``scripts/unit_area.py``

@@ -10,17 +10,18 @@ sky130hd with OpenROAD-flow-scripts: 24 transaction-table entries, eight SRAM
 macros, clk_core 83.3 MHz, clk_link 62.5 MHz, pclk 25 MHz, functional and
 scan-shift modes, slow and fast corners.
 
-![The revised netlist placed on the cross floorplan (run 10f; cells grey, macros red, pins green)](runs/fp_cross_revised.png)
+![rc8 placed on the cross floorplan (run 11; cells grey, macros red, pins green)](runs/fp_rc8.png)
 
-**Status: not signed off.** The flow stops at global routing: the best
-placement of the revised netlist leaves 41,413 global-route overflow on
-met1 to met4 (run 10f), and detailed routing is started only without
-overflow. There is therefore no routed database at this commit, and every
-layout, timing and power figure below that needs one is open or comes from
-an earlier run on other RTL.
+**Status: not signed off.** The flow stops at global routing: the flow's own
+global route of rc8 leaves 22,268 overflow on met1 to met4 (run 11; 79,916
+for rc7), and detailed routing is started only without overflow. There is
+therefore no routed database at this commit, and every layout, timing and
+power figure below that needs one is open or comes from an earlier run on
+other RTL.
 
-RTL freeze 2 is at commit 1c26cca (`rtl/` unchanged since). Its changes, each
-with its reason and record, are listed in the following table.
+RTL freeze 3 is at commit bb5ecf7 (`rtl/` unchanged since). Its changes since
+run 09, each with its reason and record, are listed in the following table;
+freeze 2 (commit 1c26cca) held the first four.
 
 | Change | Reason | Record |
 |---|---|---|
@@ -28,12 +29,15 @@ with its reason and record, are listed in the following table.
 | A request with data that is answered RETRY releases its granule at once; only its header waits for response space | the two-home deadlock of specification section 17.4 | `runs/10_granule_resets.rst`, `runs/10_model_two_homes.rst` |
 | Each crossing reset joins its own domain's synchronized reset with its synchronized view of the other, after synchronization | overlapping resets (design review section 2) | `runs/10_granule_resets.rst` |
 | Each header lane's head register is clocked only for a valid load | head register loads (design review section 2) | `runs/10_granule_resets.rst` |
+| Link-side protocol events count only while `link_alive` is high (freeze 3) | a link reset after an odd number of protocol errors set `STATUS.protocol` (design review section 3) | `runs/11_abc_buffers.rst` section 6 |
 
 The floorplan is the cross arrangement of run 10e: directory rows at the
 north and south edges, each buffer pair split into a column at a side edge
 with a link channel across the die, and the logic in the cross between them.
 The die is 1,550 x 2,010 um, the core 1,546.3 x 2,004.6 um. Synthesis uses the
-stock ABC settings (38,022 cells, run 10f).
+stock ABC settings (37,590 cells, rc8), and the flow removes ABC's fanout
+buffers at the floorplan, so that placement repair buffers every net from its
+position (run 11).
 
 ## Targets
 
@@ -41,32 +45,33 @@ The following table gives each target of the specification against the latest
 measured figure and the run that made it. Figures that involve the SRAM timing
 views are estimates, since the views are typical only. Run 09's layout figures
 are on rc5, the RTL before freeze 2, with 184,430 shorts, and are kept only
-as the last routed measurement.
+as the last routed measurement. rc8 (run 11) is built from commit 87198a3's
+flow on freeze 3; its records are at commit 9e779d7.
 
 | Target | Limit | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| Testbench runs on the RTL | all pass | 17 of 17 bench items (12 runs, the bound bench's three runs and the two-gateway bench) | `signoff --only bench` on 1c26cca; CI on a clean clone of 9003803 | met |
-| Testbench runs on the netlists (gatesim) | all pass | not run on freeze 2 (needs a final netlist); 22 of 22 on rc5 (run 09) | - | open |
-| Core cycles per request | at most 2.0 | 2.000 over whole 48 ns periods; 2.005 at the link port, kept beside it | bench on 1c26cca (run 10d) | met |
-| Link cycles per granule, in / out | at most 4.0 | 4.000 / 4.000 | bench on 1c26cca | met |
-| Line and branch coverage | 90% | 97.9% of lines, 96.4% of branches by the main bench alone (98.2% / 97.0% with the extra benches before freeze 2) | `signoff --only coverage` on 1c26cca | met; in CI |
-| Mutants | 26 of 30, 17 of 20 in control | 26 of 30 and 17 of 20; each survivor with its test or the reason none reaches it in `runs/10_bench_revision.rst` section 8 | `signoff --only mutants` at 6073389 (bench of branch bench2, RTL freeze 2) | met |
-| Link reset after a protocol error | STATUS.protocol only on an error | set with no new error after an odd number of errors (probe run) | `runs/10_bench_revision.rst` section 9 | open: RTL fault, listed in `signoff/pending` |
-| Fixed latencies (allocate or RETRY in one cycle, directory write within six) | assertion | hold on freeze 2; each fires on its delayed RTL copy (`scripts/bench_faults.sh`) | run 10d | met |
+| Testbench runs on the RTL | all pass | 17 of 17 bench items (the 12 runs and five structural items; the bound and two-gateway benches run under coverage and mutants) | `signoff --only bench` on freeze 3 (run 11) | met |
+| Testbench runs on the netlists (gatesim) | all pass | not run on freeze 2 or 3 (needs a final netlist); 22 of 22 on rc5 (run 09) | - | open |
+| Core cycles per request | at most 2.0 | 2.000 over whole 48 ns periods; 2.005 at the link port, kept beside it | bench on freeze 3 (run 11) | met |
+| Link cycles per granule, in / out | at most 4.0 | 4.000 / 4.000 | bench on freeze 3 (run 11) | met |
+| Line and branch coverage | 90% | 98.27% of lines, 96.94% of branches; 97.9% / 96.4% by the main bench alone | `signoff --only coverage` on freeze 3 (run 11) | met; in CI |
+| Mutants | 26 of 30, 17 of 20 in control | 26 of 30 and 17 of 20; each survivor with its test or the reason none reaches it in `runs/10_bench_revision.rst` section 8 and `runs/11_abc_buffers.rst` section 6 | `signoff --only mutants` on freeze 3 (run 11) | met |
+| Link reset after a protocol error | STATUS.protocol only on an error | the `link_reset` run checks STATUS after one, two and three errors and link resets of 64 cycles and 320 ns; fails on freeze 2, passes on freeze 3 | bench on freeze 3 (run 11) | met |
+| Fixed latencies (allocate or RETRY in one cycle, directory write within six) | assertion | hold on freeze 2 and 3; each fires on its delayed RTL copy (`scripts/bench_faults.sh`, run on freeze 2) | runs 10d, 11 | met |
 | Two-home deadlock | no hang | the two-gateway bench passes on freeze 2 and hangs on the RTL before it; the two-home model fails the old rule and passes the new | runs 10c, 10d | met |
-| Synthesized cells | at most 76,000 | 38,014 | `signoff --only size` on the cross placement of run 10f | met |
-| Equivalence, structure, rtl | pass | not run on freeze 2 (need a final database); pass on rc5 (run 09) | - | open |
-| Starting utilization | 48% (window 46 to 50%) | 46.92% | own floorplan check on run 10f's cross placement | met |
-| Floorplan and scan rules | pass | macros at the edges, pins on their sides, clk_core on the edge nearest its registers, 8 chains of 1,301 to 1,304 flops, lockups, no segment ending on a first stage | `scripts/check_floorplan.py` on run 10f's cross placement | met |
-| Routing on met1 to met4 | no overflow, no DRC | global-route overflow 41,413 and 5.31 m of guides on the best placement (66,808 and 7.25 m in run 09); the centre column's met2 at up to 173% of its tracks; the flow's own route of its tree stops on 79,916 (GRT-0116) | run 10f (`make judge`) | open, three attempts in `runs/10_revised_netlist.rst` |
-| Insertion delay | at most 3.5 ns | clk_core 3.454, clk_link 3.350, pclk 3.326 ns at ss_100C_1v60 with placement estimates | own clock report on rc7's tree (run 10g, e75990a) | met as estimated; extracted figures need a route |
-| Skew within a domain | at most 0.6 ns | clk_core 0.367, clk_link 0.406, pclk 0.151 ns at ss_100C_1v60 with placement estimates | own clock report on rc7's tree (run 10g, e75990a) | met as estimated |
-| Trees within 0.3 ns of each other in shift | 0.3 ns | register medians 3.363, 3.111, 3.124 ns | `flow/tree_balance.tcl` on rc7's tree (run 10g, e75990a) | met as estimated |
-| Hold buffers | under 8% of cell area | 0.45% (282 buffers, all within one domain) | own hold report on rc7's tree (run 10g, e75990a, estimates) | met as estimated |
-| Setup, ss_100C_1v60 | slack at least 0 | -0.551 ns after the tree and its repair (placement estimates) | rc7's tree (run 10g, e75990a) | open |
-| Hold, every corner | slack at least 0 | +0.050 ns after the tree (placement estimates); shift mode's functional D-pin checks are now cut under scan_en (commit 18470e8) | run 10f's tree | open until routed |
-| DRC, LVS, antennas, electrical, clock slew, port skew | clean | not reached at freeze 2; run 09 on rc5: DRC 77,246, 589 LVS shorts, 1,054 antenna nets | - | open |
-| Power, static IR drop | IR at most 3% | not reached at freeze 2; 129.7 mW and 0.19% on rc5 (run 09, estimates) | - | open |
+| Synthesized cells | at most 76,000 | 37,590 | rc8's synthesis (run 11) | met |
+| Equivalence, structure, rtl | pass | not run on freeze 2 or 3 (need a final database); pass on rc5 (run 09) | - | open |
+| Starting utilization | 48% (window 46 to 50%) | 45.59% on `3_3_place_gp`; the synthesis buffers that the flow now removes no longer count (46.92% with them, run 10g); the outline is fixed at freeze | own floorplan check on rc8 (run 11) | open, in `signoff/pending` |
+| Floorplan and scan rules | pass | macros at the edges, pins on their sides, clk_core on the edge nearest its registers, 8 chains of 1,301 to 1,304 flops, lockups, no segment ending on a first stage | `scripts/check_floorplan.py` on rc8's placement (run 11) | met |
+| Routing on met1 to met4 | no overflow, no DRC | the flow's global route of rc8 stops on 22,268 overflow with 5.37 m of wire (GRT-0116); `make judge` on its placement 8,462 and 4.59 m of guides, the centre column's met2 at up to 122% of its tracks; 79,916 for rc7 and 66,808 in run 09 | rc8 (run 11) | open; attempts in `runs/10_revised_netlist.rst` section 4 and `runs/11_abc_buffers.rst` section 3 |
+| Insertion delay | at most 3.5 ns | clk_core 3.569, clk_link 3.455, pclk 3.516 ns at ss_100C_1v60 with placement estimates; all under 1.45 ns at ff_n40C_1v95 | own clock report on rc8's tree (run 11) | open: clk_core and pclk over by estimate |
+| Skew within a domain | at most 0.6 ns | clk_core 0.457, clk_link 0.464, pclk 0.176 ns at ss_100C_1v60 with placement estimates | own clock report on rc8's tree (run 11) | met as estimated |
+| Trees within 0.3 ns of each other in shift | 0.3 ns | register medians 3.420, 3.172, 3.281 ns | `flow/tree_balance.tcl` on rc8's tree (run 11) | met as estimated |
+| Hold buffers | under 8% of cell area | 0.43% (268 buffers, all within one domain) | own hold report on rc8's tree (run 11, estimates) | met as estimated |
+| Setup, ss_100C_1v60 | slack at least 0 | -0.332 ns after the tree and its repair (placement estimates) | rc8's tree (run 11) | open |
+| Hold, every corner | slack at least 0 | +0.049 ns after the tree (placement estimates); shift mode's functional D-pin checks are cut under scan_en (commit 18470e8) | rc8's tree (run 11) | open until routed |
+| DRC, LVS, antennas, electrical, clock slew, port skew | clean | not reached at freeze 2 or 3; run 09 on rc5: DRC 77,246, 589 LVS shorts, 1,054 antenna nets | - | open |
+| Power, static IR drop | IR at most 3% | not reached at freeze 2 or 3; 129.7 mW and 0.19% on rc5 (run 09, estimates) | - | open |
 | GDS and hand-off views | written, checked | `make handoff` writes and checks every view; tested on a placed CI database only (`doc/integration.rst`) | handoff scripts | open (no release database) |
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
@@ -109,10 +114,10 @@ change documents and the tree stage, which CI does not run.
   arrays in `cgw_dir_pipe.sv` and `cgw_txn_table.sv`), so the four-state reset
   simulation runs on the RTL as Yosys elaborates it, where an unknown condition
   gives an unknown result rather than the else branch.
-- The clock and hold reports have run on freeze 2 only with placement
-  estimates of wire RC (run 10f's tree). The scan shift and reset simulations
-  on a final netlist, and the own checks on sign-off's parasitics, last ran
-  on rc5 (run 09), before freeze 2.
+- The clock and hold reports have run on freeze 3 only with placement
+  estimates of wire RC (rc8's tree, run 11). The scan shift and reset
+  simulations on a final netlist, and the own checks on sign-off's
+  parasitics, last ran on rc5 (run 09), before freeze 2.
 - `runs/signoff.csv` holds the figures of run 09's whole run, written by
   `signoff run --record`, on rc5.
 - `make signoff` stops at global routing on this commit (GRT overflow), so it
@@ -129,10 +134,11 @@ change documents and the tree stage, which CI does not run.
 | Target | Does |
 |---|---|
 | `make synth floorplan place cts route final` | each flow stage from the saved database of the one before (`VARIANT=` selects the build) |
+| `make grt` | the flow's own global route of a tree database, which stops on overflow |
 | `make ci` | the CI test command above |
 | `make judge` | global route of a placed database (`VARIANT=`) against the wire budget, with `scripts/route_demand.py` |
 | `make eco` | repair on a routed database (`ECO_FROM=`) with sign-off's SPEF, then the flow's final report and GDS in the variant `ECO_FROM_eco` |
-| `make signoff` | the flow of rc7 from a clean checkout, sign-off's extraction, `make eco`, `signoff run` on rc7_eco, and every own check on sign-off's parasitics; fails if either fails |
+| `make signoff` | the flow of rc8 from a clean checkout, sign-off's extraction, `make eco`, `signoff run` on rc8_eco, and every own check on sign-off's parasitics; fails if either fails |
 | `make handoff` | GDS, abstract LEF, a Liberty view per mode and corner (each in its own session), netlists with and without fill, taps and power pins, sign-off's SPEF per corner, the SDC of both modes, the scan description and a manifest under `build/handoff`, each checked (`doc/integration.rst`) |
 | `make own-signoff`, `make own-faults` | own checks on the final database, and each own check on its bad input |
 | `make model` | the Murphi protocol models (two of them with two homes) and their fault variants |
