@@ -247,9 +247,10 @@ in the following table.
      - high
      - Wire budget judged at global routing (``make judge``,
        ``scripts/route_demand.py``), every macro at a die edge (cross
-       floorplan), fewer cells.
-     - Runs 10e and 10f. Open: the best placement leaves 41,413 overflow and
-       5.31 m of guides, the table's own nets filling the centre column.
+       floorplan), fewer cells, synthesis buffers removed.
+     - Runs 10e, 10f and 11. Open: the flow's global route of rc8 leaves
+       22,268 overflow (8,462 and 4.59 m of guides at ``make judge``), the
+       table's own nets filling the centre column.
    * - PF-2
      - Every table reader selected from the whole entry bus.
      - high

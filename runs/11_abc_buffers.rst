@@ -57,6 +57,8 @@ r1: table read ports as multiplexers on the entry number    43,439    5.569    9
 rb: synthesis buffers removed at the floorplan              10,973    4.571    84 / 129 / 113 / 98
 rb with placement density 0.70                              12,528    4.406    88 / 140 / 115 / 104
 rb with placement density 0.55                              14,382    4.897    82 / 119 / 110 / 98
+rb's netlist (rc8), table fenced in the whole column       29,818    5.176    - / 125 / - / -
+rb's netlist (rc8), 50% partial blockage, column east half  18,127    5.035    - / 111 / - / -
 ==========================================================  ========  =======  =========================
 
 The fences (``flow/table_region.tcl``) hold the table's cells in a region
@@ -69,13 +71,18 @@ worse than the free placement. The entry arrays (``flow/table_array.tcl``)
 hold each entry's 132 registers in a stripe of their own, in one field
 order, while the placer runs. The logic between the registers then has to
 reach both an entry's stripe and a field's row, and the wire grew. Probe r1
-(RTL copy, not kept) turned each reader's one-hot pick into an entry number
-inside the table and selected by multiplexer: the table grew from 19,927 to
-24,625 cells and the overflow rose. These probes stay in the flow behind
-their variables, off unless set.
+(an RTL copy on a branch of its own, not kept) turned each reader's one-hot
+pick into an entry number inside the table and selected by multiplexer: the
+table grew from 19,927 to 24,625 cells and the overflow rose. These probes
+stay in the flow behind their variables, off unless set. The last two rows
+repeat two of them on rb's netlist, since removing the synthesis buffers
+changed the wiring they act on; both were worse than rb (10,973).
 
 Synthesis of the table alone (Yosys and ABC at tt_025C_1v80, no scan) gave
-the cost of its parts by removing each from a copy of the RTL:
+the cost of its parts by removing each from a copy of the RTL
+(``scripts/table_variants.py --synthesize``, which writes the copies under
+``build/``; its ``read_index`` copy, a rewrite of r1's change, gives 21,622
+cells):
 
 =========================================  ======  ===========
 Table variant                              Cells   Area (um2)
@@ -91,6 +98,28 @@ to-send kept as a sent vector              18,033  168,019
 The read ports take 22% of the table's cells and the to-send vectors 16%.
 Holding sent bits in place of to-send bits saves 2%, so no RTL change was
 made from this table.
+
+Two of these copies were also taken through the kept flow (synthesis
+buffers removed) to ``make judge`` at four threads, against rb (10,973):
+
+=====================================  ========  =======  =============  ==============
+Copy of the RTL                        Overflow  Guides   Worst met2     Table cells
+=====================================  ========  =======  =============  ==============
+rb (as frozen)                         10,973    4.571    129%           19,927
+table read ports removed               571       3.466    108%           14,442
+to-send vectors removed                5,683     4.141    122%           -
+=====================================  ========  =======  =============  ==============
+
+The synthesis keeps the hierarchy, so the readers kept their own logic
+(ACE-Lite master 2,814 cells, response builder 1,921) and the difference is
+the table's four read ports alone. They account for 1.1 m of guides and
+nearly all of the overflow that is left. Neither copy is a working design:
+they measure where the next change must go, which is a cheaper way for the
+readers to get entry fields than four 24-way selections spread over the
+table (for example one line port shared by the response and intervention
+headers, whose link takes at most one header per link cycle, or a compact
+copy of the lines beside the readers). That change was not made in this
+run.
 
 4. Cause and fix
 ================
@@ -225,4 +254,16 @@ can tell the mutant apart; this was not proved formally. Two cases stay
 untested: a core reset after an odd number of link-side errors, where only
 the three-cycle arming keeps the cleared synchronizer from counting, and an
 error in the last link cycles before a link reset, which the specification
-leaves open. Gate-level simulation was not run on freeze 3.
+leaves open. ``scripts/bench_faults.sh`` passes on freeze 3 (each bound
+check fires on its delayed copy). Gate-level simulation was not run on
+freeze 3.
+
+7. Continuous integration
+=========================
+
+A clean clone of commit 9e779d7 ran ``.ci/run`` with an empty HOME in 49 min
+48 s and passed: bench 17 of 17, coverage, mutants, the placement checks,
+sign-off's early checks on the placed database (placement, constrained,
+exceptions, sdc) and the own floorplan and scan rules, with the starting
+utilization OPEN as listed. Flow probes of up to eight threads ran beside it,
+so the time is longer than on a quiet machine (34 min in run 10g).

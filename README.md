@@ -57,7 +57,7 @@ flow on freeze 3; its records are at commit 9e779d7.
 | Line and branch coverage | 90% | 98.27% of lines, 96.94% of branches; 97.9% / 96.4% by the main bench alone | `signoff --only coverage` on freeze 3 (run 11) | met; in CI |
 | Mutants | 26 of 30, 17 of 20 in control | 26 of 30 and 17 of 20; each survivor with its test or the reason none reaches it in `runs/10_bench_revision.rst` section 8 and `runs/11_abc_buffers.rst` section 6 | `signoff --only mutants` on freeze 3 (run 11) | met |
 | Link reset after a protocol error | STATUS.protocol only on an error | the `link_reset` run checks STATUS after one, two and three errors and link resets of 64 cycles and 320 ns; fails on freeze 2, passes on freeze 3 | bench on freeze 3 (run 11) | met |
-| Fixed latencies (allocate or RETRY in one cycle, directory write within six) | assertion | hold on freeze 2 and 3; each fires on its delayed RTL copy (`scripts/bench_faults.sh`, run on freeze 2) | runs 10d, 11 | met |
+| Fixed latencies (allocate or RETRY in one cycle, directory write within six) | assertion | hold on freeze 2 and 3; each fires on its delayed RTL copy (`scripts/bench_faults.sh` passes on freeze 3) | runs 10d, 11 | met |
 | Two-home deadlock | no hang | the two-gateway bench passes on freeze 2 and hangs on the RTL before it; the two-home model fails the old rule and passes the new | runs 10c, 10d | met |
 | Synthesized cells | at most 76,000 | 37,590 | rc8's synthesis (run 11) | met |
 | Equivalence, structure, rtl | pass | not run on freeze 2 or 3 (need a final database); pass on rc5 (run 09) | - | open |
@@ -104,9 +104,11 @@ CI runs `.ci/run`, which runs `make ci`:
    orientations, routing layers, scan chains).
 
 Open items stand in `signoff/pending` with their figures; a check whose every
-failing item is listed there reports OPEN. On this machine, a clean clone of commit
-9003803 ran `.ci/run` in 34 minutes with an empty HOME and passed; later commits
-change documents and the tree stage, which CI does not run.
+failing item is listed there reports OPEN (the starting utilization is one). On
+this machine, a clean clone of commit 9e779d7 ran `.ci/run` in 50 minutes with
+an empty HOME and passed, while flow runs of up to eight threads shared the
+machine (34 minutes for commit 9003803 on a quiet machine); later commits
+change documents and a probe script that CI does not run.
 
 ## Known limits of the checks
 
