@@ -203,6 +203,23 @@ buffers are no longer counted there. The outline is fixed at freeze and no
 cell is added to reach a size, so the rule stands open in
 ``signoff/pending``.
 
+The worst paths of rc8's tree database by ``scripts/timing_paths.py``
+(placement estimates, three per kind, mode and corner) include the
+following lines:
+
+.. code-block:: text
+
+   mode   corner        check    slack  startpoint                                   endpoint
+   func   ss_100C_1v60  setup   -0.332  u_core/u_decoder/response_kind[6]$_DFFE_PP_/Q  u_core/ev_protocol$_DFF_PN0_/D
+   func   ss_100C_1v60  setup   -0.181  u_out_int_lane/u_commit_sync/q[2]$_DFF_PN0_/Q  u_out_int_lane/entry[3][25]$_DFFE_PP_/DE
+   func   ff_n40C_1v95  hold     0.046  ace_bid[2]                                   u_core/u_ace_master/write_done_id[2]$_DFFE_PP_/D
+   shift  tt_025C_1v80  hold    -0.011  scan_in[0]                                   u_core_reset/stage1$_DFF_PN0_/SCD
+   shift  ff_n40C_1v95  hold    -0.041  scan_in[0]                                   u_core_reset/stage1$_DFF_PN0_/SCD
+
+Shift mode misses hold by 0.041 ns at ff_n40C_1v95 on the path from
+``scan_in[0]`` to the first flop of chain 0, a port path that the tree
+stage's repair left as it was. It stands open with the other timing items.
+
 .. image:: fp_rc8.png
 
 6. RTL freeze 3: STATUS.protocol across a link reset

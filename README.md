@@ -69,7 +69,7 @@ flow on freeze 3; its records are at commit 9e779d7.
 | Trees within 0.3 ns of each other in shift | 0.3 ns | register medians 3.420, 3.172, 3.281 ns | `flow/tree_balance.tcl` on rc8's tree (run 11) | met as estimated |
 | Hold buffers | under 8% of cell area | 0.43% (268 buffers, all within one domain) | own hold report on rc8's tree (run 11, estimates) | met as estimated |
 | Setup, ss_100C_1v60 | slack at least 0 | -0.332 ns after the tree and its repair (placement estimates) | rc8's tree (run 11) | open |
-| Hold, every corner | slack at least 0 | +0.049 ns after the tree (placement estimates); shift mode's functional D-pin checks are cut under scan_en (commit 18470e8) | rc8's tree (run 11) | open until routed |
+| Hold, every corner | slack at least 0 | func +0.049 ns after the tree; shift -0.041 ns at ff_n40C_1v95 from `scan_in[0]` to chain 0's first flop (placement estimates); shift mode's functional D-pin checks are cut under scan_en (commit 18470e8) | rc8's tree (run 11, `scripts/timing_paths.py`) | open |
 | DRC, LVS, antennas, electrical, clock slew, port skew | clean | not reached at freeze 2 or 3; run 09 on rc5: DRC 77,246, 589 LVS shorts, 1,054 antenna nets | - | open |
 | Power, static IR drop | IR at most 3% | not reached at freeze 2 or 3; 129.7 mW and 0.19% on rc5 (run 09, estimates) | - | open |
 | GDS and hand-off views | written, checked | `make handoff` writes and checks every view; tested on a placed CI database only (`doc/integration.rst`) | handoff scripts | open (no release database) |
