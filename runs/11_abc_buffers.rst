@@ -99,21 +99,27 @@ The read ports take 22% of the table's cells and the to-send vectors 16%.
 Holding sent bits in place of to-send bits saves 2%, so no RTL change was
 made from this table.
 
-Two of these copies were also taken through the kept flow (synthesis
-buffers removed) to ``make judge`` at four threads, against rb (10,973):
+Four such copies were also taken through the kept flow (synthesis buffers
+removed) to ``make judge`` at four threads, against rb (10,973). Each cut
+output reads as zero, so these copies measure cost and are not designs:
 
 =====================================  ========  =======  =============  ==============
 Copy of the RTL                        Overflow  Guides   Worst met2     Table cells
 =====================================  ========  =======  =============  ==============
 rb (as frozen)                         10,973    4.571    129%           19,927
 table read ports removed               571       3.466    108%           14,442
+response and intervention lines cut    5,406     4.383    114%           18,319
+AR and write lines cut                 4,330     4.412    116%           18,451
 to-send vectors removed                5,683     4.141    122%           -
 =====================================  ========  =======  =============  ==============
 
 The synthesis keeps the hierarchy, so the readers kept their own logic
 (ACE-Lite master 2,814 cells, response builder 1,921) and the difference is
 the table's four read ports alone. They account for 1.1 m of guides and
-nearly all of the overflow that is left. Neither copy is a working design:
+nearly all of the overflow that is left. The four copies of the line that the
+ports return cost the most: cutting either pair of them (``response_lines``
+or ``memory_lines``) halves the overflow, although each pair is only 58 of
+the ports' 155 bits. Neither copy is a working design:
 they measure where the next change must go, which is a cheaper way for the
 readers to get entry fields than four 24-way selections spread over the
 table (for example one line port shared by the response and intervention

@@ -134,8 +134,27 @@ def read_index(text):
     return cut(text, "  // Response builder\n  always_comb begin", "  // A RETRY choice holds no entry", responses)
 
 
+def response_lines(text):
+    for name in ["choice_line", "int_line"]:
+        pattern = re.compile(rf"^      {name}\s*=\s*{name}\s*\|.*$\n", re.M)
+        if not pattern.search(text):
+            raise ValueError(f"response_lines: {name} selection not found")
+        text = pattern.sub("", text)
+    return text
+
+
+def memory_lines(text):
+    for name in ["ar_pick_line", "write_pick_line"]:
+        pattern = re.compile(rf"^      {name}\s*=\s*{name}\s*\|.*$\n", re.M)
+        if not pattern.search(text):
+            raise ValueError(f"memory_lines: {name} selection not found")
+        text = pattern.sub("", text)
+    return text
+
+
 VARIANTS = {"read_ports": read_ports, "to_send": to_send, "line_compare": line_compare,
-            "victim_line": victim_line, "sent_vector": sent_vector, "read_index": read_index}
+            "victim_line": victim_line, "sent_vector": sent_vector, "read_index": read_index,
+            "response_lines": response_lines, "memory_lines": memory_lines}
 
 
 def synthesize(folder, liberty):
