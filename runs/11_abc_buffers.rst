@@ -289,4 +289,6 @@ A clean clone of commit 9e779d7 ran ``.ci/run`` with an empty HOME in 49 min
 sign-off's early checks on the placed database (placement, constrained,
 exceptions, sdc) and the own floorplan and scan rules, with the starting
 utilization OPEN as listed. Flow probes of up to eight threads ran beside it,
-so the time is longer than on a quiet machine (34 min in run 10g).
+so the time is longer than on a quiet machine (34 min in run 10g). A clean
+clone of commit a1468e3, the last one that changes a script, ran it again
+with only PATH and HOME set in 41 min 35 s and passed the same way.

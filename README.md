@@ -105,10 +105,9 @@ CI runs `.ci/run`, which runs `make ci`:
 
 Open items stand in `signoff/pending` with their figures; a check whose every
 failing item is listed there reports OPEN (the starting utilization is one). On
-this machine, a clean clone of commit 9e779d7 ran `.ci/run` in 50 minutes with
-an empty HOME and passed, while flow runs of up to eight threads shared the
-machine (34 minutes for commit 9003803 on a quiet machine); later commits
-change documents and a probe script that CI does not run.
+this machine, a clean clone of commit a1468e3 ran `.ci/run` in 42 minutes with
+an empty HOME and passed (50 minutes for 9e779d7 while flow runs shared the
+machine); later commits change documents only.
 
 ## Known limits of the checks
 
