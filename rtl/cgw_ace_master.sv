@@ -23,11 +23,11 @@ module cgw_ace_master #(
   // table read ports
   output logic [TABLE_DEPTH-1:0]          ar_pick,
   output logic                            ar_push,
-  input  logic [26:0]                     ar_pick_line,
   output logic [TABLE_DEPTH-1:0]          write_pick,
   output logic                            write_start,
-  input  logic [26:0]                     write_pick_line,
   input  logic [5:0]                      write_pick_slot,
+  output logic [TABLE_DEPTH-1:0]          master_line_pick,
+  input  logic [26:0]                     master_line,
 
   // granule order for DATA_ONLY responses
   output logic                            data_head_valid,
@@ -189,7 +189,10 @@ module cgw_ace_master #(
 
   assign ar_pick_valid = |ar_candidate;
   assign ar_pick_inval = |(ar_pick & inval_request);
-  assign ar_push       = ar_pick_valid & ar_in_ready;
+  // AR and AW share the table's line port. A write start takes it, since a
+  // write starts at most once per four-beat burst, and the AR push waits
+  // that one cycle.
+  assign ar_push       = ar_pick_valid & ar_in_ready & ~write_start;
   assign read_issue    = ar_push & ~ar_pick_inval;
 
   always_ff @(posedge clk) begin
@@ -228,7 +231,7 @@ module cgw_ace_master #(
     end else begin
       if (ar_head_load) begin
         ar_head_valid <= ar_tail_valid | ar_push;
-        ar_head_line  <= ar_tail_valid ? ar_tail_line : ar_pick_line;
+        ar_head_line  <= ar_tail_valid ? ar_tail_line : master_line;
         ar_head_inval <= ar_tail_valid ? ar_tail_inval : ar_pick_inval;
         ace_arid      <= ar_tail_valid ? ar_tail_id : ar_new_id;
       end
@@ -242,7 +245,7 @@ module cgw_ace_master #(
 
   always_ff @(posedge clk) begin
     if (ar_head_valid & ar_push) begin
-      ar_tail_line  <= ar_pick_line;
+      ar_tail_line  <= master_line;
       ar_tail_inval <= ar_pick_inval;
       ar_tail_id    <= ar_new_id;
     end
@@ -361,6 +364,10 @@ module cgw_ace_master #(
 
   assign write_start = ~write_busy & (|write_request) & aw_in_ready;
 
+  // The table's line port reads the write's entry in a start cycle and the
+  // AR pick's entry otherwise.
+  assign master_line_pick = write_start ? write_pick : ar_pick;
+
   // --------------------------------------------------------------------------
   // AW output stage
   // --------------------------------------------------------------------------
@@ -385,7 +392,7 @@ module cgw_ace_master #(
     end else begin
       if (aw_head_load) begin
         aw_head_valid <= aw_tail_valid | write_start;
-        aw_head_line  <= aw_tail_valid ? aw_tail_line : write_pick_line;
+        aw_head_line  <= aw_tail_valid ? aw_tail_line : master_line;
         ace_awid      <= aw_tail_valid ? aw_tail_id : 6'(write_pick_index);
       end
       if (aw_pop) begin
@@ -398,7 +405,7 @@ module cgw_ace_master #(
 
   always_ff @(posedge clk) begin
     if (aw_head_valid & write_start) begin
-      aw_tail_line <= write_pick_line;
+      aw_tail_line <= master_line;
       aw_tail_id   <= 6'(write_pick_index);
     end
   end

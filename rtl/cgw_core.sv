@@ -246,17 +246,16 @@ module cgw_core #(
   logic [5:0]              open_entries;
   logic [TABLE_DEPTH-1:0]  ar_pick;
   logic                    ar_push;
-  logic [26:0]             ar_pick_line;
   logic [TABLE_DEPTH-1:0]  write_pick;
   logic                    write_start;
-  logic [26:0]             write_pick_line;
   logic [5:0]              write_pick_slot;
+  logic [TABLE_DEPTH-1:0]  master_line_pick;
+  logic [26:0]             master_line;
   logic [TABLE_DEPTH-1:0]  choice_entry;
   logic                    choice_join;
   logic                    rsp_push;
   logic [3:0]              choice_pe;
   logic [7:0]              choice_tid;
-  logic [28:0]             choice_line;
   logic [TABLE_DEPTH-1:0]  int_entry;
   logic                    int_push;
   logic [15:0]             int_sent_pe;
@@ -264,7 +263,8 @@ module cgw_core #(
   logic [1:0]              int_type;
   logic [3:0]              int_sec_pe;
   logic [GEN_WIDTH-1:0]    int_gen;
-  logic [28:0]             int_line;
+  logic [TABLE_DEPTH-1:0]  header_line_pick;
+  logic [28:0]             header_line;
 
   logic                    data_head_valid;
   logic [INDEX_WIDTH-1:0]  data_head_entry;
@@ -429,17 +429,16 @@ module cgw_core #(
     .open_entries       (open_entries),
     .ar_pick            (ar_pick),
     .ar_push            (ar_push),
-    .ar_pick_line       (ar_pick_line),
     .write_pick         (write_pick),
     .write_start        (write_start),
-    .write_pick_line    (write_pick_line),
     .write_pick_slot    (write_pick_slot),
+    .master_line_pick   (master_line_pick),
+    .master_line        (master_line),
     .choice_entry       (choice_entry),
     .choice_join        (choice_join),
     .rsp_push           (rsp_push),
     .choice_pe          (choice_pe),
     .choice_tid         (choice_tid),
-    .choice_line        (choice_line),
     .int_entry          (int_entry),
     .int_push           (int_push),
     .int_sent_pe        (int_sent_pe),
@@ -447,7 +446,8 @@ module cgw_core #(
     .int_type           (int_type),
     .int_sec_pe         (int_sec_pe),
     .int_gen            (int_gen),
-    .int_line           (int_line)
+    .header_line_pick   (header_line_pick),
+    .header_line        (header_line)
   );
 
   // --------------------------------------------------------------------------
@@ -525,11 +525,11 @@ module cgw_core #(
     .write_done_id           (write_done_id),
     .ar_pick                 (ar_pick),
     .ar_push                 (ar_push),
-    .ar_pick_line            (ar_pick_line),
     .write_pick              (write_pick),
     .write_start             (write_start),
-    .write_pick_line         (write_pick_line),
     .write_pick_slot         (write_pick_slot),
+    .master_line_pick        (master_line_pick),
+    .master_line             (master_line),
     .data_head_valid         (data_head_valid),
     .data_head_entry         (data_head_entry),
     .data_head_pop           (data_head_pop),
@@ -611,7 +611,6 @@ module cgw_core #(
     .rsp_push         (rsp_push),
     .choice_pe        (choice_pe),
     .choice_tid       (choice_tid),
-    .choice_line      (choice_line),
     .int_entry        (int_entry),
     .int_push         (int_push),
     .int_sent_pe      (int_sent_pe),
@@ -619,7 +618,8 @@ module cgw_core #(
     .int_type         (int_type),
     .int_sec_pe       (int_sec_pe),
     .int_gen          (int_gen),
-    .int_line         (int_line),
+    .header_line_pick (header_line_pick),
+    .header_line      (header_line),
     .data_head_valid  (data_head_valid),
     .data_head_entry  (data_head_entry),
     .data_head_pop    (data_head_pop),

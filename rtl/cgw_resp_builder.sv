@@ -38,7 +38,6 @@ module cgw_resp_builder #(
   output logic                                   rsp_push,
   input  logic [3:0]                             choice_pe,
   input  logic [7:0]                             choice_tid,
-  input  logic [28:0]                            choice_line,
 
   // table intervention read port
   output logic [TABLE_DEPTH-1:0]                 int_entry,
@@ -48,7 +47,10 @@ module cgw_resp_builder #(
   input  logic [1:0]                             int_type,
   input  logic [3:0]                             int_sec_pe,
   input  logic [GEN_WIDTH-1:0]                   int_gen,
-  input  logic [28:0]                            int_line,
+
+  // table line port, shared by the response and intervention headers
+  output logic [TABLE_DEPTH-1:0]                 header_line_pick,
+  input  logic [28:0]                            header_line,
 
   // granule order
   input  logic                                   data_head_valid,
@@ -177,7 +179,34 @@ module cgw_resp_builder #(
   logic                   pick_join;
   logic                   rsp_in_ready;
 
-  assign choice_move    = choice_valid & rsp_in_ready;
+  // The response and intervention headers share one table line port. A
+  // RETRY response carries its own line and needs no port. When both
+  // headers could move in one cycle they take the port in turn; the turn
+  // is decided from registered state only, so that the port's pick does
+  // not wait on the table's reads.
+  logic                   int_entry_valid;
+  logic                   int_in_ready;
+  logic                   int_turn;
+  logic                   rsp_wants_line;
+  logic                   int_wants_line;
+  logic                   rsp_takes_line;
+
+  assign rsp_wants_line   = choice_valid & (choice_kind != KIND_RETRY) & rsp_in_ready;
+  assign int_wants_line   = int_entry_valid & int_in_ready;
+  assign rsp_takes_line   = rsp_wants_line & ~(int_wants_line & int_turn);
+  assign header_line_pick = rsp_takes_line ? choice_entry : int_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      int_turn <= 1'b0;
+    end else if (rsp_takes_line & int_wants_line) begin
+      int_turn <= 1'b1;
+    end else if (int_wants_line) begin
+      int_turn <= 1'b0;
+    end
+  end
+
+  assign choice_move    = choice_valid & rsp_in_ready & ((choice_kind == KIND_RETRY) | rsp_takes_line);
   assign choice_open    = ~choice_valid | choice_move;
   assign held_entry     = choice_valid ? choice_entry : '0;
   assign done_candidate = done_ready & ~held_entry;
@@ -246,7 +275,7 @@ module cgw_resp_builder #(
   always_comb begin
     pick_dst  = choice_pe;
     pick_tid  = choice_tid;
-    pick_line = choice_line;
+    pick_line = header_line;
     if (choice_kind == KIND_RETRY) begin
       pick_dst  = retry_head[40:37];
       pick_tid  = retry_head[36:29];
@@ -309,7 +338,6 @@ module cgw_resp_builder #(
   // Intervention entry choice
   // --------------------------------------------------------------------------
   logic [TABLE_DEPTH-1:0] int_entry_pick;
-  logic                   int_entry_valid;
   logic                   int_entry_take;
 
   always_comb begin
@@ -339,7 +367,6 @@ module cgw_resp_builder #(
   logic [3:0]             int_pe;
   logic [INDEX_WIDTH-1:0] int_index;
   logic [7:0]             int_code;
-  logic                   int_in_ready;
   logic [63:0]            int_new;
 
   always_comb begin
@@ -370,10 +397,10 @@ module cgw_resp_builder #(
     endcase
   end
 
-  assign int_push       = int_entry_valid & (int_mask != 16'd0) & int_in_ready;
+  assign int_push       = int_entry_valid & (int_mask != 16'd0) & int_in_ready & ~rsp_takes_line;
   assign int_entry_take = int_push | (int_mask == 16'd0);
   assign int_sent_pe    = int_pe_onehot;
-  assign int_new        = {int_code, cfg_home_pe, int_pe, int_sec_pe, int_gen, int_index, 7'd0, int_line};
+  assign int_new        = {int_code, cfg_home_pe, int_pe, int_sec_pe, int_gen, int_index, 7'd0, header_line};
 
   // --------------------------------------------------------------------------
   // Intervention output stage

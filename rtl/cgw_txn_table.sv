@@ -98,13 +98,15 @@ module cgw_txn_table #(
   // AR read port
   input  logic [TABLE_DEPTH-1:0]                 ar_pick,
   input  logic                                   ar_push,
-  output logic [26:0]                            ar_pick_line,
 
   // write read port
   input  logic [TABLE_DEPTH-1:0]                 write_pick,
   input  logic                                   write_start,
-  output logic [26:0]                            write_pick_line,
   output logic [5:0]                             write_pick_slot,
+
+  // ACE-Lite master's line port, shared by AR and AW (one of the two per cycle)
+  input  logic [TABLE_DEPTH-1:0]                 master_line_pick,
+  output logic [26:0]                            master_line,
 
   // response read port
   input  logic [TABLE_DEPTH-1:0]                 choice_entry,
@@ -112,7 +114,6 @@ module cgw_txn_table #(
   input  logic                                   rsp_push,
   output logic [3:0]                             choice_pe,
   output logic [7:0]                             choice_tid,
-  output logic [28:0]                            choice_line,
 
   // intervention read port
   input  logic [TABLE_DEPTH-1:0]                 int_entry,
@@ -121,8 +122,12 @@ module cgw_txn_table #(
   output logic [1:0]                             int_type,
   output logic [3:0]                             int_sec_pe,
   output logic [GEN_WIDTH-1:0]                   int_gen,
-  output logic [28:0]                            int_line,
-  input  logic [15:0]                            int_sent_pe
+  input  logic [15:0]                            int_sent_pe,
+
+  // Response builder's line port, shared by the response and intervention
+  // headers (one of the two per cycle)
+  input  logic [TABLE_DEPTH-1:0]                 header_line_pick,
+  output logic [28:0]                            header_line
 );
 
   // --------------------------------------------------------------------------
@@ -406,7 +411,11 @@ module cgw_txn_table #(
   // --------------------------------------------------------------------------
   // Each reader hands in its one-hot pick and gets back only the fields that
   // it uses. The pick qualified by the reader's push or start strobe also
-  // serves as its grant.
+  // serves as its grant. The entry lines, the widest field, leave the table
+  // through two ports only: one for the ACE-Lite master and one for the
+  // response builder, each shared by that reader's two header streams, since
+  // one line port per stream made the table's read wiring the largest route
+  // demand of the layout.
 
   // Directory way locks and occupancy
   always_comb begin
@@ -422,12 +431,10 @@ module cgw_txn_table #(
 
   // ACE-Lite master
   always_comb begin
-    ar_pick_line    = '0;
-    write_pick_line = '0;
+    master_line     = '0;
     write_pick_slot = '0;
     for (int e = 0; e < TABLE_DEPTH; e++) begin
-      ar_pick_line    = ar_pick_line    | (ar_pick[e] ? entry_line[e][26:0] : 27'd0);
-      write_pick_line = write_pick_line | (write_pick[e] ? entry_line[e][26:0] : 27'd0);
+      master_line     = master_line     | (master_line_pick[e] ? entry_line[e][26:0] : 27'd0);
       write_pick_slot = write_pick_slot | (write_pick[e] ? (join_write[e] ? entry_join_slot[e] : entry_data_slot[e]) : 6'd0);
     end
   end
@@ -440,21 +447,19 @@ module cgw_txn_table #(
   always_comb begin
     choice_pe   = '0;
     choice_tid  = '0;
-    choice_line = '0;
+    header_line = '0;
     int_mask    = '0;
     int_type    = '0;
     int_sec_pe  = '0;
     int_gen     = '0;
-    int_line    = '0;
     for (int e = 0; e < TABLE_DEPTH; e++) begin
       choice_pe   = choice_pe   | (choice_entry[e] ? (choice_join ? entry_join_pe[e] : entry_pe[e]) : 4'd0);
       choice_tid  = choice_tid  | (choice_entry[e] ? (choice_join ? entry_join_tid[e] : entry_tid[e]) : 8'd0);
-      choice_line = choice_line | (choice_entry[e] ? entry_line[e] : 29'd0);
+      header_line = header_line | (header_line_pick[e] ? entry_line[e] : 29'd0);
       int_mask    = int_mask    | (int_entry[e] ? entry_to_send[e] : 16'd0);
       int_type    = int_type    | (int_entry[e] ? entry_int_type[e] : 2'd0);
       int_sec_pe  = int_sec_pe  | (int_entry[e] ? entry_pe[e] : 4'd0);
       int_gen     = int_gen     | (int_entry[e] ? entry_gen[e] : GEN_WIDTH'(0));
-      int_line    = int_line    | (int_entry[e] ? entry_line[e] : 29'd0);
     end
   end
 
