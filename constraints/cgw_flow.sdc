@@ -20,3 +20,12 @@ set_false_path -from [get_ports scan_en]
 # which no placement can meet and which means nothing, so only their setup is
 # cut here.
 set_false_path -setup -from [get_ports scan_in*]
+
+# In shift mode the chains start in the core domain and scan_in is timed
+# against clk_core (cgw_shift.sdc). Under pclk here its hold to the chain
+# heads fell under the hold cut between pclk and clk_core, so the flow's hold
+# repair never saw it (run 11: -0.041 ns at ff_n40C_1v95 in shift, scan_in[0]
+# to u_core_reset/stage1). The flow therefore times the chain inputs against
+# clk_core as shift mode does; their setup stays cut as above.
+set_input_delay {*}$core_arrival -max 22.0 [get_ports scan_in*]
+set_input_delay {*}$core_arrival -min 0.0  [get_ports scan_in*]

@@ -97,7 +97,14 @@ set_output_delay {*}$core_arrival -min 0.0 $ace_outputs
 # APB slave and scan (pclk, south)
 # ----------------------------------------------------------------------------
 
-set apb_inputs  [get_ports -filter "direction == input"  {apb_* scan_*}]
+# The flow's own constraints time scan_in against clk_core, as shift mode
+# does (cgw_flow.sdc), and a port's input delay on a reference pin cannot be
+# replaced, so they leave scan_in out here. Sign-off reads the full list.
+if {[info exists ::cgw_flow_constraints] && $::cgw_flow_constraints} {
+    set apb_inputs [get_ports -filter "direction == input" {apb_* scan_en}]
+} else {
+    set apb_inputs [get_ports -filter "direction == input" {apb_* scan_*}]
+}
 set apb_outputs [get_ports -filter "direction == output" {apb_* scan_*}]
 set apb_arrival [at_mean_arrival pclk]
 
