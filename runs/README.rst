@@ -35,7 +35,17 @@ Run    Commit    Stage reached  WNS (ns)   TNS (ns)   Hold      Overflow  DRC   
 10g    e75990a   tree           -0.551     -          +0.050    41,413    -            560,311    10_revised_netlist.rst
 11     87198a3   global route   -3.913 (p) -          -         10,973    -            -          11_abc_buffers.rst
 11rc8  87198a3   global route   -0.332     -          +0.049    22,268    -            591,928    11_abc_buffers.rst
+12     e4c60a0   global route   -          -          -         3,037 (j) -            -          12_line_ports.rst
+12rc9  e4c60a0   global route   -0.382     -          +0.047    8,832     -            582,053    12_line_ports.rst
 =====  ========  =============  =========  =========  ========  ========  ===========  =========  ==============================
+
+Run 12 is RTL freeze 4 (two shared line ports of the table) with the
+flow's constraints timing the scan inputs against clk_core. Its row 12 gives
+``make judge`` on rc9's placement, marked (j); row 12rc9 is the kept flow at
+eight threads: setup and hold after the tree with placement estimates, the
+flow's own global route overflow (6,014 of it over the macros), and cells
+with taps on ``3_place``. The probes of the run (one line port, table
+padding, clock-gate clustering) are in its record.
 
 Run 11 is the probe of the synthesis buffers on rc7's netlist (variant rb,
 four threads) with the overflow of ``make judge``; the record gives the

@@ -10,18 +10,18 @@ sky130hd with OpenROAD-flow-scripts: 24 transaction-table entries, eight SRAM
 macros, clk_core 83.3 MHz, clk_link 62.5 MHz, pclk 25 MHz, functional and
 scan-shift modes, slow and fast corners.
 
-![rc8 placed on the cross floorplan (run 11; cells grey, macros red, pins green)](runs/fp_rc8.png)
+![rc9 placed on the cross floorplan (run 12; cells grey, macros red, pins green)](runs/fp_rc9.png)
 
 **Status: not signed off.** The flow stops at global routing: the flow's own
-global route of rc8 leaves 22,268 overflow on met1 to met4 (run 11; 79,916
-for rc7), and detailed routing is started only without overflow. There is
+global route of rc9 leaves 8,832 overflow on met1 to met4 (run 12; 22,268
+for rc8, 79,916 for rc7), and detailed routing is started only without overflow. There is
 therefore no routed database at this commit, and every layout, timing and
 power figure below that needs one is open or comes from an earlier run on
 other RTL.
 
-RTL freeze 3 is at commit bb5ecf7 (`rtl/` unchanged since). Its changes since
+RTL freeze 4 is at commit cf9a5a1 (`rtl/` unchanged since). Its changes since
 run 09, each with its reason and record, are listed in the following table;
-freeze 2 (commit 1c26cca) held the first four.
+freeze 2 (commit 1c26cca) held the first four, freeze 3 (bb5ecf7) the fifth.
 
 | Change | Reason | Record |
 |---|---|---|
@@ -30,12 +30,13 @@ freeze 2 (commit 1c26cca) held the first four.
 | Each crossing reset joins its own domain's synchronized reset with its synchronized view of the other, after synchronization | overlapping resets (design review section 2) | `runs/10_granule_resets.rst` |
 | Each header lane's head register is clocked only for a valid load | head register loads (design review section 2) | `runs/10_granule_resets.rst` |
 | Link-side protocol events count only while `link_alive` is high (freeze 3) | a link reset after an odd number of protocol errors set `STATUS.protocol` (design review section 3) | `runs/11_abc_buffers.rst` section 6 |
+| The table's entry lines leave through two shared ports, AR with AW and the response with the intervention header, in place of four (freeze 4) | the four line ports carried most of run 11's remaining route demand | `runs/12_line_ports.rst` |
 
 The floorplan is the cross arrangement of run 10e: directory rows at the
 north and south edges, each buffer pair split into a column at a side edge
 with a link channel across the die, and the logic in the cross between them.
 The die is 1,550 x 2,010 um, the core 1,546.3 x 2,004.6 um. Synthesis uses the
-stock ABC settings (37,590 cells, rc8), and the flow removes ABC's fanout
+stock ABC settings (35,875 cells, rc9), and the flow removes ABC's fanout
 buffers at the floorplan, so that placement repair buffers every net from its
 position (run 11).
 
@@ -46,30 +47,32 @@ measured figure and the run that made it. Figures that involve the SRAM timing
 views are estimates, since the views are typical only. Run 09's layout figures
 are on rc5, the RTL before freeze 2, with 184,430 shorts, and are kept only
 as the last routed measurement. rc8 (run 11) is built from commit 87198a3's
-flow on freeze 3; its records are at commit 9e779d7.
+flow on freeze 3. rc9 (run 12) is built from commit e4c60a0 on freeze 4; its
+record is `runs/12_line_ports.rst`. Rows that still name run 11 were not
+measured again on freeze 4.
 
 | Target | Limit | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| Testbench runs on the RTL | all pass | 17 of 17 bench items (the 12 runs and five structural items; the bound and two-gateway benches run under coverage and mutants) | `signoff --only bench` on freeze 3 (run 11) | met |
+| Testbench runs on the RTL | all pass | 17 of 17 bench items (the 12 runs and five structural items; the bound and two-gateway benches run under coverage and mutants) | `signoff --only bench` on freeze 4 (run 12) | met |
 | Testbench runs on the netlists (gatesim) | all pass | not run on freeze 2 or 3 (needs a final netlist); 22 of 22 on rc5 (run 09) | - | open |
-| Core cycles per request | at most 2.0 | 2.000 over whole 48 ns periods; 2.005 at the link port, kept beside it | bench on freeze 3 (run 11) | met |
-| Link cycles per granule, in / out | at most 4.0 | 4.000 / 4.000 | bench on freeze 3 (run 11) | met |
-| Line and branch coverage | 90% | 98.27% of lines, 96.94% of branches; 97.9% / 96.4% by the main bench alone | `signoff --only coverage` on freeze 3 (run 11) | met; in CI |
-| Mutants | 26 of 30, 17 of 20 in control | 26 of 30 and 17 of 20; each survivor with its test or the reason none reaches it in `runs/10_bench_revision.rst` section 8 and `runs/11_abc_buffers.rst` section 6 | `signoff --only mutants` on freeze 3 (run 11) | met |
+| Core cycles per request | at most 2.0 | 2.000 over whole 48 ns periods; 2.005 at the link port, kept beside it | bench on freeze 4 (run 12) | met |
+| Link cycles per granule, in / out | at most 4.0 | 4.000 / 4.000 | bench on freeze 4 (run 12) | met |
+| Line and branch coverage | 90% | 97.9% of lines, 96.6% of branches by the design's own bench alone (freeze 4); 98.27% / 96.94% with the extra benches on freeze 3 (run 11) | `signoff --only coverage` on freeze 4 (run 12) | met; in CI |
+| Mutants | 26 of 30, 17 of 20 in control | 26 of 30 and 17 of 20; each survivor with its test or the reason none reaches it in `runs/10_bench_revision.rst` section 8 and `runs/11_abc_buffers.rst` section 6; the same survivors on freeze 4 | `signoff --only mutants` on freeze 4 (run 12) | met |
 | Link reset after a protocol error | STATUS.protocol only on an error | the `link_reset` run checks STATUS after one, two and three errors and link resets of 64 cycles and 320 ns; fails on freeze 2, passes on freeze 3 | bench on freeze 3 (run 11) | met |
 | Fixed latencies (allocate or RETRY in one cycle, directory write within six) | assertion | hold on freeze 2 and 3; each fires on its delayed RTL copy (`scripts/bench_faults.sh` passes on freeze 3) | runs 10d, 11 | met |
 | Two-home deadlock | no hang | the two-gateway bench passes on freeze 2 and hangs on the RTL before it; the two-home model fails the old rule and passes the new | runs 10c, 10d | met |
-| Synthesized cells | at most 76,000 | 37,590 | rc8's synthesis (run 11) | met |
+| Synthesized cells | at most 76,000 | 35,875 | rc9's synthesis (run 12) | met |
 | Equivalence, structure, rtl | pass | not run on freeze 2 or 3 (need a final database); pass on rc5 (run 09) | - | open |
-| Starting utilization | 48% (window 46 to 50%) | 45.59% on `3_3_place_gp`; the synthesis buffers that the flow now removes no longer count (46.92% with them, run 10g); the outline is fixed at freeze | own floorplan check on rc8 (run 11) | open, in `signoff/pending` |
+| Starting utilization | 48% (window 46 to 50%) | 45.11% on rc9's `3_3_place_gp` (45.59% on rc8); the synthesis buffers that the flow now removes no longer count (46.92% with them, run 10g); the outline is fixed at freeze | own floorplan check on rc9 (run 12) | open, in `signoff/pending` |
 | Floorplan and scan rules | pass | macros at the edges, pins on their sides, clk_core on the edge nearest its registers, 8 chains of 1,301 to 1,304 flops, lockups, no segment ending on a first stage | `scripts/check_floorplan.py` on rc8's placement (run 11) | met |
-| Routing on met1 to met4 | no overflow, no DRC | the flow's global route of rc8 stops on 22,268 overflow with 5.37 m of wire (GRT-0116); `make judge` on its placement 8,462 and 4.59 m of guides, the centre column's met2 at up to 122% of its tracks; 79,916 for rc7 and 66,808 in run 09 | rc8 (run 11) | open; attempts in `runs/10_revised_netlist.rst` section 4 and `runs/11_abc_buffers.rst` section 3 |
-| Insertion delay | at most 3.5 ns | clk_core 3.569, clk_link 3.455, pclk 3.516 ns at ss_100C_1v60 with placement estimates; all under 1.45 ns at ff_n40C_1v95 | own clock report on rc8's tree (run 11) | open: clk_core and pclk over by estimate |
-| Skew within a domain | at most 0.6 ns | clk_core 0.457, clk_link 0.464, pclk 0.176 ns at ss_100C_1v60 with placement estimates | own clock report on rc8's tree (run 11) | met as estimated |
+| Routing on met1 to met4 | no overflow, no DRC | the flow's global route of rc9 stops on 8,832 overflow with 5.03 m of wire (GRT-0116), 6,014 of it detours over the macros; `make judge` on its placement 3,037 and 4.32 m of guides, the table's tiles at up to 114% of met2; 22,268 for rc8, 79,916 for rc7 | rc9 (run 12) | open; attempts in `runs/10_revised_netlist.rst` section 4, `runs/11_abc_buffers.rst` section 3 and `runs/12_line_ports.rst` |
+| Insertion delay | at most 3.5 ns | clk_core 3.625, clk_link 3.539, pclk 3.495 ns at ss_100C_1v60 with placement estimates; all under 1.45 ns at ff_n40C_1v95 | own clock report on rc9's tree (run 12) | open: clk_core and clk_link over by estimate |
+| Skew within a domain | at most 0.6 ns | clk_core 1.323, clk_link 0.416, pclk 0.144 ns at ss_100C_1v60 with placement estimates (rc8: 0.457 on clk_core); a gated table branch is latest | own clock report on rc9's tree (run 12) | open: clk_core over by estimate |
 | Trees within 0.3 ns of each other in shift | 0.3 ns | register medians 3.420, 3.172, 3.281 ns | `flow/tree_balance.tcl` on rc8's tree (run 11) | met as estimated |
 | Hold buffers | under 8% of cell area | 0.43% (268 buffers, all within one domain) | own hold report on rc8's tree (run 11, estimates) | met as estimated |
-| Setup, ss_100C_1v60 | slack at least 0 | -0.332 ns after the tree and its repair (placement estimates) | rc8's tree (run 11) | open |
-| Hold, every corner | slack at least 0 | func +0.049 ns after the tree; shift -0.041 ns at ff_n40C_1v95 from `scan_in[0]` to chain 0's first flop (placement estimates); shift mode's functional D-pin checks are cut under scan_en (commit 18470e8) | rc8's tree (run 11, `scripts/timing_paths.py`) | open |
+| Setup, ss_100C_1v60 | slack at least 0 | -0.382 ns after the tree and its repair (placement estimates), from the response builder's line-port choice to its header register | rc9's tree (run 12) | open |
+| Hold, every corner | slack at least 0 | func +0.047 ns, shift +0.051 ns at ff_n40C_1v95 after the tree (placement estimates); the scan inputs are now timed against clk_core in the flow's constraints, which repairs run 11's -0.041 ns; shift mode's functional D-pin checks are cut under scan_en (commit 18470e8) | rc9's tree (run 12, `scripts/timing_paths.py`) | met as estimated; no routed parasitics |
 | DRC, LVS, antennas, electrical, clock slew, port skew | clean | not reached at freeze 2 or 3; run 09 on rc5: DRC 77,246, 589 LVS shorts, 1,054 antenna nets | - | open |
 | Power, static IR drop | IR at most 3% | not reached at freeze 2 or 3; 129.7 mW and 0.19% on rc5 (run 09, estimates) | - | open |
 | GDS and hand-off views | written, checked | `make handoff` writes and checks every view; tested on a placed CI database only (`doc/integration.rst`) | handoff scripts | open (no release database) |
@@ -139,7 +142,7 @@ machine); later commits change documents only.
 | `make ci` | the CI test command above |
 | `make judge` | global route of a placed database (`VARIANT=`) against the wire budget, with `scripts/route_demand.py` |
 | `make eco` | repair on a routed database (`ECO_FROM=`) with sign-off's SPEF, then the flow's final report and GDS in the variant `ECO_FROM_eco` |
-| `make signoff` | the flow of rc8 from a clean checkout, sign-off's extraction, `make eco`, `signoff run` on rc8_eco, and every own check on sign-off's parasitics; fails if either fails |
+| `make signoff` | the flow of rc9 from a clean checkout, sign-off's extraction, `make eco`, `signoff run` on rc9_eco, and every own check on sign-off's parasitics; fails if either fails |
 | `make handoff` | GDS, abstract LEF, a Liberty view per mode and corner (each in its own session), netlists with and without fill, taps and power pins, sign-off's SPEF per corner, the SDC of both modes, the scan description and a manifest under `build/handoff`, each checked (`doc/integration.rst`) |
 | `make own-signoff`, `make own-faults` | own checks on the final database, and each own check on its bad input |
 | `make model` | the Murphi protocol models (two of them with two homes) and their fault variants |
