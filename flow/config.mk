@@ -90,8 +90,14 @@ export PRE_DETAIL_PLACE_TCL   = $(CGW_ROOT)/flow/padding.tcl
 # ----------------------------------------------------------------------------
 
 # The tree is built without the builder's own rules, since repair then stops
-# on them (ODB-0445); post_cts.tcl puts its own rule on the trunks.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+# on them (ODB-0445); post_cts.tcl puts its own rule on the trunks. The
+# builder takes the clock gates as macro sinks and by default clusters them
+# in fours up to 1,366 um across, so a gated branch's arrival depended on
+# where its gate landed (rc9: clk_core skew 1.323 ns by estimate). Gate
+# clusters of at most 150 um gave 0.524 ns on rc9's placement (run 12, probe
+# c1; insertion 3.625 -> 3.687 ns).
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                                -macro_clustering_size 4 -macro_clustering_max_diameter 150
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(CGW_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(CGW_ROOT)/flow/post_cts.tcl

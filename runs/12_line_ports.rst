@@ -112,7 +112,13 @@ Probes of the builder's clustering on rc8's placement (ck1: sink clusters of
 but the gated branches then set the insertion (clk_core 3.555 and 3.557 ns)
 and skew rose to 0.824 and 0.886 ns. Neither is kept. Probes c1 and c2 on
 rc9's placement limit the gate clusters to 150 um (c2 with level
-balancing); their results were not read before this record was written.
+balancing) gave the same tree as each other: clk_core 3.687 ns insertion
+and 0.524 ns skew at ss_100C_1v60 (from 3.625 and 1.323), clk_link and pclk
+unchanged, setup -0.356 ns and hold +0.052 ns after repair, 248 hold
+buffers. The kept flow takes c1's gate clustering from the commit after
+this record's first version (``flow/config.mk``, ``CTS_ARGS``); rc9's own
+figures above predate it, and no variant has been built with it from
+synthesis.
 
 5. Probes that did not help
 ===========================
@@ -136,5 +142,6 @@ balancing); their results were not read before this record was written.
   fewer table read fields (the intervention mask read and its clear
   broadcast, ``to_send``, cost 5,683 of 10,973 in run 11's ablation), and a
   shorter port choice for the response header.
-- Clock: clk_core skew 1.323 ns and insertion 3.625 ns by estimate.
+- Clock: clk_core insertion 3.687 ns and clk_link 3.539 ns by estimate with
+  the kept gate clustering (skew 0.524 ns).
 - Starting utilization below the 46% floor (rc9 has fewer cells than rc8).

@@ -60,15 +60,15 @@ measured again on freeze 4.
 | Line and branch coverage | 90% | 97.9% of lines, 96.6% of branches by the design's own bench alone (freeze 4); 98.27% / 96.94% with the extra benches on freeze 3 (run 11) | `signoff --only coverage` on freeze 4 (run 12) | met; in CI |
 | Mutants | 26 of 30, 17 of 20 in control | 26 of 30 and 17 of 20; each survivor with its test or the reason none reaches it in `runs/10_bench_revision.rst` section 8 and `runs/11_abc_buffers.rst` section 6; the same survivors on freeze 4 | `signoff --only mutants` on freeze 4 (run 12) | met |
 | Link reset after a protocol error | STATUS.protocol only on an error | the `link_reset` run checks STATUS after one, two and three errors and link resets of 64 cycles and 320 ns; fails on freeze 2, passes on freeze 3 | bench on freeze 3 (run 11) | met |
-| Fixed latencies (allocate or RETRY in one cycle, directory write within six) | assertion | hold on freeze 2 and 3; each fires on its delayed RTL copy (`scripts/bench_faults.sh` passes on freeze 3) | runs 10d, 11 | met |
+| Fixed latencies (allocate or RETRY in one cycle, directory write within six) | assertion | hold on freezes 2 to 4; each fires on its delayed RTL copy (`scripts/bench_faults.sh` passes on freeze 3 and 4) | runs 10d, 11, 12 | met |
 | Two-home deadlock | no hang | the two-gateway bench passes on freeze 2 and hangs on the RTL before it; the two-home model fails the old rule and passes the new | runs 10c, 10d | met |
 | Synthesized cells | at most 76,000 | 35,875 | rc9's synthesis (run 12) | met |
 | Equivalence, structure, rtl | pass | not run on freeze 2 or 3 (need a final database); pass on rc5 (run 09) | - | open |
 | Starting utilization | 48% (window 46 to 50%) | 45.11% on rc9's `3_3_place_gp` (45.59% on rc8); the synthesis buffers that the flow now removes no longer count (46.92% with them, run 10g); the outline is fixed at freeze | own floorplan check on rc9 (run 12) | open, in `signoff/pending` |
-| Floorplan and scan rules | pass | macros at the edges, pins on their sides, clk_core on the edge nearest its registers, 8 chains of 1,301 to 1,304 flops, lockups, no segment ending on a first stage | `scripts/check_floorplan.py` on rc8's placement (run 11) | met |
+| Floorplan and scan rules | pass | macros at the edges, pins on their sides, clk_core on the edge nearest its registers, 8 chains of 1,301 to 1,304 flops, lockups, no segment ending on a first stage | `scripts/check_floorplan.py` on rc9's `3_place` (run 12) | met |
 | Routing on met1 to met4 | no overflow, no DRC | the flow's global route of rc9 stops on 8,832 overflow with 5.03 m of wire (GRT-0116), 6,014 of it detours over the macros; `make judge` on its placement 3,037 and 4.32 m of guides, the table's tiles at up to 114% of met2; 22,268 for rc8, 79,916 for rc7 | rc9 (run 12) | open; attempts in `runs/10_revised_netlist.rst` section 4, `runs/11_abc_buffers.rst` section 3 and `runs/12_line_ports.rst` |
-| Insertion delay | at most 3.5 ns | clk_core 3.625, clk_link 3.539, pclk 3.495 ns at ss_100C_1v60 with placement estimates; all under 1.45 ns at ff_n40C_1v95 | own clock report on rc9's tree (run 12) | open: clk_core and clk_link over by estimate |
-| Skew within a domain | at most 0.6 ns | clk_core 1.323, clk_link 0.416, pclk 0.144 ns at ss_100C_1v60 with placement estimates (rc8: 0.457 on clk_core); a gated table branch is latest | own clock report on rc9's tree (run 12) | open: clk_core over by estimate |
+| Insertion delay | at most 3.5 ns | clk_core 3.687 (3.625 on rc9's own tree), clk_link 3.539, pclk 3.495 ns at ss_100C_1v60 with placement estimates; all under 1.49 ns at ff_n40C_1v95 | own clock report on c1's tree (run 12) | open: clk_core and clk_link over by estimate |
+| Skew within a domain | at most 0.6 ns | clk_core 0.524, clk_link 0.416, pclk 0.144 ns at ss_100C_1v60 with placement estimates, with the clock gates clustered within 150 um (probe c1 on rc9's placement, now in the kept flow; 1.323 ns on clk_core without) | own clock report on c1's tree (run 12) | met as estimated |
 | Trees within 0.3 ns of each other in shift | 0.3 ns | register medians 3.420, 3.172, 3.281 ns | `flow/tree_balance.tcl` on rc8's tree (run 11) | met as estimated |
 | Hold buffers | under 8% of cell area | 0.43% (268 buffers, all within one domain) | own hold report on rc8's tree (run 11, estimates) | met as estimated |
 | Setup, ss_100C_1v60 | slack at least 0 | -0.382 ns after the tree and its repair (placement estimates), from the response builder's line-port choice to its header register | rc9's tree (run 12) | open |
@@ -118,8 +118,9 @@ machine); later commits change documents only.
   arrays in `cgw_dir_pipe.sv` and `cgw_txn_table.sv`), so the four-state reset
   simulation runs on the RTL as Yosys elaborates it, where an unknown condition
   gives an unknown result rather than the else branch.
-- The clock and hold reports have run on freeze 3 only with placement
-  estimates of wire RC (rc8's tree, run 11). The scan shift and reset
+- The clock report has run on freeze 4 only with placement estimates of
+  wire RC (rc9's tree, run 12), the hold report on freeze 3 only (rc8's
+  tree, run 11). The scan shift and reset
   simulations on a final netlist, and the own checks on sign-off's
   parasitics, last ran on rc5 (run 09), before freeze 2.
 - `runs/signoff.csv` holds the figures of run 09's whole run, written by
