@@ -145,3 +145,12 @@ synthesis.
 - Clock: clk_core insertion 3.687 ns and clk_link 3.539 ns by estimate with
   the kept gate clustering (skew 0.524 ns).
 - Starting utilization below the 46% floor (rc9 has fewer cells than rc8).
+
+7. Continuous integration
+=========================
+
+A clean clone of ``dcbc9a8`` ran ``.ci/run`` with only ``PATH`` and ``HOME``
+set in 45 min 54 s and passed: bench 17 of 17, coverage, mutants (same
+survivors), placement checks, the early sign-off items on the CI placement,
+and the own checks, with the starting utilization (45.11%) OPEN as listed in
+``signoff/pending``.
