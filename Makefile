@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        CGW_ROOT=$(ROOT) \
        $(ORFS_ARGS)
 
-.PHONY: views synth floorplan place cts grt route final judge eco model clean
+.PHONY: views synth floorplan place cts grt drt route final judge eco model clean
 
 # ----------------------------------------------------------------------------
 # Run-time SRAM views
@@ -53,6 +53,11 @@ route: views $(RESULTS)/4_cts.odb
 # Global route alone, which stops on overflow
 grt: views $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
+
+# Detailed route from a global route that passed (5_1_grt.odb, written only
+# without overflow), so that a global route is not run twice
+drt: views $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: views $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds

@@ -166,17 +166,25 @@ lassign $outbound out_low out_high
 
 switch $floorplan {
     ring - cross {
-        # Inbound column at the west edge: link write faces (port 0) in the
-        # channel with their control pins at the channel's west end, core
-        # read faces turned to the strips and the centre
-        place $in_high $west_x $channel_top [orient_for $buffer_faces csb0 W din0 S]
-        place $in_low  $west_x $south_top   [orient_for $buffer_faces csb0 W din0 N]
-
-        # Outbound column at the east edge: core write faces (port 0) in the
-        # channel with their control pins at the channel's east end, link
-        # read control turned to the centre
-        place $out_high $east_x $channel_top [orient_for $buffer_faces csb0 E din0 S]
-        place $out_low  $east_x $south_top   [orient_for $buffer_faces csb0 E din0 N]
+        # Inbound column at the west edge and outbound column at the east
+        # edge, write data faces (port 0) in the channel and read data faces
+        # (port 1) in the strips. Port 0's control pins (chip select, write
+        # enable and seven address bits, 28 to 171 um along the face) are
+        # turned to the centre; port 1's three face address bits lie 68 to
+        # 83 um from the channel and its chip select beside the strip, so the
+        # narrow margin between a macro and the die edge carries only those
+        # (run 14). CGW_BUFFER_CONTROL edge turns port 0's control to the die
+        # edge instead, as up to run 13.
+        set buffer_control [expr {[info exists ::env(CGW_BUFFER_CONTROL)] ? $::env(CGW_BUFFER_CONTROL) : "centre"}]
+        switch $buffer_control {
+            centre  { set in_face E; set out_face W }
+            edge    { set in_face W; set out_face E }
+            default { error "macros: CGW_BUFFER_CONTROL is '$buffer_control', not centre or edge" }
+        }
+        place $in_high  $west_x $channel_top [orient_for $buffer_faces csb0 $in_face din0 S]
+        place $in_low   $west_x $south_top   [orient_for $buffer_faces csb0 $in_face din0 N]
+        place $out_high $east_x $channel_top [orient_for $buffer_faces csb0 $out_face din0 S]
+        place $out_low  $east_x $south_top   [orient_for $buffer_faces csb0 $out_face din0 N]
     }
     block {
         # Inbound pair above the link channel, outbound pair below it, with
@@ -211,6 +219,34 @@ proc soft_blockage {x1 y1 x2 y2} {
 if {$floorplan eq "block"} {
     soft_blockage $joint_x $north_bottom $block_east_x $channel_top
     soft_blockage $joint_x $south_bottom $block_east_x $south_top
+}
+
+# The strips between a buffer column and a directory row lie behind the
+# buffer macros as seen from the centre: a register placed there reaches the
+# link channel only over a macro or round through the centre column. They
+# carry the macros' data pins to the centre as routing only (CGW_SIDE_STRIPS
+# open keeps them as placement area, the probe setting of run 14). A pocket
+# of 40 um at each die edge stays open for the tie cells of the directory
+# macros' unused port 1, whose pins lie on the faces beside it.
+proc hard_blockage {x1 y1 x2 y2} {
+    global block dbu
+    odb::dbBlockage_create $block \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+}
+
+set side_strips [expr {[info exists ::env(CGW_SIDE_STRIPS)] ? $::env(CGW_SIDE_STRIPS) : "blocked"}]
+if {$side_strips ni {open blocked}} {
+    error "macros: CGW_SIDE_STRIPS is '$side_strips', not open or blocked"
+}
+if {$floorplan in {ring cross} && $side_strips eq "blocked"} {
+    set strip_west [expr {$west_x + $buffer_width}]
+    set tie_pocket 40.0
+    foreach {y1 y2} [list $channel_top $band_top $band_bottom $south_bottom] {
+        hard_blockage [expr {$core_left + $tie_pocket}] $y1 $strip_west $y2
+        hard_blockage $east_x $y1 [expr {$core_right - $tie_pocket}] $y2
+    }
+    puts [format "macros: side strips blocked west of %.1f and east of %.1f um" $strip_west $east_x]
 }
 
 puts [format "macros: %s, directory tops %.1f and %.1f, buffer tops %.1f and %.1f, channel %.1f, strips %.1f and %.1f, central gap %.1f, logic %.1f wide um" \

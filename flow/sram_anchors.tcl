@@ -53,8 +53,34 @@ proc snap {value origin step} {
     return [expr {$origin + (($value - $origin) / $step) * $step}]
 }
 
+# A register whose anchor falls in a hard placement blockage (the side
+# strips of macros.tcl) is held at the blockage's edge nearer the core's
+# middle, so that its SRAM data bit runs along the strip to it.
+# (Hook scripts run inside a proc, so the procedure takes what it reads as
+# arguments.)
+set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set hard_blockages {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+        lappend hard_blockages [$blockage getBBox]
+    }
+}
+
+proc outside_blockages {x y width height boxes middle} {
+    foreach box $boxes {
+        if {$x < [$box xMax] && $x + $width > [$box xMin] && $y < [$box yMax] && $y + $height > [$box yMin]} {
+            if {abs([$box xMax] - $middle) < abs([$box xMin] - $middle)} {
+                return [$box xMax]
+            }
+            return [expr {[$box xMin] - $width}]
+        }
+    }
+    return $x
+}
+
 set anchored_insts {}
 set counts {}
+set moved 0
 foreach {inst macro_key pin_name} $register_rules {
     set macro [dict get $macro_of $macro_key]
     set iterm [$macro findITerm $pin_name]
@@ -74,12 +100,18 @@ foreach {inst macro_key pin_name} $register_rules {
         W { set x [expr {[$box xMin] - $clearance - [[$inst getMaster] getWidth]}]; set y $py }
         E { set x [expr {[$box xMax] + $clearance}]; set y $py }
     }
-    set x [snap $x [$core xMin] $site_width]
     set y [snap $y [$core yMin] $row_height]
+    set width [[$inst getMaster] getWidth]
+    set free_x [outside_blockages $x $y $width $row_height $hard_blockages $core_middle]
+    if {$free_x != $x} {
+        set x [expr {$free_x > $x ? $free_x + $site_width : $free_x - $site_width}]
+        incr moved
+    }
+    set x [snap $x [$core xMin] $site_width]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     lappend anchored_insts $inst
     dict incr counts $macro_key
 }
 
-puts "sram_anchors: [llength $anchored_insts] registers held at their SRAM pins ([join [lmap {key count} $counts {format "%s %d" $key $count}] {, }])"
+puts "sram_anchors: [llength $anchored_insts] registers held at their SRAM pins ([join [lmap {key count} $counts {format "%s %d" $key $count}] {, }]), $moved of them at a blockage's edge"

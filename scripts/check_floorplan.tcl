@@ -23,20 +23,20 @@ set macro_tables {
         directory_d1       R0
         directory_d2       R180
         directory_d3       MX
-        inbound_north      R0
-        inbound_south      MX
-        outbound_north     MY
-        outbound_south     R180
+        inbound_north      MY
+        inbound_south      R180
+        outbound_north     R0
+        outbound_south     MX
     }
     cross {
         directory_d0       MY
         directory_d1       R0
         directory_d2       R180
         directory_d3       MX
-        inbound_north      R0
-        inbound_south      MX
-        outbound_north     MY
-        outbound_south     R180
+        inbound_north      MY
+        inbound_south      R180
+        outbound_north     R0
+        outbound_south     MX
     }
     block {
         directory_d0       MY
