@@ -77,7 +77,20 @@ export REMOVE_ABC_BUFFERS  = 1
 # constraints that pins.tcl stored. The SRIO and ACE-Lite groups need every
 # met3 track of the edge intervals beside the macros.
 export PLACE_PINS_ARGS        = -min_distance 1 -min_distance_in_tracks
-export PLACE_DENSITY          = 0.62
+# Target density 0.58: with the side strips closed and the grid thinned, the
+# remaining overflow lay spread over the centre column's met3 and met4, and
+# 0.58 spread the column into the channels (rc19: 181 overflow against rc17's
+# 242 at 0.62, run 14). At run 13's floorplan 0.55 had been worse (d55).
+export PLACE_DENSITY          = 0.58
+
+# Global placement keeps the band along the centre column's east edge beside
+# the east channel (x 930 um to the outbound buffers' halo at 1053.5, y 650 to
+# 1350 around the channel's 863 to 1142) at half density: with the table's
+# east part packed there the band held all of rc15's remaining overflow
+# (817), and rc17 with the band at 50% had 242 against rc16's 467 without it
+# (run 14). The blockage is removed before legalization
+# (post_global_place.tcl); CGW_PARTIAL_BLOCKAGE= turns it off.
+export CGW_PARTIAL_BLOCKAGE   ?= 930 650 1053 1350 50
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL   = $(CGW_ROOT)/flow/pre_global_place.tcl

@@ -4,8 +4,9 @@
 
 source $::env(CGW_ROOT)/flow/sram_anchors.tcl
 
-# Probes of run 11, each off unless its variable is set. None is part of the
-# kept flow (runs/11_abc_buffers.rst gives their results).
+# Probes of run 11, each off unless its variable is set (runs/11_abc_buffers.rst
+# gives their results). The partial blockage is part of the kept flow since
+# run 14, with its band set in config.mk.
 if {[info exists ::env(CGW_TABLE_REGION)] && $::env(CGW_TABLE_REGION) ne ""} {
     source $::env(CGW_ROOT)/flow/table_region.tcl
 }
