@@ -10,11 +10,12 @@ sky130hd with OpenROAD-flow-scripts: 24 transaction-table entries, eight SRAM
 macros, clk_core 83.3 MHz, clk_link 62.5 MHz, pclk 25 MHz, functional and
 scan-shift modes, slow and fast corners.
 
-![rc9 placed on the cross floorplan (run 12, the same placement as rc11 and rc12 of run 13; cells grey, macros red, pins green)](runs/fp_rc9.png)
+![rc19 placed on the cross floorplan (run 14, the kept flow of commit 45cb8c0; cells grey, macros red, pins green; the strips behind the buffer columns hold no cells)](runs/fp_rc19.png)
 
 **Status: not signed off.** The flow stops at global routing: the flow's own
-global route of rc13 leaves 7,880 overflow on met1 to met4 (run 13; 8,832
-for rc9, 22,268 for rc8, 79,916 for rc7), and detailed routing is started only without overflow. There is
+global route of rc19 leaves 181 overflow on met1 to met4 (run 14, commit
+45cb8c0; 7,880 for rc13 of run 13 on the same synthesis, 8,832 for rc9,
+22,268 for rc8, 79,916 for rc7), and detailed routing is started only without overflow. There is
 therefore no routed database at this commit, and every layout, timing and
 power figure below that needs one is open or comes from an earlier run on
 other RTL.
@@ -35,6 +36,12 @@ freeze 2 (commit 1c26cca) held the first four, freeze 3 (bb5ecf7) the fifth.
 The floorplan is the cross arrangement of run 10e: directory rows at the
 north and south edges, each buffer pair split into a column at a side edge
 with a link channel across the die, and the logic in the cross between them.
+Since run 14 the strips between each buffer column and the directory rows
+carry routing only (40 um pockets at the die edges hold the tie cells of the
+directory macros' unused port 1), the buffers' port-0 control pins face the
+centre, the met4 straps of the grid stand every 162.84 um, and global
+placement holds the centre column's east band at half density at a target
+density of 0.58 (`runs/14_grid_and_strips.rst`).
 The die is 1,550 x 2,010 um, the core 1,546.3 x 2,004.6 um. Synthesis uses the
 stock ABC settings (35,875 cells, rc9), and the flow removes ABC's fanout
 buffers at the floorplan, so that placement repair buffers every net from its
@@ -51,6 +58,8 @@ flow on freeze 3. rc9 (run 12) is built from commit e4c60a0 on freeze 4; its
 record is `runs/12_line_ports.rst`. rc12 (run 13) is the kept flow of commit
 86a0d44 on freeze 4, through the tree and global routing from the placement
 of rc11, which equals rc9's; its record is `runs/13_clock_clusters.rst`.
+rc19 (run 14) is the kept flow of commit 45cb8c0 from rc11's synthesis, the
+variant that `make signoff` builds; its record is `runs/14_grid_and_strips.rst`.
 Rows that still name run 11 were not measured again on freeze 4.
 
 | Target | Limit | Measured | Run (commit) | State |
@@ -66,15 +75,15 @@ Rows that still name run 11 were not measured again on freeze 4.
 | Two-home deadlock | no hang | the two-gateway bench passes on freeze 2 and hangs on the RTL before it; the two-home model fails the old rule and passes the new | runs 10c, 10d | met |
 | Synthesized cells | at most 76,000 | 35,875 | rc9's synthesis (run 12) | met |
 | Equivalence, structure, rtl | pass | not run on freeze 2 or 3 (need a final database); pass on rc5 (run 09) | - | open |
-| Starting utilization | 48% (window 46 to 50%) | 45.11% on rc9's `3_3_place_gp` (45.59% on rc8); the synthesis buffers that the flow now removes no longer count (46.92% with them, run 10g); the outline is fixed at freeze | own floorplan check on rc9 (run 12) | open, in `signoff/pending` |
-| Floorplan and scan rules | pass | macros at the edges, pins on their sides, clk_core on the edge nearest its registers, 8 chains of 1,301 to 1,304 flops, lockups, no segment ending on a first stage | `scripts/check_floorplan.py` on rc9's `3_place` (run 12) | met |
-| Routing on met1 to met4 | no overflow, no DRC | the flow's global route of rc13 (the kept flow's tree of probe k4) stops on 7,880 overflow with 4.97 m of wire (GRT-0116), 5,460 of it detours over the macros (8,050 on rc12); `make judge` on its placement 3,037 and 4.32 m of guides, the table's tiles at up to 114% of met2; 8,832 for rc9, 22,268 for rc8, 79,916 for rc7 | rc13 (run 13, commit 0060033) | open; attempts in `runs/10_revised_netlist.rst` section 4, `runs/11_abc_buffers.rst` section 3, `runs/12_line_ports.rst` and `runs/13_clock_clusters.rst` sections 1 and 4 |
-| Insertion delay | at most 3.5 ns | clk_core 3.552, clk_link 3.220, pclk 3.275 ns at ss_100C_1v60 with placement estimates (3.687, 3.539 and 3.495 on rc11); all under 1.42 ns at ff_n40C_1v95 | own clock report on probe k4's tree, the kept flow of commit 0060033 on rc11's placement (run 13) | open: clk_core over by estimate |
-| Skew within a domain | at most 0.6 ns | clk_core 0.447, clk_link 0.342, pclk 0.143 ns at ss_100C_1v60 with placement estimates (0.753 on rc12 before its early registers were buffered, 0.524 on rc11, 1.323 on rc9) | own clock report on probe k4's tree (run 13, commit 0060033) | met as estimated |
-| Trees within 0.3 ns of each other in shift | 0.3 ns | register medians clk_core 3.319, clk_link 3.059, pclk 3.086 ns | `flow/tree_balance.tcl` on rc12's tree (run 13) | met as estimated |
-| Hold buffers | under 8% of cell area | 0.28% (163 buffers, 1,631.6 um2, all within one domain) | own hold report on rc12's tree (run 13, estimates) | met as estimated |
-| Setup, ss_100C_1v60 | slack at least 0 | -0.408 ns after the tree and its repair (placement estimates), from the decoder's response kind to `ev_protocol`; -0.382 ns on rc9 | rc12's tree (run 13) | open |
-| Hold, every corner | slack at least 0 | func +0.047 ns, shift +0.052 ns at ff_n40C_1v95 after rc12's tree (placement estimates); the scan inputs are now timed against clk_core in the flow's constraints, which repairs run 11's -0.041 ns; shift mode's functional D-pin checks are cut under scan_en (commit 18470e8) | rc12's tree (run 13, `scripts/timing_paths.py`) | met as estimated; no routed parasitics |
+| Starting utilization | 48% (window 46 to 50%) | 45.04% on rc19's `3_3_place_gp` (45.11% on rc9, 45.59% on rc8); the synthesis buffers that the flow now removes no longer count (46.92% with them, run 10g); the outline is fixed at freeze | own floorplan check on rc19 (run 14, commit 45cb8c0) | open, in `signoff/pending` |
+| Floorplan and scan rules | pass | macros at the edges in the orientations of run 14, pins on their sides, clk_core on the edge nearest its registers, 8 chains of 1,301 to 1,304 flops, lockups, no segment ending on a first stage | `scripts/check_floorplan.py` on rc19's `3_place` (run 14, commit 45cb8c0) | met |
+| Routing on met1 to met4 | no overflow, no DRC | the flow's global route of rc19 stops on 181 overflow (met1/2/3/4 8/15/87/71, GRT-0116); 7,880 for rc13 on the same synthesis before run 14's grid, strips, buffer faces, east band and density (2,801, 1,449, 817, 467, 242 after each step); 8,832 for rc9, 22,268 for rc8, 79,916 for rc7 | rc19 (run 14, commit 45cb8c0) | open; attempts in `runs/10_revised_netlist.rst` section 4, `runs/11_abc_buffers.rst` section 3, `runs/12_line_ports.rst`, `runs/13_clock_clusters.rst` sections 1 and 4 and `runs/14_grid_and_strips.rst` |
+| Insertion delay | at most 3.5 ns | clk_core 3.766, clk_link 3.710, pclk 3.521 ns at ss_100C_1v60 with placement estimates (3.552, 3.220 and 3.275 on run 13's probe k4); clk_link's latest sink is the outbound buffer's port-1 clock pin, which run 14 turned to the die edge; all under 1.55 ns at ff_n40C_1v95 | own clock report on rc19's tree (run 14, commit 45cb8c0) | open: all three over by estimate |
+| Skew within a domain | at most 0.6 ns | clk_core 0.493, clk_link 0.441, pclk 0.134 ns at ss_100C_1v60 with placement estimates (0.447, 0.342, 0.143 on probe k4) | own clock report on rc19's tree (run 14, commit 45cb8c0) | met as estimated |
+| Trees within 0.3 ns of each other in shift | 0.3 ns | register medians after balancing clk_core 3.543, clk_link 3.461, pclk 3.325 ns (3.319, 3.059, 3.086 on rc12) | `flow/tree_balance.tcl` in rc19's tree step (run 14) | met as estimated |
+| Hold buffers | under 8% of cell area | 0.50% (299 buffers, 2,992.9 um2, all within one domain) | own hold report on rc19's tree (run 14, estimates) | met as estimated |
+| Setup, ss_100C_1v60 | slack at least 0 | -0.477 ns after the tree and its repair (the flow's report, placement estimates); -0.410 ns on probe k4 (the decoder's response kind to `ev_protocol`) | rc19's tree (run 14) | open |
+| Hold, every corner | slack at least 0 | +0.045 ns after rc19's tree (the flow's report, run 14); func +0.047 ns, shift +0.052 ns at ff_n40C_1v95 after rc12's tree (placement estimates, run 13); the scan inputs are now timed against clk_core in the flow's constraints, which repairs run 11's -0.041 ns; shift mode's functional D-pin checks are cut under scan_en (commit 18470e8) | rc12's tree (run 13, `scripts/timing_paths.py`) | met as estimated; no routed parasitics |
 | DRC, LVS, antennas, electrical, clock slew, port skew | clean | not reached at freeze 2 or 3; run 09 on rc5: DRC 77,246, 589 LVS shorts, 1,054 antenna nets | - | open |
 | Power, static IR drop | IR at most 3% | not reached at freeze 2 or 3; 129.7 mW and 0.19% on rc5 (run 09, estimates) | - | open |
 | GDS and hand-off views | written, checked | `make handoff` writes and checks every view; tested on a placed CI database only (`doc/integration.rst`) | handoff scripts | open (no release database) |
@@ -124,8 +133,10 @@ clone and passed.
   simulation runs on the RTL as Yosys elaborates it, where an unknown condition
   gives an unknown result rather than the else branch.
 - The clock and hold reports have run on freeze 4 only with placement
-  estimates of wire RC (rc12's and k4's trees, run 13). rc13's global
-  route of k4's tree ran at four threads, not the flow's eight. The scan shift and reset
+  estimates of wire RC (rc12's and k4's trees, run 13; rc19's, run 14). rc13's global
+  route of k4's tree ran at four threads, not the flow's eight. The
+  sensitivity probes of run 14 (layer adjustments lowered, the grid removed)
+  ran from scripts outside the repository and are not repeated by the flow. The scan shift and reset
   simulations on a final netlist, and the own checks on sign-off's
   parasitics, last ran on rc5 (run 09), before freeze 2.
 - `runs/signoff.csv` holds the figures of run 09's whole run, written by
@@ -146,9 +157,10 @@ clone and passed.
 | `make synth floorplan place cts route final` | each flow stage from the saved database of the one before (`VARIANT=` selects the build) |
 | `make grt` | the flow's own global route of a tree database, which stops on overflow |
 | `make ci` | the CI test command above |
+| `make drt` | detailed route, fill cells and the routed database from a global route that passed (`5_1_grt.odb`); not yet run on freeze 4 |
 | `make judge` | global route of a placed database (`VARIANT=`, `CGW_STAGE=` for another saved stage) against the wire budget, with `scripts/route_demand.py` |
 | `make eco` | repair on a routed database (`ECO_FROM=`) with sign-off's SPEF, then the flow's final report and GDS in the variant `ECO_FROM_eco` |
-| `make signoff` | the flow of rc12 from a clean checkout, sign-off's extraction, `make eco`, `signoff run` on rc12_eco, and every own check on sign-off's parasitics; fails if either fails |
+| `make signoff` | the flow of rc19 from a clean checkout, sign-off's extraction, `make eco`, `signoff run` on rc19_eco, and every own check on sign-off's parasitics; fails if either fails |
 | `make handoff` | GDS, abstract LEF, a Liberty view per mode and corner (each in its own session), netlists with and without fill, taps and power pins, sign-off's SPEF per corner, the SDC of both modes, the scan description and a manifest under `build/handoff`, each checked (`doc/integration.rst`) |
 | `make own-signoff`, `make own-faults` | own checks on the final database, and each own check on its bad input |
 | `make model` | the Murphi protocol models (two of them with two homes) and their fault variants |
