@@ -30,11 +30,13 @@ add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins
 # grid took 13% of met2 and 17% of met4 from the global router (run 14: rc13's
 # tree routed with its grid removed counted 291,199 met2 and 158,530 met4
 # gcell tracks against 256,657 and 132,228). The straps stand every
-# 162.84 um (six of the old pitch; 108.56 in rc14 and rc15 left 817
-# overflow, 162.84 in rc16 467): a rail then runs at most 82 um to a strap of
-# its net, and the drop along it stays under 0.01% of the supply at the
-# block's current density.
-set m4_pitch [expr {[info exists ::env(CGW_M4_PITCH)] ? $::env(CGW_M4_PITCH) : 162.84}]
+# 325.68 um (twelve of the old pitch; on rc19's placement 162.84 left 181
+# overflow and 325.68 122, run 14): a rail then runs at most 163 um to a strap
+# of its net, and at about 80 mW/mm2 of standard-cell power (1.5 times that
+# in the centre column) the drop along a 0.48 um met1 rail fed from both ends
+# is under 1 mV, 0.05% of the supply. The block's static drop is sign-off's
+# figure on the routed database, not yet measured on this grid.
+set m4_pitch [expr {[info exists ::env(CGW_M4_PITCH)] ? $::env(CGW_M4_PITCH) : 325.68}]
 add_pdn_stripe -grid core_grid -layer met4 -width 1.60 -pitch $m4_pitch -offset 13.57
 add_pdn_stripe -grid core_grid -layer met5 -width 1.60 -pitch 27.60 -offset 13.80 -extend_to_boundary
 

@@ -131,6 +131,13 @@ estimate (section 5); not taken without a tree built for it, and neither
 reached zero. A wider band (rc18, x 800 to 1,053 um) pushed the table into
 the column's west half and overflowed met2 (3,170).
 
+The router's CUGR mode (``global_route -use_cugr``, variant rc19g on rc19's
+tree) reported 24,767 nets and 65,454 of wire overflow after its maze stage
+(it counts five routing layers, li1 among them), and ``global_route`` did not
+stop on that overflow as it does with GRT-0116; the flow went on to repair
+and was stopped by hand. It is not used, and a route that it passes is not
+taken as free of overflow.
+
 5. Clock trees and hold on rc19
 ===============================
 
