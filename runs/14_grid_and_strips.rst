@@ -10,8 +10,9 @@ Commits: RTL freeze 4 (``cf9a5a1``) throughout, the synthesis of rc11 (run
 13) copied into each variant, so that every row below differs from rc13 only
 in the flow after synthesis. Flow changes landed at ``430c507`` (grid at
 108.56 um, side strips, buffer faces, ``make drt``) and in the commit that
-adds this record (grid at 162.84 um, the east band at half density, target
-density 0.58), which is the flow that rc19 ran. Each variant ran ``make
+the commits after it: grid at 162.84 um, the east band at half density and
+target density 0.58 (``45cb8c0``, the flow that rc19 ran), then the grid at
+325.68 um (``e7045e2``, the flow that rc20 ran, the kept flow). Each variant ran ``make
 floorplan place cts grt VARIANT=...`` at the flow's eight threads, except
 rc14o (four threads), with the settings that differ from the kept flow given
 on the command line (``CGW_M4_PITCH``, ``CGW_PARTIAL_BLOCKAGE``,
@@ -70,8 +71,9 @@ rc17i       rc17's tree, 50 congestion iterations             244       3/7/96/1
 rc17c       rc17's tree, clock nets on met2-met4              106       0/10/90/6          -         -0.179
 rc18        rc16, band x 800-1,053 um at half density         3,170     559/2,135/         -         -0.484
                                                                         248/228
-rc19        rc17, target density 0.58 (kept flow)             181       8/15/87/71         -         -0.477
+rc19        rc17, target density 0.58                         181       8/15/87/71         -         -0.477
 rc19c       rc19's tree, clock nets on met2-met4              84        9/9/65/1           -         -0.477
+rc20        rc19, grid 325.68 um (kept flow)                  122       2/10/50/60         -         -0.477
 ==========  ================================================  ========  =================  ========  =========
 
 Setup is the worst slack at ss_100C_1v60 after the tree, from the flow's
@@ -83,10 +85,11 @@ budget was not measured on it.
 3. Fixes and their causes
 =========================
 
-- Grid (``flow/pdn.tcl``): met4 straps every 162.84 um in place of 27.14.
-  A rail then runs at most 82 um to a strap of its net; at about 80 mW/mm2
-  of standard-cell power the drop along a 0.48 um met1 rail fed from both
-  ends is of the order of 0.1 mV. Static IR drop is judged by sign-off on
+- Grid (``flow/pdn.tcl``): met4 straps every 325.68 um in place of 27.14.
+  A rail then runs at most 163 um to a strap of its net; at about 80 mW/mm2
+  of standard-cell power (1.5 times that in the centre column) the drop
+  along a 0.48 um met1 rail fed from both ends is under 1 mV, 0.05% of the
+  supply. Static IR drop is judged by sign-off on
   the routed database; it has not been measured on this grid.
 - Side strips (``flow/macros.tcl``, ``flow/tapcell.tcl``): the strips
   between each buffer column and the directory rows lie behind the buffer
@@ -118,7 +121,10 @@ rc17c's route (``grt::write_segments``) show 178 met3 gcell edges at 10 or
 to 1,500 um) and at the east channel's mouth, where the router counts 9 or
 10 met3 tracks a gcell.
 
-rc19 (the kept flow) leaves 181: met3 87 and met4 71 by layer assignment,
+rc20 (the kept flow: rc19's placement and tree, since the grid enters
+neither; setup and hold after the tree read the same) leaves 122: met3 50
+and met4 60 by layer assignment, and a two-dimensional report of 15 gcells,
+most at the buffers' read-data pins. rc19 left 181: met3 87 and met4 71 by layer assignment,
 and a two-dimensional report of 33 gcells, 11 of them at the buffers'
 read-data pins (``dout_high``), six on one ACE-Lite master net
 (``net2258``) over a macro corner at the east channel's mouth, the rest in
@@ -160,6 +166,9 @@ clk_link's latest sink. pclk follows, since the tree step balances the three
 trees in shift mode (``flow/tree_balance.tcl``). Insertion over 3.5 ns on
 all three clocks is open: the next step is a leaf of its own for each
 buffer macro's clock pin at its face.
+
+rc20's ``4_cts.odb`` gives the same figures to the picosecond in both
+reports, as its placement and tree are rc19's.
 
 ``scripts/hold_report.py`` on the same database: 299 hold buffers,
 2,992.9 um2, 0.50% of the standard-cell area, all for paths within one

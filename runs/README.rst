@@ -43,15 +43,17 @@ Run     Commit    Stage reached  WNS (ns)    TNS (ns)   Hold      Overflow   DRC
 13rc13  0060033   global route   -0.410      -          +0.049    7,880      -            582,053    13_clock_clusters.rst
 14rc17  430c507   global route   -0.179      -          +0.050    242        -            581,839    14_grid_and_strips.rst
 14rc19  45cb8c0   global route   -0.477      -          +0.045    181        -            584,001    14_grid_and_strips.rst
+14rc20  e7045e2   global route   -0.477      -          +0.045    122        -            584,001    14_grid_and_strips.rst
 ======  ========  =============  ==========  =========  ========  =========  ===========  =========  ==============================
 
 Run 14 changes only the flow after synthesis, on rc11's synthesis of freeze
-4: the met4 straps every 162.84 um in place of 27.14 um, the strips behind
+4: the met4 straps every 325.68 um in place of 27.14 um, the strips behind
 the buffer columns kept for routing, the buffers' port-0 control turned to
 the centre, the centre column's east band at half density in global
 placement and a target density of 0.58. Row 14rc17 ran the flow of
 ``430c507`` with the grid at 162.84 um and the band set on the command line;
-row 14rc19 is the kept flow of ``45cb8c0``. The record gives the intermediate
+row 14rc19 the flow of ``45cb8c0`` and row 14rc20 the kept flow of
+``e7045e2`` (met4 straps every 325.68 um), on rc19's placement and tree. The record gives the intermediate
 variants (rc14o 2,801, rc14 1,449, rc15 817, rc16 467 overflow) and the
 clock and hold reports of rc19.
 

@@ -10,11 +10,11 @@ sky130hd with OpenROAD-flow-scripts: 24 transaction-table entries, eight SRAM
 macros, clk_core 83.3 MHz, clk_link 62.5 MHz, pclk 25 MHz, functional and
 scan-shift modes, slow and fast corners.
 
-![rc19 placed on the cross floorplan (run 14, the kept flow of commit 45cb8c0; cells grey, macros red, pins green; the strips behind the buffer columns hold no cells)](runs/fp_rc19.png)
+![rc19 placed on the cross floorplan (run 14, commit 45cb8c0, the same placement as the kept flow's rc20; cells grey, macros red, pins green; the strips behind the buffer columns hold no cells)](runs/fp_rc19.png)
 
 **Status: not signed off.** The flow stops at global routing: the flow's own
-global route of rc19 leaves 181 overflow on met1 to met4 (run 14, commit
-45cb8c0; 7,880 for rc13 of run 13 on the same synthesis, 8,832 for rc9,
+global route of rc20 leaves 122 overflow on met1 to met4 (run 14, commit
+e7045e2; 7,880 for rc13 of run 13 on the same synthesis, 8,832 for rc9,
 22,268 for rc8, 79,916 for rc7), and detailed routing is started only without overflow. There is
 therefore no routed database at this commit, and every layout, timing and
 power figure below that needs one is open or comes from an earlier run on
@@ -39,7 +39,7 @@ with a link channel across the die, and the logic in the cross between them.
 Since run 14 the strips between each buffer column and the directory rows
 carry routing only (40 um pockets at the die edges hold the tie cells of the
 directory macros' unused port 1), the buffers' port-0 control pins face the
-centre, the met4 straps of the grid stand every 162.84 um, and global
+centre, the met4 straps of the grid stand every 325.68 um, and global
 placement holds the centre column's east band at half density at a target
 density of 0.58 (`runs/14_grid_and_strips.rst`).
 The die is 1,550 x 2,010 um, the core 1,546.3 x 2,004.6 um. Synthesis uses the
@@ -58,8 +58,10 @@ flow on freeze 3. rc9 (run 12) is built from commit e4c60a0 on freeze 4; its
 record is `runs/12_line_ports.rst`. rc12 (run 13) is the kept flow of commit
 86a0d44 on freeze 4, through the tree and global routing from the placement
 of rc11, which equals rc9's; its record is `runs/13_clock_clusters.rst`.
-rc19 (run 14) is the kept flow of commit 45cb8c0 from rc11's synthesis, the
-variant that `make signoff` builds; its record is `runs/14_grid_and_strips.rst`.
+rc19 and rc20 (run 14) are the flows of commits 45cb8c0 and e7045e2 from
+rc11's synthesis; rc20, the kept flow, has rc19's placement and tree (the
+grid enters neither) and is the variant that `make signoff` builds; their
+record is `runs/14_grid_and_strips.rst`.
 Rows that still name run 11 were not measured again on freeze 4.
 
 | Target | Limit | Measured | Run (commit) | State |
@@ -77,11 +79,11 @@ Rows that still name run 11 were not measured again on freeze 4.
 | Equivalence, structure, rtl | pass | not run on freeze 2 or 3 (need a final database); pass on rc5 (run 09) | - | open |
 | Starting utilization | 48% (window 46 to 50%) | 45.04% on rc19's `3_3_place_gp` (45.11% on rc9, 45.59% on rc8); the synthesis buffers that the flow now removes no longer count (46.92% with them, run 10g); the outline is fixed at freeze | own floorplan check on rc19 (run 14, commit 45cb8c0) | open, in `signoff/pending` |
 | Floorplan and scan rules | pass | macros at the edges in the orientations of run 14, pins on their sides, clk_core on the edge nearest its registers, 8 chains of 1,301 to 1,304 flops, lockups, no segment ending on a first stage | `scripts/check_floorplan.py` on rc19's `3_place` (run 14, commit 45cb8c0) | met |
-| Routing on met1 to met4 | no overflow, no DRC | the flow's global route of rc19 stops on 181 overflow (met1/2/3/4 8/15/87/71, GRT-0116); 7,880 for rc13 on the same synthesis before run 14's grid, strips, buffer faces, east band and density (2,801, 1,449, 817, 467, 242 after each step); 8,832 for rc9, 22,268 for rc8, 79,916 for rc7 | rc19 (run 14, commit 45cb8c0) | open; attempts in `runs/10_revised_netlist.rst` section 4, `runs/11_abc_buffers.rst` section 3, `runs/12_line_ports.rst`, `runs/13_clock_clusters.rst` sections 1 and 4 and `runs/14_grid_and_strips.rst` |
-| Insertion delay | at most 3.5 ns | clk_core 3.766, clk_link 3.710, pclk 3.521 ns at ss_100C_1v60 with placement estimates (3.552, 3.220 and 3.275 on run 13's probe k4); clk_link's latest sink is the outbound buffer's port-1 clock pin, which run 14 turned to the die edge; all under 1.55 ns at ff_n40C_1v95 | own clock report on rc19's tree (run 14, commit 45cb8c0) | open: all three over by estimate |
-| Skew within a domain | at most 0.6 ns | clk_core 0.493, clk_link 0.441, pclk 0.134 ns at ss_100C_1v60 with placement estimates (0.447, 0.342, 0.143 on probe k4) | own clock report on rc19's tree (run 14, commit 45cb8c0) | met as estimated |
+| Routing on met1 to met4 | no overflow, no DRC | the flow's global route of rc20 stops on 122 overflow (met1/2/3/4 2/10/50/60, GRT-0116); 7,880 for rc13 on the same synthesis before run 14's grid, strips, buffer faces, east band, density and thinner grid (2,801, 1,449, 817, 467, 242, 181 after each step); 8,832 for rc9, 22,268 for rc8, 79,916 for rc7 | rc20 (run 14, commit e7045e2) | open; attempts in `runs/10_revised_netlist.rst` section 4, `runs/11_abc_buffers.rst` section 3, `runs/12_line_ports.rst`, `runs/13_clock_clusters.rst` sections 1 and 4 and `runs/14_grid_and_strips.rst` |
+| Insertion delay | at most 3.5 ns | clk_core 3.766, clk_link 3.710, pclk 3.521 ns at ss_100C_1v60 with placement estimates (3.552, 3.220 and 3.275 on run 13's probe k4); clk_link's latest sink is the outbound buffer's port-1 clock pin, which run 14 turned to the die edge; all under 1.55 ns at ff_n40C_1v95 | own clock report on rc19's and rc20's tree (run 14, commits 45cb8c0 and e7045e2) | open: all three over by estimate |
+| Skew within a domain | at most 0.6 ns | clk_core 0.493, clk_link 0.441, pclk 0.134 ns at ss_100C_1v60 with placement estimates (0.447, 0.342, 0.143 on probe k4) | own clock report on rc19's and rc20's tree (run 14, commits 45cb8c0 and e7045e2) | met as estimated |
 | Trees within 0.3 ns of each other in shift | 0.3 ns | register medians after balancing clk_core 3.543, clk_link 3.461, pclk 3.325 ns (3.319, 3.059, 3.086 on rc12) | `flow/tree_balance.tcl` in rc19's tree step (run 14) | met as estimated |
-| Hold buffers | under 8% of cell area | 0.50% (299 buffers, 2,992.9 um2, all within one domain) | own hold report on rc19's tree (run 14, estimates) | met as estimated |
+| Hold buffers | under 8% of cell area | 0.50% (299 buffers, 2,992.9 um2, all within one domain) | own hold report on rc19's and rc20's tree (run 14, estimates) | met as estimated |
 | Setup, ss_100C_1v60 | slack at least 0 | -0.477 ns after the tree and its repair (the flow's report, placement estimates); -0.410 ns on probe k4 (the decoder's response kind to `ev_protocol`) | rc19's tree (run 14) | open |
 | Hold, every corner | slack at least 0 | +0.045 ns after rc19's tree (the flow's report, run 14); func +0.047 ns, shift +0.052 ns at ff_n40C_1v95 after rc12's tree (placement estimates, run 13); the scan inputs are now timed against clk_core in the flow's constraints, which repairs run 11's -0.041 ns; shift mode's functional D-pin checks are cut under scan_en (commit 18470e8) | rc12's tree (run 13, `scripts/timing_paths.py`) | met as estimated; no routed parasitics |
 | DRC, LVS, antennas, electrical, clock slew, port skew | clean | not reached at freeze 2 or 3; run 09 on rc5: DRC 77,246, 589 LVS shorts, 1,054 antenna nets | - | open |
@@ -160,7 +162,7 @@ clone and passed.
 | `make drt` | detailed route, fill cells and the routed database from a global route that passed (`5_1_grt.odb`); not yet run on freeze 4 |
 | `make judge` | global route of a placed database (`VARIANT=`, `CGW_STAGE=` for another saved stage) against the wire budget, with `scripts/route_demand.py` |
 | `make eco` | repair on a routed database (`ECO_FROM=`) with sign-off's SPEF, then the flow's final report and GDS in the variant `ECO_FROM_eco` |
-| `make signoff` | the flow of rc19 from a clean checkout, sign-off's extraction, `make eco`, `signoff run` on rc19_eco, and every own check on sign-off's parasitics; fails if either fails |
+| `make signoff` | the flow of rc20 from a clean checkout, sign-off's extraction, `make eco`, `signoff run` on rc20_eco, and every own check on sign-off's parasitics; fails if either fails |
 | `make handoff` | GDS, abstract LEF, a Liberty view per mode and corner (each in its own session), netlists with and without fill, taps and power pins, sign-off's SPEF per corner, the SDC of both modes, the scan description and a manifest under `build/handoff`, each checked (`doc/integration.rst`) |
 | `make own-signoff`, `make own-faults` | own checks on the final database, and each own check on its bad input |
 | `make model` | the Murphi protocol models (two of them with two homes) and their fault variants |
