@@ -74,6 +74,7 @@ rc18        rc16, band x 800-1,053 um at half density         3,170     559/2,13
 rc19        rc17, target density 0.58                         181       8/15/87/71         -         -0.477
 rc19c       rc19's tree, clock nets on met2-met4              84        9/9/65/1           -         -0.477
 rc20        rc19, grid 325.68 um (kept flow)                  122       2/10/50/60         -         -0.477
+rc20c       rc20's tree, clock nets on met2-met4              68        3/7/53/5           -         -0.477
 ==========  ================================================  ========  =================  ========  =========
 
 Setup is the worst slack at ss_100C_1v60 after the tree, from the flow's
@@ -131,7 +132,7 @@ read-data pins (``dout_high``), six on one ACE-Lite master net
 the centre column's east band.
 
 Not kept: 50 congestion iterations change nothing (rc17i). Clock nets on
-met2 (rc17c 106, rc19c 84) would put clock wire on a layer of about five
+met2 (rc17c 106, rc19c 84, rc20c 68; met4 falls to a few, met3 stays) would put clock wire on a layer of about five
 times met3's resistance a micron while the trees already miss 3.5 ns by
 estimate (section 5); not taken without a tree built for it, and neither
 reached zero. A wider band (rc18, x 800 to 1,053 um) pushed the table into

@@ -121,12 +121,13 @@ CI runs `.ci/run`, which runs `make ci`:
 
 Open items stand in `signoff/pending` with their figures; a check whose every
 failing item is listed there reports OPEN (the starting utilization is one). On
-this machine, a clean clone of commit 55375ee ran `.ci/run` in 48 minutes 47
-seconds with only PATH and HOME set, while flow runs shared the machine, and
-passed (082ec51 in 45 minutes 41 seconds). Later commits change records,
-documents and the texts of `signoff/pending`; on commit 0114024 the steps
-that read `signoff/pending` (`make own-ci early-ci`) were run again in that
-clone and passed.
+this machine, a clean clone of commit c4e33f4 (the last commit that changes a
+script) ran `.ci/run` in 46 minutes 32 seconds with only PATH and HOME set,
+while a global-route probe shared the machine, and passed with the starting
+utilization OPEN as listed (b52b343 in 45 minutes 5 seconds). Later commits
+change records, documents and the texts of `signoff/pending`; on the last of
+them the steps that read `signoff/pending` (`make own-ci early-ci`) were run
+again in that clone.
 
 ## Known limits of the checks
 
