@@ -474,8 +474,10 @@ south face for port 0 and the north face for port 1. Clock, chip select, write
 enable and most address pins are met3 on the west face for port 0 and the
 east face for port 1, and some port-1 address bits of the 256x32 sit on its
 south face. Orientations R0, MX, MY and R180 are allowed. Every macro keeps a
-10 um halo and sits on the manufacturing grid with its top edge 0.8 um above a
-multiple of the 6.9 um met5 pitch. Channels between macros that carry only
+10 um halo and sits on the manufacturing grid with its top edge 0.2 um below a
+multiple of the 6.9 um met5 pitch, which is also the global router's cell, so
+that the cell above a top face is free of the macro (run 15). Channels between
+macros that carry only
 routing get soft placement blockages.
 
 12.3 Regions

@@ -29,15 +29,21 @@ set edge_gap          4.6
 set link_channel      [expr {$floorplan eq "cross" ? 270.0 : 120.0}]
 set pair_gap          30.0
 
-# Met5 straps repeat every 6.9 um, and a macro top edge 0.8 um above a strap
-# multiple leaves the router whole tracks over the macro. Macro edges sit on
+# The global router's cells are 6.9 um square from the die origin. A macro's
+# pins on its top face are routed from the cell above the face, and with
+# the top edge 0.8 um above a cell boundary (up to run 14) the macro's
+# obstruction reached into that cell and left it no capacity: ten of rc20's
+# fifteen overflowing cells were such pins, each with capacity 0 and usage
+# 1. A top edge 0.2 um below a boundary leaves the cell above clear (probe
+# dn10 of run 15 on rc20's tree: one such cell left). Macro x edges sit on
 # the 0.46 um site grid.
+set ::cgw_gcell_offset -0.2
 proc snap_top {limit} {
-    return [expr {floor(($limit - 0.8) / 6.9) * 6.9 + 0.8}]
+    return [expr {floor(($limit - $::cgw_gcell_offset) / 6.9) * 6.9 + $::cgw_gcell_offset}]
 }
 
 proc snap_top_above {limit} {
-    return [expr {ceil(($limit - 0.8) / 6.9) * 6.9 + 0.8}]
+    return [expr {ceil(($limit - $::cgw_gcell_offset) / 6.9) * 6.9 + $::cgw_gcell_offset}]
 }
 
 proc snap_x {x} {
