@@ -10,8 +10,14 @@ set clock_layers [expr {[info exists ::env(CGW_CLOCK_LAYERS)] ? $::env(CGW_CLOCK
 set_routing_layers -signal met1-met4 -clock $clock_layers
 
 # Demand stands near the raw track count of met1 to met4 (run 07), so only
-# a small reserve is kept for pin access.
+# a small reserve is kept for pin access. The cells' pins lie on li1 and
+# met1, and met3 and met4 carry only the macros' pins, so the detailed router
+# needs no reserve there. With 0.05 kept on them, rc20's route left all of
+# its overflow to the layer assignment on met3 and met4 (50 and 60 of 122)
+# while they stood at 53% and 45% of their tracks; at 0.0 the same tree with
+# the run 15 floorplan routed without overflow (probe a00 of run 15). The
+# detailed route of the kept run is the check that the reserve sufficed.
 set_global_routing_layer_adjustment met1 0.20
 set_global_routing_layer_adjustment met2 0.15
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
