@@ -143,7 +143,11 @@ export POST_GLOBAL_ROUTE_TCL = $(CGW_ROOT)/flow/post_global_route.tcl
 # stock round without a margin is left out. The detailed router's own rounds
 # after routing stay on.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export CGW_ANTENNA_ROUNDS          ?= 5
+# One round: on rc21 (run 15) the first round's 4,044 diodes left 348 of
+# 1,236 violations, and the second round's detailed placement failed on 12
+# cells, ten of them wire repair buffers (DPL-0036). What is left goes to the
+# repair after detailed routing.
+export CGW_ANTENNA_ROUNDS          ?= 1
 export PRE_DETAIL_ROUTE_TCL        = $(CGW_ROOT)/flow/trunk_rule.tcl
 
 # ----------------------------------------------------------------------------
