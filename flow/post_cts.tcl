@@ -289,6 +289,7 @@ foreach port {clk_core clk_link pclk} {
     }
 }
 
+source $::env(CGW_ROOT)/flow/clock_tune.tcl
 source $::env(CGW_ROOT)/flow/tree_balance.tcl
 
 # ----------------------------------------------------------------------------
