@@ -159,14 +159,41 @@ proc tune_distance {a b} {
     return [expr {(abs($ax - $bx) + abs($ay - $by)) / double($dbu)}]
 }
 
+# Sinks below an instance, through buffers and clock gates
+proc tune_sinks_below {inst} {
+    set count 0
+    set nets [list [tune_output_net $inst]]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        set net [lindex $nets $i]
+        if {$net eq ""} continue
+        foreach iterm [tune_input_loads $net] {
+            set load [$iterm getInst]
+            if {[tune_is_buffer $load] || [tune_is_gate $load]} {
+                lappend nets [tune_output_net $load]
+            } else {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
 # Each delay buffer in turn kept, resized or detached (its loads on its
-# input net, the buffer left unloaded), whichever costs least. Returns the
+# input net, the buffer left unloaded), whichever costs least, the buffer
+# with the most sinks below it first: removing a branch's delay first would
+# widen the skew that the trunk's delay buffer then has to keep. Returns the
 # changes for tune_undo; the caller's measure variable is updated.
 proc tune_delays {port names measure_var} {
     global tune_delay_cells
     upvar $measure_var current
     set block [ord::get_db_block]
     set changes {}
+    set ranked {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} { lappend ranked [list [tune_sinks_below $inst] $name] }
+    }
+    set names [lmap entry [lsort -integer -decreasing -index 0 $ranked] {lindex $entry 1}]
     foreach name $names {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} continue
