@@ -143,11 +143,13 @@ export POST_GLOBAL_ROUTE_TCL = $(CGW_ROOT)/flow/post_global_route.tcl
 # stock round without a margin is left out. The detailed router's own rounds
 # after routing stay on.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-# One round: on rc21 (run 15) the first round's 4,044 diodes left 348 of
-# 1,236 violations, and the second round's detailed placement failed on 12
-# cells, ten of them wire repair buffers (DPL-0036). What is left goes to the
-# repair after detailed routing.
-export CGW_ANTENNA_ROUNDS          ?= 1
+# No round at global routing since run 15: on rc21 the first round's 4,044
+# diodes left 348 of 1,236 violations and the second round's detailed
+# placement failed on 12 cells, ten of them wire repair buffers (DPL-0036);
+# on rc22 one round's 4,078 diodes left the incremental global route
+# congested (GRT-0232), where the route before it had no overflow. The
+# detailed router's own repair rounds after routing take the antennas.
+export CGW_ANTENNA_ROUNDS          ?= 0
 export PRE_DETAIL_ROUTE_TCL        = $(CGW_ROOT)/flow/trunk_rule.tcl
 
 # ----------------------------------------------------------------------------

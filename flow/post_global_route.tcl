@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------------
 
 # The SRAM inputs carry a gate area in the run-time LEF copies, so their nets
-# are repaired here too. The ratio margin keeps diodes ahead of the detailed
-# router's longer wires.
+# are repaired too. CGW_ANTENNA_ROUNDS rounds with a ratio margin run here
+# (none since run 15, see flow/config.mk); the count of violations on the
+# global routes is reported either way.
 set rounds $::env(CGW_ANTENNA_ROUNDS)
 if {$rounds > 0} {
     repair_antennas -iterations $rounds -ratio_margin 30
