@@ -13,9 +13,9 @@ ff_n40C_1v95, and area is standard-cell area including taps. A dash marks a
 figure that the run did not reach. Figures that rest on the SRAM timing views are
 estimates, since those views are typical only.
 
-======  ========  =============  ==========  =========  ========  =========  ===========  =========  ==============================
+======  ========  =============  ==========  =========  ========  =========  ===========  =========  ===============================
 Run     Commit    Stage reached  WNS (ns)    TNS (ns)   Hold      Overflow   DRC          Area um2   Record
-======  ========  =============  ==========  =========  ========  =========  ===========  =========  ==============================
+======  ========  =============  ==========  =========  ========  =========  ===========  =========  ===============================
 01      9dd54ce   synthesis      -           -          -         -          -            497,000    01_trial_synthesis.rst
 02      7a0a97e   global place   -4.93       -7,277     -         -          -            726,239    02_first_placement.rst
 03      (tree)    global route   -0.754      -          +0.050    no conv.   -            679,423    03_clock_tree_and_congestion.rst
@@ -44,7 +44,21 @@ Run     Commit    Stage reached  WNS (ns)    TNS (ns)   Hold      Overflow   DRC
 14rc17  430c507   global route   -0.179      -          +0.050    242        -            581,839    14_grid_and_strips.rst
 14rc19  45cb8c0   global route   -0.477      -          +0.045    181        -            584,001    14_grid_and_strips.rst
 14rc20  e7045e2   global route   -0.477      -          +0.045    122        -            584,001    14_grid_and_strips.rst
-======  ========  =============  ==========  =========  ========  =========  ===========  =========  ==============================
+15rc21  926e6ce   detailed rte.  -0.118 (g)  -561.2     +0.052    0          25,650 (r)   583,859    15_first_clean_global_route.rst
+15rc22  8c6471d   global route   -0.294 (g)  -557.2     +0.050    0          -            583,859    15_first_clean_global_route.rst
+======  ========  =============  ==========  =========  ========  =========  ===========  =========  ===============================
+
+Run 15 changes only the flow after synthesis, on rc11's synthesis of freeze
+4: macro top edges 0.2 um below a global-route cell boundary, no route
+reserve on met3 and met4, no antenna round at global routing, and
+``flow/clock_tune.tcl`` after the tree. Row 15rc21 is the flow of
+``926e6ce`` (one antenna round) through global routing, its setup and TNS
+after repair on the global routes' parasitics (g) and the hold slack after
+that repair; its detailed route did not finish when the run ended, and its
+DRC column gives the router's count after its last finished iteration (r),
+not a deck's. Row 15rc22 is rc21's placement with the tree of ``e790f17``
+and the global route of ``8c6471d``. Area is cells with taps on ``3_place``
+(583,859 um2 against rc19's 584,001).
 
 Run 14 changes only the flow after synthesis, on rc11's synthesis of freeze
 4: the met4 straps every 325.68 um in place of 27.14 um, the strips behind

@@ -10,15 +10,17 @@ sky130hd with OpenROAD-flow-scripts: 24 transaction-table entries, eight SRAM
 macros, clk_core 83.3 MHz, clk_link 62.5 MHz, pclk 25 MHz, functional and
 scan-shift modes, slow and fast corners.
 
-![rc19 placed on the cross floorplan (run 14, commit 45cb8c0, the same placement as the kept flow's rc20; cells grey, macros red, pins green; the strips behind the buffer columns hold no cells)](runs/fp_rc19.png)
+![rc21 after global routing on the cross floorplan (run 15, commit 926e6ce; rc22 has the same placement; cells grey, macros red, pins green; the strips behind the buffer columns hold no cells)](runs/fp_rc21.png)
 
-**Status: not signed off.** The flow stops at global routing: the flow's own
-global route of rc20 leaves 122 overflow on met1 to met4 (run 14, commit
-e7045e2; 7,880 for rc13 of run 13 on the same synthesis, 8,832 for rc9,
-22,268 for rc8, 79,916 for rc7), and detailed routing is started only without overflow. There is
-therefore no routed database at this commit, and every layout, timing and
-power figure below that needs one is open or comes from an earlier run on
-other RTL.
+**Status: not signed off.** Since run 15 the flow's own global route ends
+without overflow (rc21, commit 926e6ce, and rc22; 122 overflow for rc20 of
+run 14, 7,880 for rc13 of run 13 on the same synthesis). rc21's detailed
+route had 74,153, 54,139, 52,804, 32,455, 25,650 violations after iterations 0 to 4 when the run ended and
+did not finish, so there is still no routed database: every layout, timing
+and power figure below that needs one is open or comes from an earlier run
+on other RTL. `make signoff` builds rc22, the flow of the last commit that
+changes a script (commit 0994a44), whose tree adds `flow/clock_tune.tcl`;
+rc22 has been built through global routing only.
 
 RTL freeze 4 is at commit cf9a5a1 (`rtl/` unchanged since). Its changes since
 run 09, each with its reason and record, are listed in the following table;
@@ -41,7 +43,11 @@ carry routing only (40 um pockets at the die edges hold the tie cells of the
 directory macros' unused port 1), the buffers' port-0 control pins face the
 centre, the met4 straps of the grid stand every 325.68 um, and global
 placement holds the centre column's east band at half density at a target
-density of 0.58 (`runs/14_grid_and_strips.rst`).
+density of 0.58 (`runs/14_grid_and_strips.rst`). Since run 15 every macro's
+top edge lies 0.2 um below a boundary of the global router's 6.9 um cells,
+met3 and met4 keep no global-route reserve, the antennas are left to the
+detailed router's repair, and `flow/clock_tune.tcl` shortens the trees after
+they are built (`runs/15_first_clean_global_route.rst`).
 The die is 1,550 x 2,010 um, the core 1,546.3 x 2,004.6 um. Synthesis uses the
 stock ABC settings (35,875 cells, rc9), and the flow removes ABC's fanout
 buffers at the floorplan, so that placement repair buffers every net from its
@@ -61,7 +67,11 @@ of rc11, which equals rc9's; its record is `runs/13_clock_clusters.rst`.
 rc19 and rc20 (run 14) are the flows of commits 45cb8c0 and e7045e2 from
 rc11's synthesis; rc20, the kept flow, has rc19's placement and tree (the
 grid enters neither) and is the variant that `make signoff` builds; their
-record is `runs/14_grid_and_strips.rst`.
+record is `runs/14_grid_and_strips.rst`. rc21 (run 15) is the flow of
+commit 926e6ce from rc11's synthesis, through global routing and an
+unfinished detailed route; rc22 is rc21's placement with the tree of commit
+e790f17 (`flow/clock_tune.tcl`) and the global route of 8c6471d (no antenna
+round); their record is `runs/15_first_clean_global_route.rst`.
 Rows that still name run 11 were not measured again on freeze 4.
 
 | Target | Limit | Measured | Run (commit) | State |
@@ -77,17 +87,17 @@ Rows that still name run 11 were not measured again on freeze 4.
 | Two-home deadlock | no hang | the two-gateway bench passes on freeze 2 and hangs on the RTL before it; the two-home model fails the old rule and passes the new | runs 10c, 10d | met |
 | Synthesized cells | at most 76,000 | 35,875 | rc9's synthesis (run 12) | met |
 | Equivalence, structure, rtl | pass | not run on freeze 2 or 3 (need a final database); pass on rc5 (run 09) | - | open |
-| Starting utilization | 48% (window 46 to 50%) | 45.04% on rc19's `3_3_place_gp` (45.11% on rc9, 45.59% on rc8); the synthesis buffers that the flow now removes no longer count (46.92% with them, run 10g); the outline is fixed at freeze | own floorplan check on rc19 (run 14, commit 45cb8c0) | open, in `signoff/pending` |
-| Floorplan and scan rules | pass | macros at the edges in the orientations of run 14, pins on their sides, clk_core on the edge nearest its registers, 8 chains of 1,301 to 1,304 flops, lockups, no segment ending on a first stage | `scripts/check_floorplan.py` on rc19's `3_place` (run 14, commit 45cb8c0) | met |
-| Routing on met1 to met4 | no overflow, no DRC | the flow's global route of rc20 stops on 122 overflow (met1/2/3/4 2/10/50/60, GRT-0116); 7,880 for rc13 on the same synthesis before run 14's grid, strips, buffer faces, east band, density and thinner grid (2,801, 1,449, 817, 467, 242, 181 after each step); 8,832 for rc9, 22,268 for rc8, 79,916 for rc7 | rc20 (run 14, commit e7045e2) | open; attempts in `runs/10_revised_netlist.rst` section 4, `runs/11_abc_buffers.rst` section 3, `runs/12_line_ports.rst`, `runs/13_clock_clusters.rst` sections 1 and 4 and `runs/14_grid_and_strips.rst` |
-| Insertion delay | at most 3.5 ns | clk_core 3.766, clk_link 3.710, pclk 3.521 ns at ss_100C_1v60 with placement estimates (3.552, 3.220 and 3.275 on run 13's probe k4); clk_link's latest sink is the outbound buffer's port-1 clock pin, which run 14 turned to the die edge; all under 1.55 ns at ff_n40C_1v95 | own clock report on rc19's and rc20's tree (run 14, commits 45cb8c0 and e7045e2) | open: all three over by estimate |
-| Skew within a domain | at most 0.6 ns | clk_core 0.493, clk_link 0.441, pclk 0.134 ns at ss_100C_1v60 with placement estimates (0.447, 0.342, 0.143 on probe k4) | own clock report on rc19's and rc20's tree (run 14, commits 45cb8c0 and e7045e2) | met as estimated |
-| Trees within 0.3 ns of each other in shift | 0.3 ns | register medians after balancing clk_core 3.543, clk_link 3.461, pclk 3.325 ns (3.319, 3.059, 3.086 on rc12) | `flow/tree_balance.tcl` in rc19's tree step (run 14) | met as estimated |
-| Hold buffers | under 8% of cell area | 0.50% (299 buffers, 2,992.9 um2, all within one domain) | own hold report on rc19's and rc20's tree (run 14, estimates) | met as estimated |
-| Setup, ss_100C_1v60 | slack at least 0 | -0.477 ns after the tree and its repair (the flow's report, placement estimates); -0.410 ns on probe k4 (the decoder's response kind to `ev_protocol`) | rc19's tree (run 14) | open |
-| Hold, every corner | slack at least 0 | +0.045 ns after rc19's tree (the flow's report, run 14); func +0.047 ns, shift +0.052 ns at ff_n40C_1v95 after rc12's tree (placement estimates, run 13); the scan inputs are now timed against clk_core in the flow's constraints, which repairs run 11's -0.041 ns; shift mode's functional D-pin checks are cut under scan_en (commit 18470e8) | rc12's tree (run 13, `scripts/timing_paths.py`) | met as estimated; no routed parasitics |
-| DRC, LVS, antennas, electrical, clock slew, port skew | clean | not reached at freeze 2 or 3; run 09 on rc5: DRC 77,246, 589 LVS shorts, 1,054 antenna nets | - | open |
-| Power, static IR drop | IR at most 3% | not reached at freeze 2 or 3; 129.7 mW and 0.19% on rc5 (run 09, estimates) | - | open |
+| Starting utilization | 48% (window 46 to 50%) | 45.04% on rc21's `3_3_place_gp` (the same on rc19; 45.11% on rc9, 45.59% on rc8); the synthesis buffers that the flow now removes no longer count (46.92% with them, run 10g); the outline is fixed at freeze | own floorplan check on rc21 (run 15, commit 926e6ce) | open, in `signoff/pending` |
+| Floorplan and scan rules | pass | macros at the edges in the orientations of run 14, tops 0.2 um below a route cell boundary, pins on their sides, clk_core on the edge nearest its registers, 8 chains of 1,301 to 1,304 flops, lockups, no segment ending on a first stage | `scripts/check_floorplan.py` on rc21's `3_place` (run 15, commit 926e6ce) | met |
+| Routing on met1 to met4 | no overflow, no DRC | global route: no overflow on rc21 and rc22 (met1/2/3/4 at 52/57/46/41% of tracks, 4.36 m of wire), after 122 on rc20 and 7,880 on rc13; detailed route of rc21: 74,153, 54,139, 52,804, 32,455, 25,650 violations after iterations 0 to 4, not finished when the run ended | rc21 and rc22 (run 15, commits 926e6ce and 8c6471d) | global route met; detailed route open; attempts in `runs/10_revised_netlist.rst` section 4, `runs/11_abc_buffers.rst` section 3, `runs/12_line_ports.rst`, `runs/13_clock_clusters.rst`, `runs/14_grid_and_strips.rst` and `runs/15_first_clean_global_route.rst` |
+| Insertion delay | at most 3.5 ns | clk_core 3.700, clk_link 3.501, pclk 3.507 ns at ss_100C_1v60 with placement estimates on rc22's tuned tree (3.910, 3.723, 3.710 on rc21 without the tuning; 3.766, 3.710, 3.521 on rc20); all under 1.52 ns at ff_n40C_1v95; probe rc24 with the clock gates moved to their registers' centroid before the tree (not kept): 3.480, 3.242, 3.238 ns, but clk_link's skew 1.206 ns | own clock report on rc22's tree (run 15, commit e790f17) | open: all three over by estimate |
+| Skew within a domain | at most 0.6 ns | clk_core 0.487, clk_link 0.440, pclk 0.130 ns at ss_100C_1v60 with placement estimates on rc22 (rc21 without the tuning: clk_core 0.658) | own clock report on rc22's tree (run 15, commit e790f17) | met as estimated |
+| Trees within 0.3 ns of each other in shift | 0.3 ns | register medians after balancing clk_core 3.420, clk_link 3.223, pclk 3.348 ns on rc22 (3.543, 3.461, 3.325 on rc19) | `flow/tree_balance.tcl` in rc22's tree step (run 15) | met as estimated |
+| Hold buffers | under 8% of cell area | 0.25% (151 buffers, 1,511.4 um2, all within one domain) after rc22's tree; 0.50% (299, 2,992.9 um2) after rc19's | own hold report on rc22's `4_cts` (run 15, commit e790f17, estimates) | met as estimated |
+| Setup, ss_100C_1v60 | slack at least 0 | -0.118 ns (TNS -561.2 ns) after repair on rc21's global routes, the flow's slow-corner view; -0.258 ns after rc21's tree (placement estimates); -0.477 ns after rc19's tree | rc21 (run 15, commit 926e6ce) | open |
+| Hold, every corner | slack at least 0 | +0.044 ns after rc21's tree and +0.052 ns after repair on its global routes (the flow's reports, run 15); +0.045 ns after rc19's tree (run 14); func +0.047 ns, shift +0.052 ns at ff_n40C_1v95 after rc12's tree (placement estimates, run 13); the scan inputs are now timed against clk_core in the flow's constraints, which repairs run 11's -0.041 ns; shift mode's functional D-pin checks are cut under scan_en (commit 18470e8) | rc12's tree (run 13, `scripts/timing_paths.py`) | met as estimated; no routed parasitics |
+| DRC, LVS, antennas, electrical, clock slew, port skew | clean | not reached at freeze 2, 3 or 4 (rc21's detailed route did not finish in run 15); run 09 on rc5: DRC 77,246, 589 LVS shorts, 1,054 antenna nets | - | open |
+| Power, static IR drop | IR at most 3% | not reached at freeze 2, 3 or 4, so the drop of run 14's thinner grid (met4 straps every 325.68 um) is not measured; 129.7 mW and 0.19% on rc5 (run 09, estimates) | - | open |
 | GDS and hand-off views | written, checked | `make handoff` writes and checks every view; tested on a placed CI database only (`doc/integration.rst`) | handoff scripts | open (no release database) |
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
@@ -136,7 +146,10 @@ again in that clone.
   simulation runs on the RTL as Yosys elaborates it, where an unknown condition
   gives an unknown result rather than the else branch.
 - The clock and hold reports have run on freeze 4 only with placement
-  estimates of wire RC (rc12's and k4's trees, run 13; rc19's, run 14). rc13's global
+  estimates of wire RC (rc12's and k4's trees, run 13; rc19's, run 14;
+  rc21's and rc22's, run 15). The probes of run 15 (macros moved on a saved
+  tree, layer adjustments, clock gates moved, anchors spread, tile
+  densities) ran from scripts outside the repository. rc13's global
   route of k4's tree ran at four threads, not the flow's eight. The
   sensitivity probes of run 14 (layer adjustments lowered, the grid removed)
   ran from scripts outside the repository and are not repeated by the flow. The scan shift and reset
@@ -144,9 +157,10 @@ again in that clone.
   parasitics, last ran on rc5 (run 09), before freeze 2.
 - `runs/signoff.csv` holds the figures of run 09's whole run, written by
   `signoff run --record`, on rc5.
-- `make signoff` stops at global routing on this commit (GRT overflow), so it
-  does not reach sign-off; `make eco` and its script have not run on a routed
-  database yet.
+- `make signoff` has not run to its end at freeze 4: rc22, the variant it
+  builds, has been built through global routing only, and rc21's detailed
+  route did not finish in run 15. `make eco` and its script have not run on
+  a routed database yet.
 - The mutants check repeats the extra benches too, and with them CI takes
   longer than the 20 minutes aimed at.
 - The model counterexamples in `tests/cases` are written as directed sequences;
@@ -160,10 +174,10 @@ again in that clone.
 | `make synth floorplan place cts route final` | each flow stage from the saved database of the one before (`VARIANT=` selects the build) |
 | `make grt` | the flow's own global route of a tree database, which stops on overflow |
 | `make ci` | the CI test command above |
-| `make drt` | detailed route, fill cells and the routed database from a global route that passed (`5_1_grt.odb`); not yet run on freeze 4 |
+| `make drt` | detailed route, fill cells and the routed database from a global route that passed (`5_1_grt.odb`); run on rc21 in run 15, not finished |
 | `make judge` | global route of a placed database (`VARIANT=`, `CGW_STAGE=` for another saved stage) against the wire budget, with `scripts/route_demand.py` |
 | `make eco` | repair on a routed database (`ECO_FROM=`) with sign-off's SPEF, then the flow's final report and GDS in the variant `ECO_FROM_eco` |
-| `make signoff` | the flow of rc20 from a clean checkout, sign-off's extraction, `make eco`, `signoff run` on rc20_eco, and every own check on sign-off's parasitics; fails if either fails |
+| `make signoff` | the flow of rc22 from a clean checkout, sign-off's extraction, `make eco`, `signoff run` on rc22_eco, and every own check on sign-off's parasitics; fails if either fails |
 | `make handoff` | GDS, abstract LEF, a Liberty view per mode and corner (each in its own session), netlists with and without fill, taps and power pins, sign-off's SPEF per corner, the SDC of both modes, the scan description and a manifest under `build/handoff`, each checked (`doc/integration.rst`) |
 | `make own-signoff`, `make own-faults` | own checks on the final database, and each own check on its bad input |
 | `make model` | the Murphi protocol models (two of them with two homes) and their fault variants |
