@@ -104,19 +104,36 @@ Iteration  Violations  Read by the watch (UTC)
 2          52,804      06:48:06
 3          32,455      07:24:06
 4          25,650      07:52:06
+5          21,833      08:13:06
 =========  ==========  =========================
 
 Iteration 2's 52,804 were mostly on met1 (33,419 shorts and 6,372 spacing
 violations) and met2 (8,819 shorts, 1,526 spacing); met3 had 1,902 and met4
-625. The router had written no violation report by the end of the run, so
-where they lie was not read. A density map of rc21's ``3_place`` in 50 um
-tiles (cell area over row area in each tile, a script outside the
-repository) puts the fullest rows at the mouths of the strips behind the
-buffer columns, where the directory rows' data faces meet the centre
-column: x 500 to 700 and 950 to 1,050 um at y 400 to 450 and 1,550 to 1,600
-um, 87 to 101% of the rows there, where the target density is 0.58. That is
-where the directory capture registers and their parity and tag logic stand;
-it is a suspect for the met1 shorts, not a measured cause.
+625. The router's report of iteration 5 (``5_route_drc.rpt-5.rpt``; the
+router counted 21,833 at the end of that iteration, the report holds
+14,725 markers: met1 6,843 shorts and 2,945 spacing, met2 2,507 and 1,469,
+met3 666, met4 199) was binned into 50 um tiles by a script outside the
+repository; the 20 fullest tiles hold 73% of the markers:
+
+- 6,900 in the table's upper half, x 800 to 1,000 um, y 1,300 to 1,500 um.
+  That box holds 2,800 cells (24,386 um2 of 40,000 um2, 61% with taps), 83%
+  of the area ``u_txn_table``; its most common cells are xor2 (431), a22oi,
+  nand2, nor4 and nand4, the address compare of every entry against the
+  incoming request, with the request's address bits fanned out to all 24
+  entries. Pin density, not the tile's cell area, is what the router met
+  there.
+- 1,439 in one tile at the south strip's mouth beside the outbound buffers
+  (x 1,000 to 1,050 um, y 450 to 500 um), 92% full with the directory
+  pipeline's capture logic and 91 of the antenna round's diodes; 400 to 475
+  in each of the other three strip mouths.
+- 671 in the table's middle (x 850, y 950).
+
+A density map of rc21's ``3_place`` (cell area over row area in 50 um
+tiles, the same kind of script) puts the fullest rows at the strip mouths
+(87 to 101%, where the target density is 0.58); the table's upper half is
+not among the fullest tiles by area. The next steps are padding or a lower
+density for the table's compare cells, the strip mouths kept below full,
+and no antenna diodes before detailed routing (rc22 and the kept flow).
 
 The route had not finished when the run ended, so rc21 has no routed
 database: DRC, LVS, antennas, extraction, sign-off timing, clocks on
@@ -236,10 +253,11 @@ clk_core only, or clk_link's SRAM pin on a leaf of its own at its face.
 ============================
 
 - Detailed routing of a clean global route: the route of rc21 had not
-  converged when the run ended (section 4). The next steps are the density
-  at the strip mouths, a check of where the router's violations lie
-  (``-drc_report_iter_step`` writes the report every fifth iteration), and
-  a route of rc22 (the flow that ``make signoff`` now builds).
+  converged when the run ended (section 4); its violations gather in the
+  table's address compare and at the strip mouths. The next steps are
+  padding or a lower density for the table's compare cells, the strip
+  mouths kept below full, and a route of rc22 (the flow that ``make
+  signoff`` now builds, without antenna diodes before routing).
 - Clock insertion: 3.700 / 3.501 / 3.507 ns by estimate on rc22, the kept
   flow; probe rc24 (gates at their registers' centroid before the tree)
   brought all three under 3.5 ns but left clk_link's skew at 1.206 ns

@@ -44,7 +44,7 @@ Run     Commit    Stage reached  WNS (ns)    TNS (ns)   Hold      Overflow   DRC
 14rc17  430c507   global route   -0.179      -          +0.050    242        -            581,839    14_grid_and_strips.rst
 14rc19  45cb8c0   global route   -0.477      -          +0.045    181        -            584,001    14_grid_and_strips.rst
 14rc20  e7045e2   global route   -0.477      -          +0.045    122        -            584,001    14_grid_and_strips.rst
-15rc21  926e6ce   detailed rte.  -0.118 (g)  -561.2     +0.052    0          25,650 (r)   583,859    15_first_clean_global_route.rst
+15rc21  926e6ce   detailed rte.  -0.118 (g)  -561.2     +0.052    0          21,833 (r)   583,859    15_first_clean_global_route.rst
 15rc22  8c6471d   global route   -0.294 (g)  -557.2     +0.050    0          -            583,859    15_first_clean_global_route.rst
 ======  ========  =============  ==========  =========  ========  =========  ===========  =========  ===============================
 
