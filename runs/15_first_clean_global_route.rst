@@ -105,6 +105,9 @@ Iteration  Violations  Read by the watch (UTC)
 3          32,455      07:24:06
 4          25,650      07:52:06
 5          21,833      08:13:06
+6          18,699      08:30:06
+7          16,953      08:53:06
+8          15,347      09:27:06
 =========  ==========  =========================
 
 Iteration 2's 52,804 were mostly on met1 (33,419 shorts and 6,372 spacing
@@ -135,7 +138,12 @@ not among the fullest tiles by area. The next steps are padding or a lower
 density for the table's compare cells, the strip mouths kept below full,
 and no antenna diodes before detailed routing (rc22 and the kept flow).
 
-The route had not finished when the run ended, so rc21 has no routed
+rc22's detailed route (``make drt VARIANT=rc22``, the kept flow, without
+antenna diodes before routing) was started at 08:20 beside rc21's, also at
+eight threads: 70,487, 50,087 and 47,469 violations after iterations 0 to
+2 (rc21: 74,153, 54,139, 52,804), not finished either.
+
+The route had not finished when run 15 was recorded, so rc21 has no routed
 database: DRC, LVS, antennas, extraction, sign-off timing, clocks on
 extracted parasitics, power, IR drop and every check on a final database
 are still not measured.
@@ -253,7 +261,7 @@ clk_core only, or clk_link's SRAM pin on a leaf of its own at its face.
 ============================
 
 - Detailed routing of a clean global route: the route of rc21 had not
-  converged when the run ended (section 4); its violations gather in the
+  converged when run 15 was recorded (section 4); its violations gather in the
   table's address compare and at the strip mouths. The next steps are
   padding or a lower density for the table's compare cells, the strip
   mouths kept below full, and a route of rc22 (the flow that ``make

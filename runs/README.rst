@@ -44,7 +44,7 @@ Run     Commit    Stage reached  WNS (ns)    TNS (ns)   Hold      Overflow   DRC
 14rc17  430c507   global route   -0.179      -          +0.050    242        -            581,839    14_grid_and_strips.rst
 14rc19  45cb8c0   global route   -0.477      -          +0.045    181        -            584,001    14_grid_and_strips.rst
 14rc20  e7045e2   global route   -0.477      -          +0.045    122        -            584,001    14_grid_and_strips.rst
-15rc21  926e6ce   detailed rte.  -0.118 (g)  -561.2     +0.052    0          21,833 (r)   583,859    15_first_clean_global_route.rst
+15rc21  926e6ce   detailed rte.  -0.118 (g)  -561.2     +0.052    0          15,347 (r)   583,859    15_first_clean_global_route.rst
 15rc22  8c6471d   global route   -0.294 (g)  -557.2     +0.050    0          -            583,859    15_first_clean_global_route.rst
 ======  ========  =============  ==========  =========  ========  =========  ===========  =========  ===============================
 
@@ -54,7 +54,7 @@ reserve on met3 and met4, no antenna round at global routing, and
 ``flow/clock_tune.tcl`` after the tree. Row 15rc21 is the flow of
 ``926e6ce`` (one antenna round) through global routing, its setup and TNS
 after repair on the global routes' parasitics (g) and the hold slack after
-that repair; its detailed route did not finish when the run ended, and its
+that repair; its detailed route did not finish when run 15 was recorded, and its
 DRC column gives the router's count after its last finished iteration (r),
 not a deck's. Row 15rc22 is rc21's placement with the tree of ``e790f17``
 and the global route of ``8c6471d``. Area is cells with taps on ``3_place``

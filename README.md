@@ -15,12 +15,12 @@ scan-shift modes, slow and fast corners.
 **Status: not signed off.** Since run 15 the flow's own global route ends
 without overflow (rc21, commit 926e6ce, and rc22; 122 overflow for rc20 of
 run 14, 7,880 for rc13 of run 13 on the same synthesis). rc21's detailed
-route had 74,153, 54,139, 52,804, 32,455, 25,650, 21,833 violations after iterations 0 to 5 when the run ended and
-did not finish, so there is still no routed database: every layout, timing
+route had 74,153, 54,139, 52,804, 32,455, 25,650, 21,833, 18,699, 16,953, 15,347 violations after iterations 0 to 8 when run 15 was recorded and
+did not finish, nor did rc22's (47,469 after iteration 2), so there is still no routed database: every layout, timing
 and power figure below that needs one is open or comes from an earlier run
 on other RTL. `make signoff` builds rc22, the flow of the last commit that
 changes a script (commit 0994a44), whose tree adds `flow/clock_tune.tcl`;
-rc22 has been built through global routing only.
+rc22 has been built through global routing and part of its detailed route.
 
 RTL freeze 4 is at commit cf9a5a1 (`rtl/` unchanged since). Its changes since
 run 09, each with its reason and record, are listed in the following table;
@@ -89,7 +89,7 @@ Rows that still name run 11 were not measured again on freeze 4.
 | Equivalence, structure, rtl | pass | not run on freeze 2 or 3 (need a final database); pass on rc5 (run 09) | - | open |
 | Starting utilization | 48% (window 46 to 50%) | 45.04% on rc21's `3_3_place_gp` (the same on rc19; 45.11% on rc9, 45.59% on rc8); the synthesis buffers that the flow now removes no longer count (46.92% with them, run 10g); the outline is fixed at freeze | own floorplan check on rc21 (run 15, commit 926e6ce) | open, in `signoff/pending` |
 | Floorplan and scan rules | pass | macros at the edges in the orientations of run 14, tops 0.2 um below a route cell boundary, pins on their sides, clk_core on the edge nearest its registers, 8 chains of 1,301 to 1,304 flops, lockups, no segment ending on a first stage | `scripts/check_floorplan.py` on rc21's `3_place` (run 15, commit 926e6ce) | met |
-| Routing on met1 to met4 | no overflow, no DRC | global route: no overflow on rc21 and rc22 (met1/2/3/4 at 52/57/46/41% of tracks, 4.36 m of wire), after 122 on rc20 and 7,880 on rc13; detailed route of rc21: 74,153, 54,139, 52,804, 32,455, 25,650, 21,833 violations after iterations 0 to 5, not finished when the run ended | rc21 and rc22 (run 15, commits 926e6ce and 8c6471d) | global route met; detailed route open; attempts in `runs/10_revised_netlist.rst` section 4, `runs/11_abc_buffers.rst` section 3, `runs/12_line_ports.rst`, `runs/13_clock_clusters.rst`, `runs/14_grid_and_strips.rst` and `runs/15_first_clean_global_route.rst` |
+| Routing on met1 to met4 | no overflow, no DRC | global route: no overflow on rc21 and rc22 (met1/2/3/4 at 52/57/46/41% of tracks, 4.36 m of wire), after 122 on rc20 and 7,880 on rc13; detailed route of rc21: 74,153, 54,139, 52,804, 32,455, 25,650, 21,833, 18,699, 16,953, 15,347 violations after iterations 0 to 8, not finished when run 15 was recorded | rc21 and rc22 (run 15, commits 926e6ce and 8c6471d) | global route met; detailed route open; attempts in `runs/10_revised_netlist.rst` section 4, `runs/11_abc_buffers.rst` section 3, `runs/12_line_ports.rst`, `runs/13_clock_clusters.rst`, `runs/14_grid_and_strips.rst` and `runs/15_first_clean_global_route.rst` |
 | Insertion delay | at most 3.5 ns | clk_core 3.700, clk_link 3.501, pclk 3.507 ns at ss_100C_1v60 with placement estimates on rc22's tuned tree (3.910, 3.723, 3.710 on rc21 without the tuning; 3.766, 3.710, 3.521 on rc20); all under 1.52 ns at ff_n40C_1v95; probe rc24 with the clock gates moved to their registers' centroid before the tree (not kept): 3.480, 3.242, 3.238 ns, but clk_link's skew 1.206 ns | own clock report on rc22's tree (run 15, commit e790f17) | open: all three over by estimate |
 | Skew within a domain | at most 0.6 ns | clk_core 0.487, clk_link 0.440, pclk 0.130 ns at ss_100C_1v60 with placement estimates on rc22 (rc21 without the tuning: clk_core 0.658) | own clock report on rc22's tree (run 15, commit e790f17) | met as estimated |
 | Trees within 0.3 ns of each other in shift | 0.3 ns | register medians after balancing clk_core 3.420, clk_link 3.223, pclk 3.348 ns on rc22 (3.543, 3.461, 3.325 on rc19) | `flow/tree_balance.tcl` in rc22's tree step (run 15) | met as estimated |
