@@ -21,3 +21,17 @@ set_global_routing_layer_adjustment met1 0.20
 set_global_routing_layer_adjustment met2 0.15
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
+
+# CGW_REGION_ADJUSTMENT is a probe setting (run 16), off in the kept flow:
+# boxes as x1 y1 x2 y2 layer adjustment (um), each a capacity reserve inside
+# the box. A met1 reserve of 0.45 over the table (rc31) moved its demand to
+# met2 to met4 and left 2,327 overflow.
+if {[info exists ::env(CGW_REGION_ADJUSTMENT)] && $::env(CGW_REGION_ADJUSTMENT) ne ""} {
+    if {[llength $::env(CGW_REGION_ADJUSTMENT)] % 6 != 0} {
+        error "global_route: CGW_REGION_ADJUSTMENT '$::env(CGW_REGION_ADJUSTMENT)' is not a list of boxes with layers and adjustments"
+    }
+    foreach {x1 y1 x2 y2 layer adjustment} $::env(CGW_REGION_ADJUSTMENT) {
+        set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer $layer -adjustment $adjustment
+        puts "global_route: $layer reserve $adjustment in $x1 $y1 $x2 $y2"
+    }
+}
