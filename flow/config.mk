@@ -116,6 +116,15 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -appl
                                 -sink_clustering_size 30 -sink_clustering_max_diameter 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(CGW_ROOT)/flow/pre_cts.tcl
+
+# clk_core's clock gates move to the centroid of the registers they clock
+# before the tree (flow/pre_cts.tcl): on rc22's placement the placer had left
+# the table's payload gates 250 to 300 um from their branches. rc35 (run 16):
+# insertion at ss by estimate clk_core 3.700 -> 3.480 ns, clk_link 3.501 ->
+# 3.280, pclk 3.507 -> 3.287, skew 0.487 / 0.389 / 0.123 ns. Moving the
+# gates of every clock (rc24, run 15) took clk_link's skew to 1.206 ns.
+export CGW_GATE_PLACE        ?= centroid
+export CGW_GATE_CLOCKS       ?= clk_core
 export POST_CTS_TCL           = $(CGW_ROOT)/flow/post_cts.tcl
 
 # The hold margin covers the gap between the flow's placement parasitics and

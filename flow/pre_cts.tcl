@@ -55,6 +55,47 @@ foreach inst [$block getInsts] {
 }
 puts "pre_cts: $gates clock gates sized to sdlclkp_4"
 
+# CGW_GATE_PLACE centroid moves each clock gate of the clocks in
+# CGW_GATE_CLOCKS (default all three) to the centroid of the registers it
+# clocks before the tree is built: the placer leaves the table's payload
+# gates 250 to 300 um from their branches, and each gate then drives that
+# wire itself (0.61 ns on rc20). placer leaves them where global placement
+# put them. The kept flow moves clk_core's gates only (flow/config.mk).
+set gate_place [expr {[info exists ::env(CGW_GATE_PLACE)] ? $::env(CGW_GATE_PLACE) : "placer"}]
+if {$gate_place ni {placer centroid}} {
+    error "pre_cts: CGW_GATE_PLACE is '$gate_place', not placer or centroid"
+}
+set gate_clocks [expr {[info exists ::env(CGW_GATE_CLOCKS)] ? $::env(CGW_GATE_CLOCKS) : "clk_core clk_link pclk"}]
+foreach clock $gate_clocks {
+    if {$clock ni {clk_core clk_link pclk}} {
+        error "pre_cts: CGW_GATE_CLOCKS names '$clock', not a clock of the block"
+    }
+}
+if {$gate_place eq "centroid"} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
+        set clock_net [[$inst findITerm CLK] getNet]
+        # The gate's clock net is its clock's root net here (clk_core_root)
+        if {$clock_net eq "NULL"
+            || ![regexp {^(clk_core|clk_link|pclk)} [$clock_net getName] -> gate_clock]
+            || $gate_clock ni $gate_clocks} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set sx 0; set sy 0; set count 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            incr sx $x; incr sy $y; incr count
+        }
+        if {!$count} continue
+        $inst setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+        incr moved
+    }
+    detailed_placement
+    puts "pre_cts: $moved clock gates moved to their registers' centroid"
+}
+
 # ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
