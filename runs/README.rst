@@ -46,6 +46,13 @@ Run     Commit    Stage reached  WNS (ns)    TNS (ns)   Hold      Overflow   DRC
 14rc20  e7045e2   global route   -0.477      -          +0.045    122        -            584,001    14_grid_and_strips.rst
 15rc21  926e6ce   detailed rte.  -0.118 (g)  -561.2     +0.052    0          15,347 (r)   583,859    15_first_clean_global_route.rst
 15rc22  8c6471d   global route   -0.294 (g)  -557.2     +0.050    0          -            583,859    15_first_clean_global_route.rst
+16rc26  8054c63   global route   -           -          -         1,161      -            -          16_routability_probes.rst
+16rc27  8054c63   global route   -           -          -         1,420      -            -          16_routability_probes.rst
+16rc30  8054c63   detailed rte.  -0.455 (g)  -554.2     +0.051    0          60,247 (r)   583,859    16_routability_probes.rst
+16rc31  8054c63   global route   -           -          -         2,327      -            583,859    16_routability_probes.rst
+16rc32  8054c63   global route   -           -          -         136        -            -          16_routability_probes.rst
+16rc34  8054c63   global route   -           -          -         52         -            -          16_routability_probes.rst
+16rc35  4e1e309   detailed rte.  -0.253 (g)  -549.0     +0.050    0          48,688 (r)   583,859    16_routability_probes.rst
 ======  ========  =============  ==========  =========  ========  =========  ===========  =========  ===============================
 
 Run 15 changes only the flow after synthesis, on rc11's synthesis of freeze
@@ -59,6 +66,20 @@ DRC column gives the router's count after its last finished iteration (r),
 not a deck's. Row 15rc22 is rc21's placement with the tree of ``e790f17``
 and the global route of ``8c6471d``. Area is cells with taps on ``3_place``
 (583,859 um2 against rc19's 584,001).
+
+Run 16 probes the detailed route's limit on rc11's synthesis of freeze 4,
+each variant from rc22's saved stages with the settings its record names.
+Rows 16rc26 to 16rc34 are the variants whose global route ended with
+overflow (the figure is the router's final total; their placements differ
+from rc22's); 16rc30 is the table padded by two sites at legalization,
+whose detailed route was stopped after iteration 1 (r). Row 16rc35 is
+rc22's placement with clk_core's clock gates moved to their registers'
+centroid before the tree, the flow that ``make signoff`` builds since
+``4e1e309``; its DRC column is the router's count after its last finished
+iteration when run 16 was recorded (r). Setup and hold are after repair on
+the global routes' parasitics (g); area is cells with taps on ``3_place``:
+rc31 and rc35 use rc22's, and rc30's legalization moves its cells without
+adding any.
 
 Run 14 changes only the flow after synthesis, on rc11's synthesis of freeze
 4: the met4 straps every 325.68 um in place of 27.14 um, the strips behind

@@ -10,17 +10,27 @@ sky130hd with OpenROAD-flow-scripts: 24 transaction-table entries, eight SRAM
 macros, clk_core 83.3 MHz, clk_link 62.5 MHz, pclk 25 MHz, functional and
 scan-shift modes, slow and fast corners.
 
-![rc21 after global routing on the cross floorplan (run 15, commit 926e6ce; rc22 has the same placement; cells grey, macros red, pins green; the strips behind the buffer columns hold no cells)](runs/fp_rc21.png)
+![rc35 after global routing on the cross floorplan (run 16, commit 4e1e309; rc21's placement with clk_core's clock gates at their registers' centroid; cells grey, macros red, pins green; the strips behind the buffer columns hold no cells)](runs/fp_rc35.png)
 
-**Status: not signed off.** Since run 15 the flow's own global route ends
-without overflow (rc21, commit 926e6ce, and rc22; 122 overflow for rc20 of
-run 14, 7,880 for rc13 of run 13 on the same synthesis). rc21's detailed
-route had 74,153, 54,139, 52,804, 32,455, 25,650, 21,833, 18,699, 16,953, 15,347 violations after iterations 0 to 8 when run 15 was recorded and
-did not finish, nor did rc22's (47,469 after iteration 2), so there is still no routed database: every layout, timing
-and power figure below that needs one is open or comes from an earlier run
-on other RTL. `make signoff` builds rc22, the flow of the last commit that
-changes a script (commit 0994a44), whose tree adds `flow/clock_tune.tcl`;
-rc22 has been built through global routing and part of its detailed route.
+**Status: not signed off.** There is still no routed database at RTL freeze
+4, so every layout, timing and power figure below that needs one is open or
+comes from an earlier run on other RTL. The flow's global route ends without
+overflow since run 15 (rc21, rc22, and rc35 of run 16), but no detailed
+route has finished: rc21's fell from 74,153 to 15,347 violations in nine
+iterations (3 h 41 min at eight threads) and was removing 9% an iteration
+when it was stopped, a pace that would need far more than the router's 64
+iterations. Run 16 (`runs/16_routability_probes.rst`) found that the
+violations follow the global route's met2 to met4 demand, not pin density:
+the table padded at legalization routed worse (rc30), and a blockage, a
+per-region reserve, a lower density or routability-driven placement each
+left the global route with overflow. What limits the route is the table's
+wire demand in the cross (the plan's 100 um tiles reach 108% on met2 at x
+900 um, y 1,300 um). `make signoff` builds rc35, the flow of commit 4e1e309
+(clk_core's clock gates moved to their registers' centroid before the
+tree), whose insertion delays now meet 3.5 ns by estimate; rc35 has been
+built through global routing and part of its detailed route (68,534, 50,138 and 48,688 violations after
+iterations 0 to 2 when run 16 was recorded, against rc22's 70,487, 50,087
+and 47,469).
 
 RTL freeze 4 is at commit cf9a5a1 (`rtl/` unchanged since). Its changes since
 run 09, each with its reason and record, are listed in the following table;
@@ -47,7 +57,9 @@ density of 0.58 (`runs/14_grid_and_strips.rst`). Since run 15 every macro's
 top edge lies 0.2 um below a boundary of the global router's 6.9 um cells,
 met3 and met4 keep no global-route reserve, the antennas are left to the
 detailed router's repair, and `flow/clock_tune.tcl` shortens the trees after
-they are built (`runs/15_first_clean_global_route.rst`).
+they are built (`runs/15_first_clean_global_route.rst`). Since run 16
+clk_core's clock gates move to the centroid of their registers before the
+tree is built (`runs/16_routability_probes.rst` section 5).
 The die is 1,550 x 2,010 um, the core 1,546.3 x 2,004.6 um. Synthesis uses the
 stock ABC settings (35,875 cells, rc9), and the flow removes ABC's fanout
 buffers at the floorplan, so that placement repair buffers every net from its
@@ -71,7 +83,10 @@ record is `runs/14_grid_and_strips.rst`. rc21 (run 15) is the flow of
 commit 926e6ce from rc11's synthesis, through global routing and an
 unfinished detailed route; rc22 is rc21's placement with the tree of commit
 e790f17 (`flow/clock_tune.tcl`) and the global route of 8c6471d (no antenna
-round); their record is `runs/15_first_clean_global_route.rst`.
+round); their record is `runs/15_first_clean_global_route.rst`. rc35
+(run 16) is rc21's placement with the tree and global route of commit
+4e1e309 at four threads; its record, with run 16's routability probes, is
+`runs/16_routability_probes.rst`.
 Rows that still name run 11 were not measured again on freeze 4.
 
 | Target | Limit | Measured | Run (commit) | State |
@@ -89,13 +104,13 @@ Rows that still name run 11 were not measured again on freeze 4.
 | Equivalence, structure, rtl | pass | not run on freeze 2 or 3 (need a final database); pass on rc5 (run 09) | - | open |
 | Starting utilization | 48% (window 46 to 50%) | 45.04% on rc21's `3_3_place_gp` (the same on rc19; 45.11% on rc9, 45.59% on rc8); the synthesis buffers that the flow now removes no longer count (46.92% with them, run 10g); the outline is fixed at freeze | own floorplan check on rc21 (run 15, commit 926e6ce) | open, in `signoff/pending` |
 | Floorplan and scan rules | pass | macros at the edges in the orientations of run 14, tops 0.2 um below a route cell boundary, pins on their sides, clk_core on the edge nearest its registers, 8 chains of 1,301 to 1,304 flops, lockups, no segment ending on a first stage | `scripts/check_floorplan.py` on rc21's `3_place` (run 15, commit 926e6ce) | met |
-| Routing on met1 to met4 | no overflow, no DRC | global route: no overflow on rc21 and rc22 (met1/2/3/4 at 52/57/46/41% of tracks, 4.36 m of wire), after 122 on rc20 and 7,880 on rc13; detailed route of rc21: 74,153, 54,139, 52,804, 32,455, 25,650, 21,833, 18,699, 16,953, 15,347 violations after iterations 0 to 8, not finished when run 15 was recorded | rc21 and rc22 (run 15, commits 926e6ce and 8c6471d) | global route met; detailed route open; attempts in `runs/10_revised_netlist.rst` section 4, `runs/11_abc_buffers.rst` section 3, `runs/12_line_ports.rst`, `runs/13_clock_clusters.rst`, `runs/14_grid_and_strips.rst` and `runs/15_first_clean_global_route.rst` |
-| Insertion delay | at most 3.5 ns | clk_core 3.700, clk_link 3.501, pclk 3.507 ns at ss_100C_1v60 with placement estimates on rc22's tuned tree (3.910, 3.723, 3.710 on rc21 without the tuning; 3.766, 3.710, 3.521 on rc20); all under 1.52 ns at ff_n40C_1v95; probe rc24 with the clock gates moved to their registers' centroid before the tree (not kept): 3.480, 3.242, 3.238 ns, but clk_link's skew 1.206 ns | own clock report on rc22's tree (run 15, commit e790f17) | open: all three over by estimate |
-| Skew within a domain | at most 0.6 ns | clk_core 0.487, clk_link 0.440, pclk 0.130 ns at ss_100C_1v60 with placement estimates on rc22 (rc21 without the tuning: clk_core 0.658) | own clock report on rc22's tree (run 15, commit e790f17) | met as estimated |
-| Trees within 0.3 ns of each other in shift | 0.3 ns | register medians after balancing clk_core 3.420, clk_link 3.223, pclk 3.348 ns on rc22 (3.543, 3.461, 3.325 on rc19) | `flow/tree_balance.tcl` in rc22's tree step (run 15) | met as estimated |
-| Hold buffers | under 8% of cell area | 0.25% (151 buffers, 1,511.4 um2, all within one domain) after rc22's tree; 0.50% (299, 2,992.9 um2) after rc19's | own hold report on rc22's `4_cts` (run 15, commit e790f17, estimates) | met as estimated |
-| Setup, ss_100C_1v60 | slack at least 0 | -0.118 ns (TNS -561.2 ns) after repair on rc21's global routes, the flow's slow-corner view; -0.258 ns after rc21's tree (placement estimates); -0.477 ns after rc19's tree | rc21 (run 15, commit 926e6ce) | open |
-| Hold, every corner | slack at least 0 | +0.044 ns after rc21's tree and +0.052 ns after repair on its global routes (the flow's reports, run 15); +0.045 ns after rc19's tree (run 14); func +0.047 ns, shift +0.052 ns at ff_n40C_1v95 after rc12's tree (placement estimates, run 13); the scan inputs are now timed against clk_core in the flow's constraints, which repairs run 11's -0.041 ns; shift mode's functional D-pin checks are cut under scan_en (commit 18470e8) | rc12's tree (run 13, `scripts/timing_paths.py`) | met as estimated; no routed parasitics |
+| Routing on met1 to met4 | no overflow, no DRC | global route: no overflow on rc35 (met1/2/3/4 at 51.7/57.4/46.0/40.4% of tracks, 4.34 m of wire), rc21 and rc22, after 122 on rc20 and 7,880 on rc13; detailed route of rc21: 74,153, 54,139, 52,804, 32,455, 25,650, 21,833, 18,699, 16,953, 15,347 violations after iterations 0 to 8, stopped; rc35's: 68,534, 50,138, 48,688 after iterations 0 to 2, still running when run 16 was recorded; the placement probes of run 16 (padding, blockage, region reserve, density 0.56, routability-driven) routed worse or overflowed | rc21 (run 15, commit 926e6ce), rc35 (run 16, commit 4e1e309) | global route met; detailed route open; attempts in `runs/10_revised_netlist.rst` section 4, `runs/11_abc_buffers.rst` section 3, `runs/12_line_ports.rst`, `runs/13_clock_clusters.rst`, `runs/14_grid_and_strips.rst`, `runs/15_first_clean_global_route.rst` and `runs/16_routability_probes.rst`; limited by the table's wire demand |
+| Insertion delay | at most 3.5 ns | clk_core 3.480, clk_link 3.280, pclk 3.287 ns at ss_100C_1v60 with placement estimates on rc35's tree, in func and shift (rc22: 3.700, 3.501, 3.507; rc21 without `flow/clock_tune.tcl`: 3.910, 3.723, 3.710); 1.417, 1.367, 1.237 ns at ff_n40C_1v95 | own clock report on rc35's `4_cts` (run 16, commit 4e1e309) | met as estimated; not measured on extracted parasitics |
+| Skew within a domain | at most 0.6 ns | clk_core 0.487, clk_link 0.389, pclk 0.123 ns at ss_100C_1v60 with placement estimates on rc35 (rc22: 0.487, 0.440, 0.130; rc24 of run 15 with every clock's gates moved: clk_link 1.206) | own clock report on rc35's `4_cts` (run 16, commit 4e1e309) | met as estimated |
+| Trees within 0.3 ns of each other in shift | 0.3 ns | register medians after balancing clk_core 3.275, clk_link 3.064, pclk 3.141 ns on rc35 (rc22: 3.420, 3.223, 3.348) | `flow/tree_balance.tcl` in rc35's tree step (run 16) | met as estimated |
+| Hold buffers | under 8% of cell area | 0.29% (170 buffers, 1,701.6 um2, all on paths within one domain) after rc35's tree; 0.25% (151, 1,511.4 um2) after rc22's | own hold report on rc35's `4_cts` (run 16, commit 4e1e309, estimates) | met as estimated |
+| Setup, ss_100C_1v60 | slack at least 0 | -0.253 ns (TNS -549.0 ns, `u_core/occupancy[3]`) after repair on rc35's global routes, the flow's slow-corner view; -0.294 ns on rc22, -0.118 ns on rc21 | rc35 (run 16, commit 4e1e309) | open |
+| Hold, every corner | slack at least 0 | +0.050 ns after repair on rc35's global routes (the flow's report, run 16); +0.044 ns after rc21's tree and +0.052 ns after repair on its global routes (the flow's reports, run 15); +0.045 ns after rc19's tree (run 14); func +0.047 ns, shift +0.052 ns at ff_n40C_1v95 after rc12's tree (placement estimates, run 13); the scan inputs are now timed against clk_core in the flow's constraints, which repairs run 11's -0.041 ns; shift mode's functional D-pin checks are cut under scan_en (commit 18470e8) | rc12's tree (run 13, `scripts/timing_paths.py`) | met as estimated; no routed parasitics |
 | DRC, LVS, antennas, electrical, clock slew, port skew | clean | not reached at freeze 2, 3 or 4 (rc21's detailed route did not finish in run 15); run 09 on rc5: DRC 77,246, 589 LVS shorts, 1,054 antenna nets | - | open |
 | Power, static IR drop | IR at most 3% | not reached at freeze 2, 3 or 4, so the drop of run 14's thinner grid (met4 straps every 325.68 um) is not measured; 129.7 mW and 0.19% on rc5 (run 09, estimates) | - | open |
 | GDS and hand-off views | written, checked | `make handoff` writes and checks every view; tested on a placed CI database only (`doc/integration.rst`) | handoff scripts | open (no release database) |
@@ -131,11 +146,11 @@ CI runs `.ci/run`, which runs `make ci`:
 
 Open items stand in `signoff/pending` with their figures; a check whose every
 failing item is listed there reports OPEN (the starting utilization is one). On
-this machine, a clean clone of commit 0994a44 (the last commit that changes a
-script) ran `.ci/run` in 42 minutes 21 seconds with only PATH and HOME set,
-while run 15's detailed route and tree probes shared the machine, and passed
-with the starting utilization OPEN as listed (3e295a5 in 45 minutes 34
-seconds). Later commits change records, documents and the texts of
+this machine, a clean clone of commit 4e1e309 (the last commit that changes a
+script) ran `.ci/run` in 34 minutes 26 seconds with only PATH and HOME set,
+while rc35's detailed route shared the machine, and passed with the starting
+utilization OPEN as listed (8054c63 in 39 minutes 12 seconds, 0994a44 in 42
+minutes 21 seconds). Later commits change records, documents and the texts of
 `signoff/pending`; on the last of them the steps that read
 `signoff/pending` (`make own-ci early-ci`) were run again in that clone.
 
@@ -147,9 +162,11 @@ seconds). Later commits change records, documents and the texts of
   gives an unknown result rather than the else branch.
 - The clock and hold reports have run on freeze 4 only with placement
   estimates of wire RC (rc12's and k4's trees, run 13; rc19's, run 14;
-  rc21's and rc22's, run 15). The probes of run 15 (macros moved on a saved
-  tree, layer adjustments, clock gates moved, anchors spread, tile
-  densities) ran from scripts outside the repository. rc13's global
+  rc21's and rc22's, run 15; rc35's, run 16). The probes of run 15 (macros
+  moved on a saved tree, layer adjustments, clock gates moved, anchors
+  spread, tile densities) and run 16's marker and density binning ran from
+  scripts outside the repository; run 16's variants ran the flow's own
+  stages with the settings that its record names, at four threads. rc13's global
   route of k4's tree ran at four threads, not the flow's eight. The
   sensitivity probes of run 14 (layer adjustments lowered, the grid removed)
   ran from scripts outside the repository and are not repeated by the flow. The scan shift and reset
@@ -157,9 +174,10 @@ seconds). Later commits change records, documents and the texts of
   parasitics, last ran on rc5 (run 09), before freeze 2.
 - `runs/signoff.csv` holds the figures of run 09's whole run, written by
   `signoff run --record`, on rc5.
-- `make signoff` has not run to its end at freeze 4: rc22, the variant it
-  builds, has been built through global routing only, and rc21's detailed
-  route did not finish in run 15. `make eco` and its script have not run on
+- `make signoff` has not run to its end at freeze 4: rc35, the variant it
+  builds, has been built through global routing and part of its detailed
+  route only (at four threads through global routing, where the flow runs
+  eight), and no detailed route of freeze 4 has finished. `make eco` and its script have not run on
   a routed database yet.
 - The mutants check repeats the extra benches too, and with them CI takes
   longer than the 20 minutes aimed at.
@@ -174,10 +192,10 @@ seconds). Later commits change records, documents and the texts of
 | `make synth floorplan place cts route final` | each flow stage from the saved database of the one before (`VARIANT=` selects the build) |
 | `make grt` | the flow's own global route of a tree database, which stops on overflow |
 | `make ci` | the CI test command above |
-| `make drt` | detailed route, fill cells and the routed database from a global route that passed (`5_1_grt.odb`); run on rc21 in run 15, not finished |
+| `make drt` | detailed route, fill cells and the routed database from a global route that passed (`5_1_grt.odb`); run on rc21 in run 15 and on rc30 and rc35 in run 16, none finished |
 | `make judge` | global route of a placed database (`VARIANT=`, `CGW_STAGE=` for another saved stage) against the wire budget, with `scripts/route_demand.py` |
 | `make eco` | repair on a routed database (`ECO_FROM=`) with sign-off's SPEF, then the flow's final report and GDS in the variant `ECO_FROM_eco` |
-| `make signoff` | the flow of rc22 from a clean checkout, sign-off's extraction, `make eco`, `signoff run` on rc22_eco, and every own check on sign-off's parasitics; fails if either fails |
+| `make signoff` | the flow of rc35 from a clean checkout, sign-off's extraction, `make eco`, `signoff run` on rc35_eco, and every own check on sign-off's parasitics; fails if either fails |
 | `make handoff` | GDS, abstract LEF, a Liberty view per mode and corner (each in its own session), netlists with and without fill, taps and power pins, sign-off's SPEF per corner, the SDC of both modes, the scan description and a manifest under `build/handoff`, each checked (`doc/integration.rst`) |
 | `make own-signoff`, `make own-faults` | own checks on the final database, and each own check on its bad input |
 | `make model` | the Murphi protocol models (two of them with two homes) and their fault variants |
