@@ -185,11 +185,13 @@ Iteration  rc35        Read    rc22         rc21
 0          68,534      14:27   70,487       74,153
 1          50,138      14:43   50,087       54,139
 2          48,688      14:58   47,469       52,804
+3          30,235      15:29   -            32,455
 =========  ==========  ======  ===========  ===========
 
 Iteration 1 left met1 31,963 shorts and 6,315 spacing violations, met2
 7,882 and 1,473, met3 1,446 and 348, met4 498 shorts. rc35 follows rc22's
-course within 3%: the tree's change does not touch the route's demand. The
+course within 3% to iteration 2 and rc21's within 7% at iteration 3: the
+tree's change does not touch the route's demand. The
 route was still running when run 16 was recorded; its counts stand as
 recorded.
 
@@ -207,7 +209,11 @@ no routed database for sign-off. What limits it is the table's wire demand
 in the cross: the address compare of every entry against the request, with
 the request's address fanned out to all 24 entries, and the centre
 column's vertical layers (met2 and met4) above 90% of their tracks at the
-plan's 100 um tiles. The next attempt has to lower that demand at its
+plan's 100 um tiles. On rc35's guides the six 100 um tiles of x 800 to
+1,000 um, y 1,200 to 1,500 um hold met2 at 99%, met4 at 91% and met3 at 82%
+of their full track count, 72% of that wire on ``u_txn_table``'s own nets
+(``scripts/route_demand.py --tile 100 --region 800 1200 1000 1500``), and
+the tiles at y 700 um reach 103% on met2 and 102% on met4. The next attempt has to lower that demand at its
 source, in the table's compare and read structure (an RTL change, with the
 bench, coverage, mutants and equivalence again) or in a floorplan that gives
 the table a wider column, and to be judged against the plan's 100 um tile
