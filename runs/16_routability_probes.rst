@@ -186,11 +186,12 @@ Iteration  rc35        Read    rc22         rc21
 1          50,138      14:43   50,087       54,139
 2          48,688      14:58   47,469       52,804
 3          30,235      15:29   -            32,455
+4          22,593      15:51   -            25,650
 =========  ==========  ======  ===========  ===========
 
 Iteration 1 left met1 31,963 shorts and 6,315 spacing violations, met2
 7,882 and 1,473, met3 1,446 and 348, met4 498 shorts. rc35 follows rc22's
-course within 3% to iteration 2 and rc21's within 7% at iteration 3: the
+course within 3% to iteration 2 and rc21's within 12% at iterations 3 and 4: the
 tree's change does not touch the route's demand. The
 route was still running when run 16 was recorded; its counts stand as
 recorded.

@@ -52,7 +52,7 @@ Run     Commit    Stage reached  WNS (ns)    TNS (ns)   Hold      Overflow   DRC
 16rc31  8054c63   global route   -           -          -         2,327      -            583,859    16_routability_probes.rst
 16rc32  8054c63   global route   -           -          -         136        -            -          16_routability_probes.rst
 16rc34  8054c63   global route   -           -          -         52         -            -          16_routability_probes.rst
-16rc35  4e1e309   detailed rte.  -0.253 (g)  -549.0     +0.050    0          30,235 (r)   583,859    16_routability_probes.rst
+16rc35  4e1e309   detailed rte.  -0.253 (g)  -549.0     +0.050    0          22,593 (r)   583,859    16_routability_probes.rst
 ======  ========  =============  ==========  =========  ========  =========  ===========  =========  ===============================
 
 Run 15 changes only the flow after synthesis, on rc11's synthesis of freeze

@@ -28,9 +28,9 @@ wire demand in the cross (the plan's 100 um tiles reach 108% on met2 at x
 900 um, y 1,300 um). `make signoff` builds rc35, the flow of commit 4e1e309
 (clk_core's clock gates moved to their registers' centroid before the
 tree), whose insertion delays now meet 3.5 ns by estimate; rc35 has been
-built through global routing and part of its detailed route (68,534, 50,138, 48,688 and 30,235 violations
-after iterations 0 to 3 when run 16 was recorded, against rc21's 74,153,
-54,139, 52,804 and 32,455).
+built through global routing and part of its detailed route (68,534, 50,138, 48,688, 30,235 and 22,593
+violations after iterations 0 to 4 when run 16 was recorded, against rc21's
+74,153, 54,139, 52,804, 32,455 and 25,650).
 
 RTL freeze 4 is at commit cf9a5a1 (`rtl/` unchanged since). Its changes since
 run 09, each with its reason and record, are listed in the following table;
@@ -104,7 +104,7 @@ Rows that still name run 11 were not measured again on freeze 4.
 | Equivalence, structure, rtl | pass | not run on freeze 2 or 3 (need a final database); pass on rc5 (run 09) | - | open |
 | Starting utilization | 48% (window 46 to 50%) | 45.04% on rc21's `3_3_place_gp` (the same on rc19; 45.11% on rc9, 45.59% on rc8); the synthesis buffers that the flow now removes no longer count (46.92% with them, run 10g); the outline is fixed at freeze | own floorplan check on rc21 (run 15, commit 926e6ce) | open, in `signoff/pending` |
 | Floorplan and scan rules | pass | macros at the edges in the orientations of run 14, tops 0.2 um below a route cell boundary, pins on their sides, clk_core on the edge nearest its registers, 8 chains of 1,301 to 1,304 flops, lockups, no segment ending on a first stage | `scripts/check_floorplan.py` on rc21's `3_place` (run 15, commit 926e6ce) | met |
-| Routing on met1 to met4 | no overflow, no DRC | global route: no overflow on rc35 (met1/2/3/4 at 51.7/57.4/46.0/40.4% of tracks, 4.34 m of wire), rc21 and rc22, after 122 on rc20 and 7,880 on rc13; detailed route of rc21: 74,153, 54,139, 52,804, 32,455, 25,650, 21,833, 18,699, 16,953, 15,347 violations after iterations 0 to 8, stopped; rc35's: 68,534, 50,138, 48,688, 30,235 after iterations 0 to 3, still running when run 16 was recorded; the placement probes of run 16 (padding, blockage, region reserve, density 0.56, routability-driven) routed worse or overflowed | rc21 (run 15, commit 926e6ce), rc35 (run 16, commit 4e1e309) | global route met; detailed route open; attempts in `runs/10_revised_netlist.rst` section 4, `runs/11_abc_buffers.rst` section 3, `runs/12_line_ports.rst`, `runs/13_clock_clusters.rst`, `runs/14_grid_and_strips.rst`, `runs/15_first_clean_global_route.rst` and `runs/16_routability_probes.rst`; limited by the table's wire demand |
+| Routing on met1 to met4 | no overflow, no DRC | global route: no overflow on rc35 (met1/2/3/4 at 51.7/57.4/46.0/40.4% of tracks, 4.34 m of wire), rc21 and rc22, after 122 on rc20 and 7,880 on rc13; detailed route of rc21: 74,153, 54,139, 52,804, 32,455, 25,650, 21,833, 18,699, 16,953, 15,347 violations after iterations 0 to 8, stopped; rc35's: 68,534, 50,138, 48,688, 30,235, 22,593 after iterations 0 to 4, still running when run 16 was recorded; the placement probes of run 16 (padding, blockage, region reserve, density 0.56, routability-driven) routed worse or overflowed | rc21 (run 15, commit 926e6ce), rc35 (run 16, commit 4e1e309) | global route met; detailed route open; attempts in `runs/10_revised_netlist.rst` section 4, `runs/11_abc_buffers.rst` section 3, `runs/12_line_ports.rst`, `runs/13_clock_clusters.rst`, `runs/14_grid_and_strips.rst`, `runs/15_first_clean_global_route.rst` and `runs/16_routability_probes.rst`; limited by the table's wire demand |
 | Insertion delay | at most 3.5 ns | clk_core 3.480, clk_link 3.280, pclk 3.287 ns at ss_100C_1v60 with placement estimates on rc35's tree, in func and shift (rc22: 3.700, 3.501, 3.507; rc21 without `flow/clock_tune.tcl`: 3.910, 3.723, 3.710); 1.417, 1.367, 1.237 ns at ff_n40C_1v95 | own clock report on rc35's `4_cts` (run 16, commit 4e1e309) | met as estimated; not measured on extracted parasitics |
 | Skew within a domain | at most 0.6 ns | clk_core 0.487, clk_link 0.389, pclk 0.123 ns at ss_100C_1v60 with placement estimates on rc35 (rc22: 0.487, 0.440, 0.130; rc24 of run 15 with every clock's gates moved: clk_link 1.206) | own clock report on rc35's `4_cts` (run 16, commit 4e1e309) | met as estimated |
 | Trees within 0.3 ns of each other in shift | 0.3 ns | register medians after balancing clk_core 3.275, clk_link 3.064, pclk 3.141 ns on rc35 (rc22: 3.420, 3.223, 3.348) | `flow/tree_balance.tcl` in rc35's tree step (run 16) | met as estimated |
