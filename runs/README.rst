@@ -13,47 +13,52 @@ ff_n40C_1v95, and area is standard-cell area including taps. A dash marks a
 figure that the run did not reach. Figures that rest on the SRAM timing views are
 estimates, since those views are typical only.
 
-======  ========  =============  ==========  =========  ========  =========  ===========  =========  ===============================
-Run     Commit    Stage reached  WNS (ns)    TNS (ns)   Hold      Overflow   DRC          Area um2   Record
-======  ========  =============  ==========  =========  ========  =========  ===========  =========  ===============================
-01      9dd54ce   synthesis      -           -          -         -          -            497,000    01_trial_synthesis.rst
-02      7a0a97e   global place   -4.93       -7,277     -         -          -            726,239    02_first_placement.rst
-03      (tree)    global route   -0.754      -          +0.050    no conv.   -            679,423    03_clock_tree_and_congestion.rst
-04      5557ccc   global route   -1.257      -567.6     +0.050    no conv.   -            731,331    04_rc1.rst
-05      33af70b   tree           -0.345      -          +0.050    -          -            -          05_clock_tree_rework.rst
-06      b8b7e3a   global route   -0.264      -          +0.050    no conv.   -            735,627    06_rc2.rst
-07      000a7ba   global route   -0.753      -          +0.050    122,539    -            676,902    07_rc3.rst
-08a     14255c1   detailed rte.  -0.960      -          +0.050    52,299     426,900      669,586    08_split_directory.rst
-08b     34ea11c   global route   -0.074      -          +0.050    66,808     -            667,724    08_split_directory.rst
-09      480afbb   GDS, signoff   -4.526      -6,091     -0.850    66,808     77,246       650,466    09_routed_rc5.rst
-09r6    0805a17   GDS            -           -          -         66,727     531,090 (r)  -          09_routed_rc5.rst
-10a     5a8c796   synthesis      -           -          -         -          -            -          10_table_reads.rst
-10b     82ea763   RTL bench      -           -          -         -          -            -          10_granule_resets.rst
-10d     c6844fa   RTL bench      -           -          -         -          -            -          10_bench_revision.rst
-10e     341a918   tree           -0.639      -          +0.051    50,984     -            618,863    10_floorplan.rst
-10f     94ef4e4   global route   -3.922 (p)  -          -         41,413     -            560,311    10_revised_netlist.rst
-10g     e75990a   tree           -0.551      -          +0.050    41,413     -            560,311    10_revised_netlist.rst
-11      87198a3   global route   -3.913 (p)  -          -         10,973     -            -          11_abc_buffers.rst
-11rc8   87198a3   global route   -0.332      -          +0.049    22,268     -            591,928    11_abc_buffers.rst
-12      e4c60a0   global route   -           -          -         3,037 (j)  -            -          12_line_ports.rst
-12rc9   e4c60a0   global route   -0.382      -          +0.047    8,832      -            582,053    12_line_ports.rst
-13      0b5f51a   global route   -           -          -         3,666 (j)  -            -          13_clock_clusters.rst
-13rc11  b066036   global route   -0.356      -          +0.052    8,705      -            582,053    13_clock_clusters.rst
-13rc12  86a0d44   global route   -0.408      -          +0.047    8,050      -            582,053    13_clock_clusters.rst
-13rc13  0060033   global route   -0.410      -          +0.049    7,880      -            582,053    13_clock_clusters.rst
-14rc17  430c507   global route   -0.179      -          +0.050    242        -            581,839    14_grid_and_strips.rst
-14rc19  45cb8c0   global route   -0.477      -          +0.045    181        -            584,001    14_grid_and_strips.rst
-14rc20  e7045e2   global route   -0.477      -          +0.045    122        -            584,001    14_grid_and_strips.rst
-15rc21  926e6ce   detailed rte.  -0.118 (g)  -561.2     +0.052    0          15,347 (r)   583,859    15_first_clean_global_route.rst
-15rc22  8c6471d   global route   -0.294 (g)  -557.2     +0.050    0          -            583,859    15_first_clean_global_route.rst
-16rc26  8054c63   global route   -           -          -         1,161      -            -          16_routability_probes.rst
-16rc27  8054c63   global route   -           -          -         1,420      -            -          16_routability_probes.rst
-16rc30  8054c63   detailed rte.  -0.455 (g)  -554.2     +0.051    0          60,247 (r)   583,859    16_routability_probes.rst
-16rc31  8054c63   global route   -           -          -         2,327      -            583,859    16_routability_probes.rst
-16rc32  8054c63   global route   -           -          -         136        -            -          16_routability_probes.rst
-16rc34  8054c63   global route   -           -          -         52         -            -          16_routability_probes.rst
-16rc35  4e1e309   detailed rte.  -0.253 (g)  -549.0     +0.050    0          22,593 (r)   583,859    16_routability_probes.rst
-======  ========  =============  ==========  =========  ========  =========  ===========  =========  ===============================
+========  ========  =============  ==========  =========  ========  =========  ===========  =========  ===============================
+Run       Commit    Stage reached  WNS (ns)    TNS (ns)   Hold      Overflow   DRC          Area um2   Record
+========  ========  =============  ==========  =========  ========  =========  ===========  =========  ===============================
+01        9dd54ce   synthesis      -           -          -         -          -            497,000    01_trial_synthesis.rst
+02        7a0a97e   global place   -4.93       -7,277     -         -          -            726,239    02_first_placement.rst
+03        (tree)    global route   -0.754      -          +0.050    no conv.   -            679,423    03_clock_tree_and_congestion.rst
+04        5557ccc   global route   -1.257      -567.6     +0.050    no conv.   -            731,331    04_rc1.rst
+05        33af70b   tree           -0.345      -          +0.050    -          -            -          05_clock_tree_rework.rst
+06        b8b7e3a   global route   -0.264      -          +0.050    no conv.   -            735,627    06_rc2.rst
+07        000a7ba   global route   -0.753      -          +0.050    122,539    -            676,902    07_rc3.rst
+08a       14255c1   detailed rte.  -0.960      -          +0.050    52,299     426,900      669,586    08_split_directory.rst
+08b       34ea11c   global route   -0.074      -          +0.050    66,808     -            667,724    08_split_directory.rst
+09        480afbb   GDS, signoff   -4.526      -6,091     -0.850    66,808     77,246       650,466    09_routed_rc5.rst
+09r6      0805a17   GDS            -           -          -         66,727     531,090 (r)  -          09_routed_rc5.rst
+10a       5a8c796   synthesis      -           -          -         -          -            -          10_table_reads.rst
+10b       82ea763   RTL bench      -           -          -         -          -            -          10_granule_resets.rst
+10d       c6844fa   RTL bench      -           -          -         -          -            -          10_bench_revision.rst
+10e       341a918   tree           -0.639      -          +0.051    50,984     -            618,863    10_floorplan.rst
+10f       94ef4e4   global route   -3.922 (p)  -          -         41,413     -            560,311    10_revised_netlist.rst
+10g       e75990a   tree           -0.551      -          +0.050    41,413     -            560,311    10_revised_netlist.rst
+11        87198a3   global route   -3.913 (p)  -          -         10,973     -            -          11_abc_buffers.rst
+11rc8     87198a3   global route   -0.332      -          +0.049    22,268     -            591,928    11_abc_buffers.rst
+12        e4c60a0   global route   -           -          -         3,037 (j)  -            -          12_line_ports.rst
+12rc9     e4c60a0   global route   -0.382      -          +0.047    8,832      -            582,053    12_line_ports.rst
+13        0b5f51a   global route   -           -          -         3,666 (j)  -            -          13_clock_clusters.rst
+13rc11    b066036   global route   -0.356      -          +0.052    8,705      -            582,053    13_clock_clusters.rst
+13rc12    86a0d44   global route   -0.408      -          +0.047    8,050      -            582,053    13_clock_clusters.rst
+13rc13    0060033   global route   -0.410      -          +0.049    7,880      -            582,053    13_clock_clusters.rst
+14rc17    430c507   global route   -0.179      -          +0.050    242        -            581,839    14_grid_and_strips.rst
+14rc19    45cb8c0   global route   -0.477      -          +0.045    181        -            584,001    14_grid_and_strips.rst
+14rc20    e7045e2   global route   -0.477      -          +0.045    122        -            584,001    14_grid_and_strips.rst
+15rc21    926e6ce   detailed rte.  -0.118 (g)  -561.2     +0.052    0          15,347 (r)   583,859    15_first_clean_global_route.rst
+15rc22    8c6471d   global route   -0.294 (g)  -557.2     +0.050    0          -            583,859    15_first_clean_global_route.rst
+16rc26    8054c63   global route   -           -          -         1,161      -            -          16_routability_probes.rst
+16rc27    8054c63   global route   -           -          -         1,420      -            -          16_routability_probes.rst
+16rc30    8054c63   detailed rte.  -0.455 (g)  -554.2     +0.051    0          60,247 (r)   583,859    16_routability_probes.rst
+16rc31    8054c63   global route   -           -          -         2,327      -            583,859    16_routability_probes.rst
+16rc32    8054c63   global route   -           -          -         136        -            -          16_routability_probes.rst
+16rc34    8054c63   global route   -           -          -         52         -            -          16_routability_probes.rst
+16rc35    4e1e309   detailed rte.  -0.253 (g)  -549.0     +0.050    0          22,593 (r)   583,859    16_routability_probes.rst
+17v0      4e1e309   global route   -0.384 (t)  -          +0.046    0          -            583,859    17_table_ports_and_stopped_route.rst
+17v1      patch     global route   -0.699 (t)  -          +0.050    228        -            -          17_table_ports_and_stopped_route.rst
+17v2      patch     global route   -0.657 (t)  -          +0.050    45         -            -          17_table_ports_and_stopped_route.rst
+17v3      patch     global route   -0.728 (t)  -          +0.051    259        -            -          17_table_ports_and_stopped_route.rst
+17rc35p   4e1e309   GDS, signoff   -2.128 (s)  -557.3     +0.038    0          3,209 (s)    598,291    17_table_ports_and_stopped_route.rst
+========  ========  =============  ==========  =========  ========  =========  ===========  =========  ===============================
 
 Run 15 changes only the flow after synthesis, on rc11's synthesis of freeze
 4: macro top edges 0.2 um below a global-route cell boundary, no route
@@ -80,6 +85,19 @@ iteration when run 16 was recorded (r). Setup and hold are after repair on
 the global routes' parasitics (g); area is cells with taps on ``3_place``:
 rc31 and rc35 use rc22's, and rc30's legalization moves its cells without
 adding any.
+
+Run 17 builds freeze 4 and three RTL probes of the table's read ports from
+synthesis with the kept flow of ``4e1e309``, four threads each. Row 17v0 is
+freeze 4 (it repeats rc35 exactly); rows 17v1 to 17v3 are the probe
+patches named in the record (v3 is ``runs/17_table_ports.patch``), each
+ending in the flow's global route with overflow. Their setup and hold are
+the flow's figures after the tree (t), with placement estimates. Row
+17rc35p is rc35's global route with the detailed route stopped after
+iteration 5 (19,414 router violations) and no post-route repair, taken to
+GDS and through sign-off's gatesim, logic, timing, layout and deck groups:
+WNS, TNS (func, ss_100C_1v60), hold (func, ff_n40C_1v95), the KLayout DRC
+count (s) and the cell area are sign-off's figures on that layout, which
+has 6,076 shorted net pairs, so they are not the design's reachable timing.
 
 Run 14 changes only the flow after synthesis, on rc11's synthesis of freeze
 4: the met4 straps every 325.68 um in place of 27.14 um, the strips behind

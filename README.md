@@ -32,6 +32,26 @@ built through global routing and part of its detailed route (68,534, 50,138, 48,
 violations after iterations 0 to 4 when run 16 was recorded, against rc21's
 74,153, 54,139, 52,804, 32,455 and 25,650).
 
+Run 17 (`runs/17_table_ports_and_stopped_route.rst`) took the rest of the
+chain for the first time on freeze 4: rc35p is rc35's route stopped after
+iteration 5 (19,414 router violations, no post-route repair), taken to GDS
+and through sign-off and the project's own checks. On it the netlist
+simulations, equivalence, structure, crossings, hold at every corner in
+both modes, setup in shift mode, power (114.2 mW, estimate), static IR drop
+(0.37% / 0.47%), port skew, the scan shift through all eight chains, the
+reset simulation and the hold report pass; what fails is what the shorts and
+the missing post-route repair bring (13,131 router markers, 3,209 DRC
+markers, 207 LVS shorts, 919 antenna nets, setup -2.128 ns in func at
+ss_100C_1v60, transition on 1,270 pins), and three items that do not come
+from the shorts: SRAM output loads over their 27.56 fF limit, 14 ports
+without a buffer, and clock transition (280.53 ps at tt). clk_core's
+insertion and skew on the extracted parasitics of this route are 3.717 and
+0.755 ns (limits 3.5 and 0.6). These are figures of a probe on a route with
+shorts, not sign-off figures. Three RTL probes of the table's read ports
+(the intervention PE chosen in the entry, one line port, both) passed the
+bench but none met the plan's tile budget at global routing; freeze 4
+stays, and a fresh build of it repeats rc35 exactly.
+
 RTL freeze 4 is at commit cf9a5a1 (`rtl/` unchanged since). Its changes since
 run 09, each with its reason and record, are listed in the following table;
 freeze 2 (commit 1c26cca) held the first four, freeze 3 (bb5ecf7) the fifth.
@@ -92,7 +112,7 @@ Rows that still name run 11 were not measured again on freeze 4.
 | Target | Limit | Measured | Run (commit) | State |
 |---|---|---|---|---|
 | Testbench runs on the RTL | all pass | 17 of 17 bench items (the 12 runs and five structural items; the bound and two-gateway benches run under coverage and mutants) | `signoff --only bench` on freeze 4 (run 12) | met |
-| Testbench runs on the netlists (gatesim) | all pass | not run on freeze 2 or 3 (needs a final netlist); 22 of 22 on rc5 (run 09) | - | open |
+| Testbench runs on the netlists (gatesim) | all pass | pass on the synthesized and final netlists of rc35p, the stopped-route probe (24 of 25 items, the 25th its pending row); no final netlist of rc35_eco | sign-off on rc35p (run 17, commit 4e1e309's flow) | met on the probe; open for the release variant |
 | Core cycles per request | at most 2.0 | 2.000 over whole 48 ns periods; 2.005 at the link port, kept beside it | bench on freeze 4 (run 12) | met |
 | Link cycles per granule, in / out | at most 4.0 | 4.000 / 4.000 | bench on freeze 4 (run 12) | met |
 | Line and branch coverage | 90% | 97.9% of lines, 96.6% of branches by the design's own bench alone (freeze 4); 98.27% / 96.94% with the extra benches on freeze 3 (run 11) | `signoff --only coverage` on freeze 4 (run 12) | met; in CI |
@@ -101,18 +121,18 @@ Rows that still name run 11 were not measured again on freeze 4.
 | Fixed latencies (allocate or RETRY in one cycle, directory write within six) | assertion | hold on freezes 2 to 4; each fires on its delayed RTL copy (`scripts/bench_faults.sh` passes on freeze 3 and 4) | runs 10d, 11, 12 | met |
 | Two-home deadlock | no hang | the two-gateway bench passes on freeze 2 and hangs on the RTL before it; the two-home model fails the old rule and passes the new | runs 10c, 10d | met |
 | Synthesized cells | at most 76,000 | 35,875 | rc9's synthesis (run 12) | met |
-| Equivalence, structure, rtl | pass | not run on freeze 2 or 3 (need a final database); pass on rc5 (run 09) | - | open |
+| Equivalence, structure, rtl | pass | pass on rc35p (netlist against RTL with scan_en = 0; 431 of 32,563 compare points on random cycles, sign-off's note); no final database of rc35_eco | sign-off on rc35p (run 17) | met on the probe; open for the release variant |
 | Starting utilization | 48% (window 46 to 50%) | 45.04% on rc21's `3_3_place_gp` (the same on rc19; 45.11% on rc9, 45.59% on rc8); the synthesis buffers that the flow now removes no longer count (46.92% with them, run 10g); the outline is fixed at freeze | own floorplan check on rc21 (run 15, commit 926e6ce) | open, in `signoff/pending` |
 | Floorplan and scan rules | pass | macros at the edges in the orientations of run 14, tops 0.2 um below a route cell boundary, pins on their sides, clk_core on the edge nearest its registers, 8 chains of 1,301 to 1,304 flops, lockups, no segment ending on a first stage | `scripts/check_floorplan.py` on rc21's `3_place` (run 15, commit 926e6ce) | met |
-| Routing on met1 to met4 | no overflow, no DRC | global route: no overflow on rc35 (met1/2/3/4 at 51.7/57.4/46.0/40.4% of tracks, 4.34 m of wire), rc21 and rc22, after 122 on rc20 and 7,880 on rc13; detailed route of rc21: 74,153, 54,139, 52,804, 32,455, 25,650, 21,833, 18,699, 16,953, 15,347 violations after iterations 0 to 8, stopped; rc35's: 68,534, 50,138, 48,688, 30,235, 22,593 after iterations 0 to 4, still running when run 16 was recorded; the placement probes of run 16 (padding, blockage, region reserve, density 0.56, routability-driven) routed worse or overflowed | rc21 (run 15, commit 926e6ce), rc35 (run 16, commit 4e1e309) | global route met; detailed route open; attempts in `runs/10_revised_netlist.rst` section 4, `runs/11_abc_buffers.rst` section 3, `runs/12_line_ports.rst`, `runs/13_clock_clusters.rst`, `runs/14_grid_and_strips.rst`, `runs/15_first_clean_global_route.rst` and `runs/16_routability_probes.rst`; limited by the table's wire demand |
-| Insertion delay | at most 3.5 ns | clk_core 3.480, clk_link 3.280, pclk 3.287 ns at ss_100C_1v60 with placement estimates on rc35's tree, in func and shift (rc22: 3.700, 3.501, 3.507; rc21 without `flow/clock_tune.tcl`: 3.910, 3.723, 3.710); 1.417, 1.367, 1.237 ns at ff_n40C_1v95 | own clock report on rc35's `4_cts` (run 16, commit 4e1e309) | met as estimated; not measured on extracted parasitics |
-| Skew within a domain | at most 0.6 ns | clk_core 0.487, clk_link 0.389, pclk 0.123 ns at ss_100C_1v60 with placement estimates on rc35 (rc22: 0.487, 0.440, 0.130; rc24 of run 15 with every clock's gates moved: clk_link 1.206) | own clock report on rc35's `4_cts` (run 16, commit 4e1e309) | met as estimated |
+| Routing on met1 to met4 | no overflow, no DRC | global route: no overflow on rc35 (met1/2/3/4 at 51.7/57.4/46.0/40.4% of tracks, 4.34 m of wire), rc21 and rc22, after 122 on rc20 and 7,880 on rc13; detailed route of rc21: 74,153, 54,139, 52,804, 32,455, 25,650, 21,833, 18,699, 16,953, 15,347 violations after iterations 0 to 8, stopped; rc35's: 68,534, 50,138, 48,688, 30,235, 22,593 after iterations 0 to 4 (run 16), and the same route stopped after iteration 5 at 19,414 (rc35p, run 17: sign-off counts 13,131 router markers and 6,076 shorted net pairs); the RTL probes of run 17 (table read ports) each ended their global route with overflow (45 to 259); the placement probes of run 16 (padding, blockage, region reserve, density 0.56, routability-driven) routed worse or overflowed | rc21 (run 15, commit 926e6ce), rc35 (run 16, commit 4e1e309) | global route met; detailed route open; attempts in `runs/10_revised_netlist.rst` section 4, `runs/11_abc_buffers.rst` section 3, `runs/12_line_ports.rst`, `runs/13_clock_clusters.rst`, `runs/14_grid_and_strips.rst`, `runs/15_first_clean_global_route.rst`, `runs/16_routability_probes.rst` and `runs/17_table_ports_and_stopped_route.rst`; limited by the table's wire demand |
+| Insertion delay | at most 3.5 ns | on rc35p's extracted parasitics (a route with shorts, run 17): clk_core 3.717, clk_link 3.350, pclk 3.252 ns at ss_100C_1v60 (1.349, 1.248, 1.206 at ff_n40C_1v95); by placement estimate: clk_core 3.480, clk_link 3.280, pclk 3.287 ns at ss_100C_1v60 with placement estimates on rc35's tree, in func and shift (rc22: 3.700, 3.501, 3.507; rc21 without `flow/clock_tune.tcl`: 3.910, 3.723, 3.710); 1.417, 1.367, 1.237 ns at ff_n40C_1v95 | own clock report on rc35p's `6_final` with sign-off's SPEF (run 17); estimates on rc35's `4_cts` (run 16, commit 4e1e309) | clk_core missed on the stopped route (3.717 ns); clk_link, pclk met; met as estimated |
+| Skew within a domain | at most 0.6 ns | on rc35p's extracted parasitics: clk_core 0.755, clk_link 0.472, pclk 0.113 ns at ss_100C_1v60; by placement estimate: clk_core 0.487, clk_link 0.389, pclk 0.123 ns at ss_100C_1v60 with placement estimates on rc35 (rc22: 0.487, 0.440, 0.130; rc24 of run 15 with every clock's gates moved: clk_link 1.206) | own clock report on rc35p's `6_final` with sign-off's SPEF (run 17); estimates on rc35's `4_cts` (run 16) | clk_core missed on the stopped route (0.755 ns); met as estimated |
 | Trees within 0.3 ns of each other in shift | 0.3 ns | register medians after balancing clk_core 3.275, clk_link 3.064, pclk 3.141 ns on rc35 (rc22: 3.420, 3.223, 3.348) | `flow/tree_balance.tcl` in rc35's tree step (run 16) | met as estimated |
-| Hold buffers | under 8% of cell area | 0.29% (170 buffers, 1,701.6 um2, all on paths within one domain) after rc35's tree; 0.25% (151, 1,511.4 um2) after rc22's | own hold report on rc35's `4_cts` (run 16, commit 4e1e309, estimates) | met as estimated |
-| Setup, ss_100C_1v60 | slack at least 0 | -0.253 ns (TNS -549.0 ns, `u_core/occupancy[3]`) after repair on rc35's global routes, the flow's slow-corner view; -0.294 ns on rc22, -0.118 ns on rc21 | rc35 (run 16, commit 4e1e309) | open |
-| Hold, every corner | slack at least 0 | +0.050 ns after repair on rc35's global routes (the flow's report, run 16); +0.044 ns after rc21's tree and +0.052 ns after repair on its global routes (the flow's reports, run 15); +0.045 ns after rc19's tree (run 14); func +0.047 ns, shift +0.052 ns at ff_n40C_1v95 after rc12's tree (placement estimates, run 13); the scan inputs are now timed against clk_core in the flow's constraints, which repairs run 11's -0.041 ns; shift mode's functional D-pin checks are cut under scan_en (commit 18470e8) | rc12's tree (run 13, `scripts/timing_paths.py`) | met as estimated; no routed parasitics |
-| DRC, LVS, antennas, electrical, clock slew, port skew | clean | not reached at freeze 2, 3 or 4 (rc21's detailed route did not finish in run 15); run 09 on rc5: DRC 77,246, 589 LVS shorts, 1,054 antenna nets | - | open |
-| Power, static IR drop | IR at most 3% | not reached at freeze 2, 3 or 4, so the drop of run 14's thinner grid (met4 straps every 325.68 um) is not measured; 129.7 mW and 0.19% on rc5 (run 09, estimates) | - | open |
+| Hold buffers | under 8% of cell area | 0.31% (186, 1,861.8 um2, all within one domain) on rc35p's final database with its extracted parasitics (run 17); 0.29% (170 buffers, 1,701.6 um2, all on paths within one domain) after rc35's tree; 0.25% (151, 1,511.4 um2) after rc22's | own hold report on rc35p's `6_final` with sign-off's SPEF (run 17); rc35's `4_cts` (run 16) | met on the probe |
+| Setup, ss_100C_1v60 | slack at least 0 | sign-off on rc35p (run 17, no post-route repair, detoured wires): func -2.128 ns (TNS -557.3 ns), shift +14.321 ns; -0.253 ns (TNS -549.0 ns, `u_core/occupancy[3]`) after repair on rc35's global routes, the flow's slow-corner view; -0.294 ns on rc22, -0.118 ns on rc21 | sign-off on rc35p (run 17); rc35 (run 16, commit 4e1e309) | open |
+| Hold, every corner | slack at least 0 | sign-off on rc35p (run 17): every corner passes in both modes, worst func +0.038 ns and shift +0.039 ns at ff_n40C_1v95; +0.050 ns after repair on rc35's global routes (the flow's report, run 16); +0.044 ns after rc21's tree and +0.052 ns after repair on its global routes (the flow's reports, run 15); +0.045 ns after rc19's tree (run 14); func +0.047 ns, shift +0.052 ns at ff_n40C_1v95 after rc12's tree (placement estimates, run 13); the scan inputs are now timed against clk_core in the flow's constraints, which repairs run 11's -0.041 ns; shift mode's functional D-pin checks are cut under scan_en (commit 18470e8) | sign-off on rc35p (run 17); rc12's tree (run 13, `scripts/timing_paths.py`) | met on the probe (a route with shorts); open for the release variant |
+| DRC, LVS, antennas, electrical, clock slew, port skew | clean | on rc35p, the route stopped with shorts (run 17): DRC 3,209, LVS 207 shorts, 919 antenna nets, transition over 1.5 ns on 1,270 pins, 472 pins over 27.56 fF (SRAM outputs the worst), 14 ports without a buffer, clock transition 280.53 ps at tt (limit 150), port skew passes (clk_link 0.276 ns); run 09 on rc5: DRC 77,246, 589 LVS shorts | sign-off on rc35p (run 17) | open |
+| Power, static IR drop | IR at most 3% | 114.2 mW, drop 0.37% on VDD and 0.47% on VSS on rc35p with run 14's thinner grid (estimates: a route with shorts, SRAMs at the locked macro powers); 129.7 mW and 0.19% on rc5 (run 09) | sign-off on rc35p (run 17) | met on the probe (estimate) |
 | GDS and hand-off views | written, checked | `make handoff` writes and checks every view; tested on a placed CI database only (`doc/integration.rst`) | handoff scripts | open (no release database) |
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
@@ -156,6 +176,10 @@ minutes 21 seconds). Later commits change records, documents and the texts of
 
 ## Known limits of the checks
 
+- On the RTL probe v3 of run 17 (not kept), mutant 21 (bit 3 of a PE
+  number inverted in the entry's intervention pick) survived the bench: no
+  run checks an intervention's PE number where bit 3 is set. No test was
+  written for it; it would be needed before v3 could be frozen.
 - Icarus cannot compile the RTL as written (a loop index into a packed array of
   arrays in `cgw_dir_pipe.sv` and `cgw_txn_table.sv`), so the four-state reset
   simulation runs on the RTL as Yosys elaborates it, where an unknown condition
@@ -171,7 +195,9 @@ minutes 21 seconds). Later commits change records, documents and the texts of
   sensitivity probes of run 14 (layer adjustments lowered, the grid removed)
   ran from scripts outside the repository and are not repeated by the flow. The scan shift and reset
   simulations on a final netlist, and the own checks on sign-off's
-  parasitics, last ran on rc5 (run 09), before freeze 2.
+  parasitics, ran on rc35p (run 17), a route with shorts; before that on
+  rc5 (run 09). Run 17's net tracing of repair buffers and the guides read
+  from failed global routes came from scripts outside the repository.
 - `runs/signoff.csv` holds the figures of run 09's whole run, written by
   `signoff run --record`, on rc5.
 - `make signoff` has not run to its end at freeze 4: rc35, the variant it
