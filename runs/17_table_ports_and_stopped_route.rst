@@ -178,11 +178,19 @@ Not met on rc35p:
 - electrical: transition over 1.5 ns on 1,270 pins at ss (worst 2.376 ns, a
   table payload clock gate's input), capacitance over the SRAM output pins'
   27.56 fF on 472 pins (worst 95.4 fF at a directory SRAM's ``dout0[22]``);
-  and 14 ports meet logic without a buffer (sign-off names
-  ``scan_in[1]`` to ``scan_in[4]`` and ``scan_in[6]`` and counts 9 more;
-  why the flow's port buffering leaves them was not investigated). The SRAM
-  output loads and the unbuffered ports do not come from the shorts and
-  would need their own fix after a clean route.
+  and 14 ports meet logic without a buffer: read from rc35p's final
+  database, ``scan_in[1]`` to ``scan_in[4]``, ``scan_in[6]`` and
+  ``scan_in[7]`` drive their chain's first scan flop directly (``scan_in[0]``
+  and ``scan_in[5]`` have a hold and a repair buffer), and the eight
+  ``scan_out`` ports are driven by their ``and2_1`` gates. The scan ports
+  are made by ``flow/scan_stitch.tcl`` after the flow buffers the ports, so
+  they get no port buffer; the fix (a buffer at each scan port when the
+  chains are stitched) changes the flow and was not made in this run. The
+  unbuffered ports do not come from the shorts. The SRAM output loads were
+  within the limit on the global route's estimates (repair at global
+  routing buffered 242 capacitance violations), so they may come partly
+  from the detours; a buffer at each SRAM output would remove the
+  question.
 - clocks (sign-off): clock transition 280.53 ps at tt_025C_1v80 on 1,914
   of 10,441 clock pins (limit 150 ps; run 09: 256.87). Own clock report on
   the extracted SPEF: clk_core 3.717 ns insertion and 0.755 ns skew at
@@ -210,9 +218,9 @@ route would give, not sign-off figures.
   netlist simulation, power, drop, hold, scan and reset checks pass on a
   routed database, so what stands between freeze 4 and sign-off is the
   detailed route and what follows from it (shorts, antennas, post-route
-  repair), plus the items found here that do not come from the shorts:
-  the SRAM output loads and the unbuffered ports; the clock transition
-  and clk_core's insertion may come partly from the detours.
+  repair), plus the unbuffered scan ports, which do not come from the
+  shorts; the SRAM output loads, the clock transition and clk_core's
+  insertion may come partly from the detours.
 - The table's wire demand: the probes of section 2 lower the guide by up to
   3.5% but move the table's arrangement; none meets the tile budget.
 

@@ -42,9 +42,10 @@ both modes, setup in shift mode, power (114.2 mW, estimate), static IR drop
 reset simulation and the hold report pass; what fails is what the shorts and
 the missing post-route repair bring (13,131 router markers, 3,209 DRC
 markers, 207 LVS shorts, 919 antenna nets, setup -2.128 ns in func at
-ss_100C_1v60, transition on 1,270 pins), and three items that do not come
-from the shorts: SRAM output loads over their 27.56 fF limit, 14 ports
-without a buffer, and clock transition (280.53 ps at tt). clk_core's
+ss_100C_1v60, transition on 1,270 pins), 14 scan ports without a buffer
+(made after the flow buffers the ports), and two items that may come partly
+from the detours: SRAM output loads over their 27.56 fF limit and clock
+transition (280.53 ps at tt). clk_core's
 insertion and skew on the extracted parasitics of this route are 3.717 and
 0.755 ns (limits 3.5 and 0.6). These are figures of a probe on a route with
 shorts, not sign-off figures. Three RTL probes of the table's read ports
