@@ -211,6 +211,18 @@ post-route repair, and the timing and clock figures on the typical-only
 SRAM views where a path touches an SRAM: they are estimates of what a clean
 route would give, not sign-off figures.
 
+Post-route repair on rc35p (probe, stopped): ``make eco ECO_FROM=rc35p
+ECO_SPEF=build/signoff/p17/parasitics ORFS_ARGS="NUM_CORES=8
+ECO_ROUTE_ITERATIONS=1"`` ran ``flow/eco.tcl`` on sign-off's extracted
+parasitics of rc35p. Its repair found 567 transition and 264 capacitance
+violations (341 buffers inserted, 500 cells resized), then took setup from
+-1.514 ns (TNS -752.8 ns, 994 endpoints, the repair's own view) to
+-0.624 ns (TNS -599.2 ns, 70 endpoints) with 390 cells resized, 14 buffers
+and 47 clones, and hold needed 19 buffers. The incremental global route of
+the 3,337 changed nets had not ended after 35 minutes and the run was
+stopped, so no repaired database exists and sign-off did not see the
+repair. The figures are the repair's log, on a route with shorts.
+
 4. What this changes
 ====================
 
@@ -218,7 +230,8 @@ route would give, not sign-off figures.
   netlist simulation, power, drop, hold, scan and reset checks pass on a
   routed database, so what stands between freeze 4 and sign-off is the
   detailed route and what follows from it (shorts, antennas, post-route
-  repair), plus the unbuffered scan ports, which do not come from the
+  repair, which took setup from -1.514 to -0.624 ns in its own view before
+  it was stopped), plus the unbuffered scan ports, which do not come from the
   shorts; the SRAM output loads, the clock transition and clk_core's
   insertion may come partly from the detours.
 - The table's wire demand: the probes of section 2 lower the guide by up to
