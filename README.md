@@ -47,7 +47,10 @@ ss_100C_1v60, transition on 1,270 pins), 14 scan ports without a buffer
 from the detours: SRAM output loads over their 27.56 fF limit and clock
 transition (280.53 ps at tt). clk_core's
 insertion and skew on the extracted parasitics of this route are 3.717 and
-0.755 ns (limits 3.5 and 0.6). These are figures of a probe on a route with
+0.755 ns (limits 3.5 and 0.6). The ECO stage's repair on those parasitics
+took setup from -1.514 to -0.624 ns in its own view before the run was
+stopped (its incremental global route had not ended after 35 minutes).
+These are figures of a probe on a route with
 shorts, not sign-off figures. Three RTL probes of the table's read ports
 (the intervention PE chosen in the entry, one line port, both) passed the
 bench but none met the plan's tile budget at global routing; freeze 4
