@@ -170,13 +170,13 @@ CI runs `.ci/run`, which runs `make ci`:
 
 Open items stand in `signoff/pending` with their figures; a check whose every
 failing item is listed there reports OPEN (the starting utilization is one). On
-this machine, a clean clone of commit 4e1e309 (the last commit that changes a
-script) ran `.ci/run` in 34 minutes 26 seconds with only PATH and HOME set,
-while rc35's detailed route shared the machine, and passed with the starting
-utilization OPEN as listed (8054c63 in 39 minutes 12 seconds, 0994a44 in 42
-minutes 21 seconds). Later commits change records, documents and the texts of
-`signoff/pending`; on the last of them the steps that read
-`signoff/pending` (`make own-ci early-ci`) were run again in that clone.
+this machine, a clean clone of commit ad79a65 (run 17's records; the last
+commit that changes a script is 4e1e309) ran `.ci/run` in 38 minutes 59
+seconds with only PATH and HOME set and passed, with the starting
+utilization OPEN as listed; a clean clone of 4e1e309 ran it in 34 minutes
+26 seconds while rc35's detailed route shared the machine (8054c63 in 39
+minutes 12 seconds, 0994a44 in 42 minutes 21 seconds). The commit after
+ad79a65 changes only this paragraph.
 
 ## Known limits of the checks
 
