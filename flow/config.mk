@@ -109,11 +109,17 @@ export PRE_DETAIL_PLACE_TCL   = $(CGW_ROOT)/flow/padding.tcl
 # where its gate landed (rc9: clk_core skew 1.323 ns by estimate). Gate
 # clusters of at most 150 um gave 0.524 ns on rc9's placement (run 12, probe
 # c1; insertion 3.625 -> 3.687 ns). Register sinks in clusters of up to 30
-# within 100 um take one level off the register trees and half of the 1,312
-# clkbuf_16 leaves (run 13, probes k2 and k3: clk_link 3.539 -> 3.220 ns).
+# within 100 um took one level off the register trees and half of the 1,312
+# clkbuf_16 leaves (run 13, probes k2 and k3: clk_link 3.539 -> 3.220 ns),
+# but left 911 of 10,489 clock pins over sign-off's 150 ps at tt_025C_1v80
+# on rc35's tree by placement estimates. Clusters of up to 20 within 70 um
+# (run 18, c20) left 472, with insertion at ss_100C_1v60 by estimate
+# clk_core 3.480 -> 3.401, pclk 3.287 -> 3.066 ns and clk_link's skew 0.389
+# -> 0.546 ns; 16 within 60 um (c16) left 478 with setup after the tree at
+# -1.012 ns.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                                 -macro_clustering_size 4 -macro_clustering_max_diameter 150 \
-                                -sink_clustering_size 30 -sink_clustering_max_diameter 100
+                                -sink_clustering_size 20 -sink_clustering_max_diameter 70
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(CGW_ROOT)/flow/pre_cts.tcl
 
@@ -126,6 +132,14 @@ export PRE_CTS_TCL            = $(CGW_ROOT)/flow/pre_cts.tcl
 export CGW_GATE_PLACE        ?= centroid
 export CGW_GATE_CLOCKS       ?= clk_core
 export POST_CTS_TCL           = $(CGW_ROOT)/flow/post_cts.tcl
+
+# Leaves whose sinks' slew at the slow corner is over 0.20 ns are split
+# after the tree is tuned (flow/leaf_slew.tcl): a tt slew of 150 ps stood at
+# 0.226 ns there. On c20's clusters (c20u, run 18) 129 leaf buffers took the
+# clock pins over 150 ps at tt from 472 to 60 by estimate, insertion and
+# skew unchanged; the 60 are the four buffer macros' far clk1 pins and the
+# registers of their leaves, and gated payload leaves behind slow trunks.
+export CGW_CLOCK_SLEW_LIMIT  ?= 0.20
 
 # The hold margin covers the gap between the flow's placement parasitics and
 # extracted ones at the fast corner. Setup repair stops once the worst tenth

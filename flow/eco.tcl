@@ -63,6 +63,38 @@ lassign [snapshot] nets_before insts_before
 
 global_route -start_incremental
 
+# The scan ports are made by flow/scan_stitch.tcl after the flow buffered the
+# ports, so each meets the chain's first flop or its output gate directly
+# (14 ports unbuffered in sign-off's check on rc35p, run 17). Each gets a
+# buffer beside its pin here; repair then sizes it with the rest.
+proc buffer_scan_ports {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![regexp {^scan_(in|out)\[\d+\]$} $name]} continue
+        set net [$bterm getNet]
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 1} {
+            set master [[[lindex $iterms 0] getInst] getMaster]
+            if {[regexp {^sky130_fd_sc_hd__buf_\d+$} [$master getName]]} continue
+        }
+        lassign [$bterm getFirstPinLocation] found px py
+        if {!$found} { error "eco: $name has no placed pin" }
+        # the buffer's place: inside the core, level with the pin
+        set x [expr {max([$core xMin] + 2000, min([$core xMax] - 6000, $px))}]
+        set y [expr {max([$core yMin] + 2000, min([$core yMax] - 4000, $py))}]
+        set buf_name "scan_port_buf_[regsub -all {[\[\]]} $name _]"
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [sta::find_net [$net getName]] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $buf_name
+        incr added
+    }
+    puts "eco: $added scan ports buffered"
+    return $added
+}
+buffer_scan_ports
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations

@@ -129,20 +129,60 @@ foreach entry $::macro_clock_pins {
         if {$x eq ""} continue
         lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
     }
-    set best ""
-    foreach candidate [lrange [lsort -integer -index 0 $ranked] 0 5] {
-        set net [lindex $candidate 1]
+    # CGW_MACRO_CLOCK_BUFFER is a probe setting (run 18), off in the kept
+    # flow: the far pin gets a buffer of its own beside it, in the free
+    # corner of the strip between the macros, so that the long run to the
+    # macro is driven again at its end (rc35 at tt_025C_1v80 on placement
+    # estimates: 0.28 to 0.36 ns at the four buffer macros' clk1 pins, where
+    # sign-off allows 150 ps). The buffer's input tries the twelve tree
+    # nets nearest to the pin. On c20t (run 18) the pins then arrived 0.15
+    # to 0.56 ns away from their register medians, since the nets near them
+    # are leaves, and insertion rose to 3.644 ns (clk_core) and 3.502 ns
+    # (clk_link) with skews of 0.860 and 0.802 ns by estimate: not kept.
+    set own_buffer ""
+    if {[info exists ::env(CGW_MACRO_CLOCK_BUFFER)] && $::env(CGW_MACRO_CLOCK_BUFFER) ne ""} {
+        set buffer_master [[ord::get_db] findMaster $::env(CGW_MACRO_CLOCK_BUFFER)]
+        if {$buffer_master eq "NULL"} { error "post_cts: no cell $::env(CGW_MACRO_CLOCK_BUFFER)" }
+        set tag [regsub -all {[^A-Za-z0-9]+} "${inst_name}_$pin_name" _]
+        set own_buffer [odb::dbInst_create $block $buffer_master macro_clkbuf_$tag]
+        set own_net [odb::dbNet_create $block macro_clknet_$tag]
+        $own_net setSigType CLOCK
         $iterm disconnect
-        $iterm connect $net
+        $iterm connect $own_net
+        [$own_buffer findITerm X] connect $own_net
+        global_connect
+    }
+    set best ""
+    set last [expr {$own_buffer ne "" ? 11 : 5}]
+    foreach candidate [lrange [lsort -integer -index 0 $ranked] 0 $last] {
+        set net [lindex $candidate 1]
+        if {$own_buffer ne ""} {
+            set input [$own_buffer findITerm A]
+            if {[$input getNet] ne "NULL"} { $input disconnect }
+            $input connect $net
+            set core [$block getCoreArea]
+            $own_buffer setLocation [expr {max([$core xMin], min([$core xMax] - 10 * $dbu, $pin_x))}] \
+                [expr {max([$core yMin], min([$core yMax] - 10 * $dbu, $pin_y))}]
+            $own_buffer setPlacementStatus PLACED
+        } else {
+            $iterm disconnect
+            $iterm connect $net
+        }
         estimate_parasitics -placement
         set error [expr {abs([arrival $inst_name $pin_name] - $target)}]
         if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $net] }
     }
     lassign $best error net
-    $iterm disconnect
-    $iterm connect $net
-    puts [format "post_cts: %s/%s moved to %s, %.3f ns from the register median %.3f ns" \
-        $inst_name $pin_name [$net getName] $error $target]
+    if {$own_buffer ne ""} {
+        set input [$own_buffer findITerm A]
+        $input disconnect
+        $input connect $net
+    } else {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    puts [format "post_cts: %s/%s moved to %s%s, %.3f ns from the register median %.3f ns" \
+        $inst_name $pin_name [$net getName] [expr {$own_buffer ne "" ? " through [$own_buffer getName]" : ""}] $error $target]
 }
 
 # ----------------------------------------------------------------------------
@@ -290,6 +330,7 @@ foreach port {clk_core clk_link pclk} {
 }
 
 source $::env(CGW_ROOT)/flow/clock_tune.tcl
+source $::env(CGW_ROOT)/flow/leaf_slew.tcl
 source $::env(CGW_ROOT)/flow/tree_balance.tcl
 
 # ----------------------------------------------------------------------------
