@@ -58,6 +58,14 @@ Run       Commit    Stage reached  WNS (ns)    TNS (ns)   Hold      Overflow   D
 17v2      patch     global route   -0.657 (t)  -          +0.050    45         -            -          17_table_ports_and_stopped_route.rst
 17v3      patch     global route   -0.728 (t)  -          +0.051    259        -            -          17_table_ports_and_stopped_route.rst
 17rc35p   4e1e309   GDS, signoff   -2.128 (s)  -557.3     +0.038    0          3,209 (s)    598,291    17_table_ports_and_stopped_route.rst
+18rc35    4e1e309   detailed rte.  -0.253 (g)  -549.0     +0.050    0          50,138 (r)   583,859    18_clock_slew_and_route.rst
+18c20     066e434   global route   -0.167 (g)  -542.7     +0.051    0          -            583,859    18_clock_slew_and_route.rst
+18c16     066e434   tree           -1.012 (t)  -          +0.051    -          -            583,859    18_clock_slew_and_route.rst
+18c20m    probe     tree           -0.984 (t)  -          +0.050    -          -            583,859    18_clock_slew_and_route.rst
+18c20s    probe     global route   -0.384 (g)  -544.6     +0.051    0          -            583,859    18_clock_slew_and_route.rst
+18r35s    probe     tree           -0.188 (t)  -          +0.050    -          -            583,859    18_clock_slew_and_route.rst
+18c20t    066e434   tree           -0.984 (t)  -          +0.049    -          -            583,859    18_clock_slew_and_route.rst
+18rc36    066e434   detailed rte.  -0.420 (g)  -543.7     +0.050    0          (running)    583,859    18_clock_slew_and_route.rst
 ========  ========  =============  ==========  =========  ========  =========  ===========  =========  ===============================
 
 Run 15 changes only the flow after synthesis, on rc11's synthesis of freeze
@@ -98,6 +106,19 @@ GDS and through sign-off's gatesim, logic, timing, layout and deck groups:
 WNS, TNS (func, ss_100C_1v60), hold (func, ff_n40C_1v95), the KLayout DRC
 count (s) and the cell area are sign-off's figures on that layout, which
 has 6,076 shorted net pairs, so they are not the design's reachable timing.
+
+Run 18 works on the clock tree's slew from rc35's placement (``3_place``,
+which a build from synthesis repeats), four threads each. Row 18rc35 is
+rc35's detailed route at fourteen threads, stopped in iteration 2 (its
+counts equal run 17's at eight threads; DRC gives iteration 1's). Rows
+18c20 to 18c20t are tree probes (setup after the tree (t) or after repair
+on the global routes (g)); "probe" marks settings that no commit holds
+(c20m buffered the far macro pins at their leaf buffer, c20s and r35s split
+leaves in four rounds). Row 18rc36 is the kept flow of ``066e434``
+(clusters of 20 within 70 um, leaves split for slew), the variant that
+``make signoff`` builds; its DRC column is the router's count after its
+last finished iteration. Area is cells with taps on ``3_place``, which the
+tree probes share.
 
 Run 14 changes only the flow after synthesis, on rc11's synthesis of freeze
 4: the met4 straps every 325.68 um in place of 27.14 um, the strips behind

@@ -25,9 +25,9 @@ the table padded at legalization routed worse (rc30), and a blockage, a
 per-region reserve, a lower density or routability-driven placement each
 left the global route with overflow. What limits the route is the table's
 wire demand in the cross (the plan's 100 um tiles reach 108% on met2 at x
-900 um, y 1,300 um). `make signoff` builds rc35, the flow of commit 4e1e309
-(clk_core's clock gates moved to their registers' centroid before the
-tree), whose insertion delays now meet 3.5 ns by estimate; rc35 has been
+900 um, y 1,300 um). Until run 18 `make signoff` built rc35, the flow of
+commit 4e1e309 (clk_core's clock gates moved to their registers' centroid
+before the tree), whose insertion delays meet 3.5 ns by estimate; rc35 has been
 built through global routing and part of its detailed route (68,534, 50,138, 48,688, 30,235 and 22,593
 violations after iterations 0 to 4 when run 16 was recorded, against rc21's
 74,153, 54,139, 52,804, 32,455 and 25,650).
@@ -55,6 +55,20 @@ shorts, not sign-off figures. Three RTL probes of the table's read ports
 (the intervention PE chosen in the entry, one line port, both) passed the
 bench but none met the plan's tile budget at global routing; freeze 4
 stays, and a fresh build of it repeats rc35 exactly.
+
+Run 18 (`runs/18_clock_slew_and_route.rst`) found the clock slew miss in the
+tree itself: by placement estimate 911 of 10,489 clock pins of rc35's tree
+were over sign-off's 150 ps at tt. Register clusters of 20 within 70 um and
+`flow/leaf_slew.tcl`, which splits every clock leaf over 0.20 ns at the slow
+corner, leave 60 (the four buffer macros' clk1 pins, 400 to 750 um from any
+leaf, and the registers on their leaves), with insertion and skew still
+within limits by estimate. That flow is rc36 (commit 066e434), the variant
+that `make signoff` now builds: no overflow at global routing, setup -0.420
+ns on 16 endpoints after repair on the global routes. The ECO stage now
+buffers the scan ports. rc35's detailed route at fourteen threads repeated
+the counts of eight (68,534 and 50,138 after iterations 0 and 1); 59% of
+rc35p's router markers lie in the table's compare (x 800 to 1,000 um, y
+1,200 to 1,500 um).
 
 RTL freeze 4 is at commit cf9a5a1 (`rtl/` unchanged since). Its changes since
 run 09, each with its reason and record, are listed in the following table;
@@ -129,13 +143,13 @@ Rows that still name run 11 were not measured again on freeze 4.
 | Starting utilization | 48% (window 46 to 50%) | 45.04% on rc21's `3_3_place_gp` (the same on rc19; 45.11% on rc9, 45.59% on rc8); the synthesis buffers that the flow now removes no longer count (46.92% with them, run 10g); the outline is fixed at freeze | own floorplan check on rc21 (run 15, commit 926e6ce) | open, in `signoff/pending` |
 | Floorplan and scan rules | pass | macros at the edges in the orientations of run 14, tops 0.2 um below a route cell boundary, pins on their sides, clk_core on the edge nearest its registers, 8 chains of 1,301 to 1,304 flops, lockups, no segment ending on a first stage | `scripts/check_floorplan.py` on rc21's `3_place` (run 15, commit 926e6ce) | met |
 | Routing on met1 to met4 | no overflow, no DRC | global route: no overflow on rc35 (met1/2/3/4 at 51.7/57.4/46.0/40.4% of tracks, 4.34 m of wire), rc21 and rc22, after 122 on rc20 and 7,880 on rc13; detailed route of rc21: 74,153, 54,139, 52,804, 32,455, 25,650, 21,833, 18,699, 16,953, 15,347 violations after iterations 0 to 8, stopped; rc35's: 68,534, 50,138, 48,688, 30,235, 22,593 after iterations 0 to 4 (run 16), and the same route stopped after iteration 5 at 19,414 (rc35p, run 17: sign-off counts 13,131 router markers and 6,076 shorted net pairs); the RTL probes of run 17 (table read ports) each ended their global route with overflow (45 to 259); the placement probes of run 16 (padding, blockage, region reserve, density 0.56, routability-driven) routed worse or overflowed | rc21 (run 15, commit 926e6ce), rc35 (run 16, commit 4e1e309) | global route met; detailed route open; attempts in `runs/10_revised_netlist.rst` section 4, `runs/11_abc_buffers.rst` section 3, `runs/12_line_ports.rst`, `runs/13_clock_clusters.rst`, `runs/14_grid_and_strips.rst`, `runs/15_first_clean_global_route.rst`, `runs/16_routability_probes.rst` and `runs/17_table_ports_and_stopped_route.rst`; limited by the table's wire demand |
-| Insertion delay | at most 3.5 ns | on rc35p's extracted parasitics (a route with shorts, run 17): clk_core 3.717, clk_link 3.350, pclk 3.252 ns at ss_100C_1v60 (1.349, 1.248, 1.206 at ff_n40C_1v95); by placement estimate: clk_core 3.480, clk_link 3.280, pclk 3.287 ns at ss_100C_1v60 with placement estimates on rc35's tree, in func and shift (rc22: 3.700, 3.501, 3.507; rc21 without `flow/clock_tune.tcl`: 3.910, 3.723, 3.710); 1.417, 1.367, 1.237 ns at ff_n40C_1v95 | own clock report on rc35p's `6_final` with sign-off's SPEF (run 17); estimates on rc35's `4_cts` (run 16, commit 4e1e309) | clk_core missed on the stopped route (3.717 ns); clk_link, pclk met; met as estimated |
-| Skew within a domain | at most 0.6 ns | on rc35p's extracted parasitics: clk_core 0.755, clk_link 0.472, pclk 0.113 ns at ss_100C_1v60; by placement estimate: clk_core 0.487, clk_link 0.389, pclk 0.123 ns at ss_100C_1v60 with placement estimates on rc35 (rc22: 0.487, 0.440, 0.130; rc24 of run 15 with every clock's gates moved: clk_link 1.206) | own clock report on rc35p's `6_final` with sign-off's SPEF (run 17); estimates on rc35's `4_cts` (run 16) | clk_core missed on the stopped route (0.755 ns); met as estimated |
-| Trees within 0.3 ns of each other in shift | 0.3 ns | register medians after balancing clk_core 3.275, clk_link 3.064, pclk 3.141 ns on rc35 (rc22: 3.420, 3.223, 3.348) | `flow/tree_balance.tcl` in rc35's tree step (run 16) | met as estimated |
-| Hold buffers | under 8% of cell area | 0.31% (186, 1,861.8 um2, all within one domain) on rc35p's final database with its extracted parasitics (run 17); 0.29% (170 buffers, 1,701.6 um2, all on paths within one domain) after rc35's tree; 0.25% (151, 1,511.4 um2) after rc22's | own hold report on rc35p's `6_final` with sign-off's SPEF (run 17); rc35's `4_cts` (run 16) | met on the probe |
-| Setup, ss_100C_1v60 | slack at least 0 | sign-off on rc35p (run 17, no post-route repair, detoured wires): func -2.128 ns (TNS -557.3 ns), shift +14.321 ns; -0.253 ns (TNS -549.0 ns, `u_core/occupancy[3]`) after repair on rc35's global routes, the flow's slow-corner view; -0.294 ns on rc22, -0.118 ns on rc21 | sign-off on rc35p (run 17); rc35 (run 16, commit 4e1e309) | open |
+| Insertion delay | at most 3.5 ns | on rc35p's extracted parasitics (a route with shorts, run 17): clk_core 3.717, clk_link 3.350, pclk 3.252 ns at ss_100C_1v60 (1.349, 1.248, 1.206 at ff_n40C_1v95); by placement estimate on rc36's tree (run 18, the kept flow): clk_core 3.439, clk_link 3.246, pclk 3.066 ns at ss_100C_1v60, 1.366, 1.311, 1.153 ns at ff_n40C_1v95, in func and shift; by placement estimate: clk_core 3.480, clk_link 3.280, pclk 3.287 ns at ss_100C_1v60 with placement estimates on rc35's tree, in func and shift (rc22: 3.700, 3.501, 3.507; rc21 without `flow/clock_tune.tcl`: 3.910, 3.723, 3.710); 1.417, 1.367, 1.237 ns at ff_n40C_1v95 | own clock report on rc35p's `6_final` with sign-off's SPEF (run 17); estimates on rc36's `4_cts` (run 18, commit 066e434) and rc35's (run 16, commit 4e1e309) | clk_core missed on the stopped route (3.717 ns); clk_link, pclk met; met as estimated |
+| Skew within a domain | at most 0.6 ns | on rc35p's extracted parasitics: clk_core 0.755, clk_link 0.472, pclk 0.113 ns at ss_100C_1v60; by placement estimate on rc36 (run 18): clk_core 0.515, clk_link 0.546, pclk 0.123 ns at ss_100C_1v60; by placement estimate: clk_core 0.487, clk_link 0.389, pclk 0.123 ns at ss_100C_1v60 with placement estimates on rc35 (rc22: 0.487, 0.440, 0.130; rc24 of run 15 with every clock's gates moved: clk_link 1.206) | own clock report on rc35p's `6_final` with sign-off's SPEF (run 17); estimates on rc36's `4_cts` (run 18) and rc35's (run 16) | clk_core missed on the stopped route (0.755 ns); met as estimated |
+| Trees within 0.3 ns of each other in shift | 0.3 ns | register medians after balancing clk_core 3.130, clk_link 2.937, pclk 2.932 ns on rc36 (run 18); 3.275, 3.064, 3.141 ns on rc35 (rc22: 3.420, 3.223, 3.348) | `flow/tree_balance.tcl` in rc36's tree step (run 18) | met as estimated |
+| Hold buffers | under 8% of cell area | 0.31% (186, 1,861.8 um2, all within one domain) on rc35p's final database with its extracted parasitics (run 17); 0.32% (190, 1,901.8 um2, all within one domain) on rc36's `4_cts` by placement estimate (run 18); 0.29% (170 buffers, 1,701.6 um2, all on paths within one domain) after rc35's tree; 0.25% (151, 1,511.4 um2) after rc22's | own hold report on rc35p's `6_final` with sign-off's SPEF (run 17); rc35's `4_cts` (run 16) | met on the probe |
+| Setup, ss_100C_1v60 | slack at least 0 | sign-off on rc35p (run 17, no post-route repair, detoured wires): func -2.128 ns (TNS -557.3 ns), shift +14.321 ns; -0.420 ns on 16 endpoints (`u_core/occupancy[3]`) after repair on rc36's global routes (run 18; -0.019 ns there by placement estimate); -0.253 ns (TNS -549.0 ns, `u_core/occupancy[3]`) after repair on rc35's global routes, the flow's slow-corner view; -0.294 ns on rc22, -0.118 ns on rc21 | sign-off on rc35p (run 17); rc35 (run 16, commit 4e1e309) | open |
 | Hold, every corner | slack at least 0 | sign-off on rc35p (run 17): every corner passes in both modes, worst func +0.038 ns and shift +0.039 ns at ff_n40C_1v95; +0.050 ns after repair on rc35's global routes (the flow's report, run 16); +0.044 ns after rc21's tree and +0.052 ns after repair on its global routes (the flow's reports, run 15); +0.045 ns after rc19's tree (run 14); func +0.047 ns, shift +0.052 ns at ff_n40C_1v95 after rc12's tree (placement estimates, run 13); the scan inputs are now timed against clk_core in the flow's constraints, which repairs run 11's -0.041 ns; shift mode's functional D-pin checks are cut under scan_en (commit 18470e8) | sign-off on rc35p (run 17); rc12's tree (run 13, `scripts/timing_paths.py`) | met on the probe (a route with shorts); open for the release variant |
-| DRC, LVS, antennas, electrical, clock slew, port skew | clean | on rc35p, the route stopped with shorts (run 17): DRC 3,209, LVS 207 shorts, 919 antenna nets, transition over 1.5 ns on 1,270 pins, 472 pins over 27.56 fF (SRAM outputs the worst), 14 ports without a buffer, clock transition 280.53 ps at tt (limit 150), port skew passes (clk_link 0.276 ns); run 09 on rc5: DRC 77,246, 589 LVS shorts | sign-off on rc35p (run 17) | open |
+| DRC, LVS, antennas, electrical, clock slew, port skew | clean | on rc35p, the route stopped with shorts (run 17): DRC 3,209, LVS 207 shorts, 919 antenna nets, transition over 1.5 ns on 1,270 pins, 472 pins over 27.56 fF (SRAM outputs the worst), 14 ports without a buffer (the scan ports; the ECO stage buffers them since run 18, not yet run on a routed database), clock transition 280.53 ps at tt (limit 150), port skew passes (clk_link 0.276 ns); clock pins over 150 ps at tt by placement estimate: 911 on rc35's tree, 60 on rc36's (run 18; the four buffer macros' far clk1 pins up to 0.562 ns); run 09 on rc5: DRC 77,246, 589 LVS shorts | sign-off on rc35p (run 17); rc36's tree (run 18) | open |
 | Power, static IR drop | IR at most 3% | 114.2 mW, drop 0.37% on VDD and 0.47% on VSS on rc35p with run 14's thinner grid (estimates: a route with shorts, SRAMs at the locked macro powers); 129.7 mW and 0.19% on rc5 (run 09) | sign-off on rc35p (run 17) | met on the probe (estimate) |
 | GDS and hand-off views | written, checked | `make handoff` writes and checks every view; tested on a placed CI database only (`doc/integration.rst`) | handoff scripts | open (no release database) |
 
@@ -204,10 +218,16 @@ ad79a65 changes only this paragraph.
   from failed global routes came from scripts outside the repository.
 - `runs/signoff.csv` holds the figures of run 09's whole run, written by
   `signoff run --record`, on rc5.
-- `make signoff` has not run to its end at freeze 4: rc35, the variant it
+- `make signoff` has not run to its end at freeze 4: rc36, the variant it
   builds, has been built through global routing and part of its detailed
-  route only (at four threads through global routing, where the flow runs
-  eight), and no detailed route of freeze 4 has finished. `make eco` and its script have not run on
+  route only (from rc35's placement, at four threads through global
+  routing, where the flow runs eight), and no detailed route of freeze 4
+  has finished.
+- Run 18's clock slew counts at tt and its binning of the router's markers
+  came from scripts outside the repository; sign-off's clock item has not
+  run on rc36. In the tree step `flow/leaf_slew.tcl` can read a batch of
+  splits with the slews from before it in its first rounds (run 18), so it
+  runs six rounds and its own last count is not a figure. `make eco` and its script have not run on
   a routed database yet.
 - The mutants check repeats the extra benches too, and with them CI takes
   longer than the 20 minutes aimed at.
@@ -225,7 +245,7 @@ ad79a65 changes only this paragraph.
 | `make drt` | detailed route, fill cells and the routed database from a global route that passed (`5_1_grt.odb`); run on rc21 in run 15 and on rc30 and rc35 in run 16, none finished |
 | `make judge` | global route of a placed database (`VARIANT=`, `CGW_STAGE=` for another saved stage) against the wire budget, with `scripts/route_demand.py` |
 | `make eco` | repair on a routed database (`ECO_FROM=`) with sign-off's SPEF, then the flow's final report and GDS in the variant `ECO_FROM_eco` |
-| `make signoff` | the flow of rc35 from a clean checkout, sign-off's extraction, `make eco`, `signoff run` on rc35_eco, and every own check on sign-off's parasitics; fails if either fails |
+| `make signoff` | the flow of rc36 from a clean checkout, sign-off's extraction, `make eco`, `signoff run` on rc36_eco, and every own check on sign-off's parasitics; fails if either fails |
 | `make handoff` | GDS, abstract LEF, a Liberty view per mode and corner (each in its own session), netlists with and without fill, taps and power pins, sign-off's SPEF per corner, the SDC of both modes, the scan description and a manifest under `build/handoff`, each checked (`doc/integration.rst`) |
 | `make own-signoff`, `make own-faults` | own checks on the final database, and each own check on its bad input |
 | `make model` | the Murphi protocol models (two of them with two homes) and their fault variants |
