@@ -20,9 +20,14 @@ foreach {corner spef} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST
     read_spef -corner $corner $spef
 }
 
+# sta::worst_slack_cmd printed -0.000 and 0.000 here on rc35p (runs 17 and
+# 18), where repair_timing's own table read -1.514 ns, so the summary uses
+# the report commands.
 proc eco_summary {label} {
-    puts [format "eco %-7s setup %8.3f ns  hold %8.3f ns" $label \
-        [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+    puts "eco $label:"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 eco_summary before
