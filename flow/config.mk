@@ -184,6 +184,8 @@ export ECO_CAP_MARGIN       ?= 10
 export ECO_SETUP_MARGIN     ?= 0.05
 export ECO_HOLD_MARGIN      ?= 0.05
 export ECO_ROUTE_ITERATIONS ?= 64
+# Antenna rounds after the ECO's route (a probe may set 0)
+export ECO_ANTENNA_ROUNDS   ?= 3
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -66,6 +66,12 @@ lassign [snapshot] nets_before insts_before
 # Repair
 # ----------------------------------------------------------------------------
 
+# The routing layers and capacity of the flow's global route. On rc35p, the
+# route stopped with 19,414 violations (run 18), the incremental route took
+# about 50 minutes and the detailed router then aborted in its guide
+# processing (signal 6 in GuideProcessor::genGuides), with and without
+# these settings; the stage has not yet ended on any database.
+source $::env(CGW_ROOT)/flow/global_route.tcl
 global_route -start_incremental
 
 # The scan ports are made by flow/scan_stitch.tcl after the flow buffered the
@@ -146,7 +152,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
     -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
 detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route {*}$route_args
 }
