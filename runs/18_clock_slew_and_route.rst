@@ -101,7 +101,14 @@ flow's report (rc35: after the tree, run 17's v0).
 - A buffer of its own for each far macro pin, at the leaf buffer (c20m) or
   at the pin (c20t), made those pins arrive 0.15 to 0.57 ns away from their
   register medians, since every tree net near them is a leaf: insertion and
-  skew then fail. Not kept (probe setting ``CGW_MACRO_CLOCK_BUFFER``).
+  skew then fail. Not kept (probe setting ``CGW_MACRO_CLOCK_BUFFER``). A
+  third form (c20v, working copy only, stopped after this step) chose the
+  buffer's input among the tree nets of every level by the arrival that a
+  first trial predicted: the pins still landed 0.21 to 0.32 ns from their
+  register medians, since the run from an upper-level net is longer again.
+  What limits these four pins is the floorplan: each buffer macro's port-1
+  face, with its clock pin, opens onto a corridor 400 to 750 um from the
+  nearest register.
 
 Kept: c20u as rc36, the flow of this run's commit (clusters of 20 within
 70 um, ``CGW_CLOCK_SLEW_LIMIT = 0.20``). On rc36's saved tree: insertion and
@@ -130,20 +137,58 @@ setup misses are few and the route is the open question.
 ``make drt VARIANT=rc36 ORFS_ARGS="NUM_CORES=10"`` from rc36's
 ``5_1_grt.odb``.
 
-The route was running when this record was first written; its counts follow
-in the next revision of this section.
+Counts after each iteration (the router's ``DRT-0199``), beside rc35's at
+eight threads (run 16) and fourteen (iterations 0 and 1, section 1):
 
-5. Scan ports in the ECO stage
-==============================
+=========  ===========  ===========
+Iteration  rc36         rc35
+=========  ===========  ===========
+0          72,293       68,534
+1          52,343       50,138
+2          50,825       48,688
+3          33,498       30,235
+4          25,475       22,593
+5          21,960       19,414
+=========  ===========  ===========
+
+rc36's route runs 5 to 13% above rc35's at each iteration: the tree's 129
+leaf buffers and smaller clusters add clock nets in the same centre (rc36's
+global route 4.376 m against 4.345 m).
+
+5. The ECO stage on rc35p
+=========================
 
 Sign-off found 14 ports without a buffer on rc35p (run 17): the scan ports,
 made by ``flow/scan_stitch.tcl`` after the flow buffered the ports. The ECO
 stage (``flow/eco.tcl``) now gives each scan port whose net does not meet a
 single buffer a buf_4 beside its pin before repair, and the changed nets are
-routed again with the rest. The procedure was run on rc35's
+routed again with the rest. The procedure was first run on rc35's
 ``5_1_grt.odb`` in a session of its own: 15 of the 16 scan ports buffered
-on the first call, none on the second. The ECO stage itself has not run on
-a routed database with it.
+on the first call, none on the second.
+
+The stage's slack summary printed -0.000 and 0.000 ns on rc35p in run 17
+(``sta::worst_slack_cmd``), while repair's own table read -1.514 ns; it now
+uses the report commands. ``make eco ECO_FROM=rc35p`` with sign-off's SPEF
+of run 17, one route iteration and no antenna round
+(``ECO_ROUTE_ITERATIONS=1 ECO_ANTENNA_ROUNDS=0``), four threads, twice:
+
+- before repair: setup -2.128 ns (TNS -557.2 ns), hold +0.027 ns at the
+  stage's slow and fast views, the same setup as sign-off's on rc35p;
+- scan ports: 15 buffered;
+- repair_design: 566 slew and 264 capacitance violations, 500 cells
+  resized, 337 buffers in 562 nets; repair_timing: setup -0.624 ns (TNS
+  -11.7 ns, 70 endpoints), 19 hold buffers, hold +0.050 ns; legalized
+  with unchanged cells locked; 3,359 nets to route again;
+- the incremental global route took about 50 minutes each time;
+- the detailed router then aborted in its guide processing (signal 6 in
+  ``GuideProcessor::genGuides``, a vector index out of range), the first
+  time without the flow's routing layers and capacity, the second time
+  with them (``flow/global_route.tcl`` now sourced by the stage).
+
+So the ECO stage has not yet ended on any database. Whether the new scan
+port nets (each with a pin at the die edge) take part in the abort was not
+tested; on a route with 14,406 markers the stage's route is not the
+intended use, and a clean route is still needed to judge it.
 
 6. Open
 =======
