@@ -140,20 +140,27 @@ setup misses are few and the route is the open question.
 Counts after each iteration (the router's ``DRT-0199``), beside rc35's at
 eight threads (run 16) and fourteen (iterations 0 and 1, section 1):
 
-=========  ===========  ===========
-Iteration  rc36         rc35
-=========  ===========  ===========
-0          72,293       68,534
-1          52,343       50,138
-2          50,825       48,688
-3          33,498       30,235
-4          25,475       22,593
-5          21,960       19,414
-=========  ===========  ===========
+=========  ===========  ===========  ===========
+Iteration  rc36         rc35         rc21
+=========  ===========  ===========  ===========
+0          72,293       68,534       74,153
+1          52,343       50,138       54,139
+2          50,825       48,688       52,804
+3          33,498       30,235       32,455
+4          25,475       22,593       25,650
+5          21,960       19,414       21,833
+6          19,783       -            18,699
+7          18,647       -            16,953
+=========  ===========  ===========  ===========
 
 rc36's route runs 5 to 13% above rc35's at each iteration: the tree's 129
 leaf buffers and smaller clusters add clock nets in the same centre (rc36's
-global route 4.376 m against 4.345 m).
+global route 4.376 m against 4.345 m). Its iterations took 14 to 29 minutes
+at ten threads. It was stopped at 03:32 UTC during iteration 8, after 2 h 37
+min: iteration 7 removed 5.7% of the violations, and at that pace the
+router's 64 iterations would end near 700 violations after some 14 more
+hours. Like rc21's (run 15), the route falls ever more slowly; what limits
+it is unchanged (section 2 and run 16).
 
 5. The ECO stage on rc35p
 =========================

@@ -65,7 +65,7 @@ Run       Commit    Stage reached  WNS (ns)    TNS (ns)   Hold      Overflow   D
 18c20s    probe     global route   -0.384 (g)  -544.6     +0.051    0          -            583,859    18_clock_slew_and_route.rst
 18r35s    probe     tree           -0.188 (t)  -          +0.050    -          -            583,859    18_clock_slew_and_route.rst
 18c20t    066e434   tree           -0.984 (t)  -          +0.049    -          -            583,859    18_clock_slew_and_route.rst
-18rc36    066e434   detailed rte.  -0.420 (g)  -543.7     +0.050    0          (running)    583,859    18_clock_slew_and_route.rst
+18rc36    066e434   detailed rte.  -0.420 (g)  -543.7     +0.050    0          18,647 (r)   583,859    18_clock_slew_and_route.rst
 ========  ========  =============  ==========  =========  ========  =========  ===========  =========  ===============================
 
 Run 15 changes only the flow after synthesis, on rc11's synthesis of freeze

@@ -64,8 +64,12 @@ corner, leave 60 (the four buffer macros' clk1 pins, 400 to 750 um from any
 leaf, and the registers on their leaves), with insertion and skew still
 within limits by estimate. That flow is rc36 (commit 066e434), the variant
 that `make signoff` now builds: no overflow at global routing, setup -0.420
-ns on 16 endpoints after repair on the global routes. The ECO stage now
-buffers the scan ports. rc35's detailed route at fourteen threads repeated
+ns on 16 endpoints after repair on the global routes. Its detailed route
+runs 5 to 13% above rc35's at each iteration (21,960 violations after
+iteration 5, 18,647 after iteration 7, when it was stopped). The ECO stage now buffers the scan ports; on rc35p
+its repair took setup from -2.128 to -0.624 ns, but its detailed route
+aborted in the router's guide processing, so the stage has not yet ended on
+any database. rc35's detailed route at fourteen threads repeated
 the counts of eight (68,534 and 50,138 after iterations 0 and 1); 59% of
 rc35p's router markers lie in the table's compare (x 800 to 1,000 um, y
 1,200 to 1,500 um).
@@ -142,7 +146,7 @@ Rows that still name run 11 were not measured again on freeze 4.
 | Equivalence, structure, rtl | pass | pass on rc35p (netlist against RTL with scan_en = 0; 431 of 32,563 compare points on random cycles, sign-off's note); no final database of rc35_eco | sign-off on rc35p (run 17) | met on the probe; open for the release variant |
 | Starting utilization | 48% (window 46 to 50%) | 45.04% on rc21's `3_3_place_gp` (the same on rc19; 45.11% on rc9, 45.59% on rc8); the synthesis buffers that the flow now removes no longer count (46.92% with them, run 10g); the outline is fixed at freeze | own floorplan check on rc21 (run 15, commit 926e6ce) | open, in `signoff/pending` |
 | Floorplan and scan rules | pass | macros at the edges in the orientations of run 14, tops 0.2 um below a route cell boundary, pins on their sides, clk_core on the edge nearest its registers, 8 chains of 1,301 to 1,304 flops, lockups, no segment ending on a first stage | `scripts/check_floorplan.py` on rc21's `3_place` (run 15, commit 926e6ce) | met |
-| Routing on met1 to met4 | no overflow, no DRC | global route: no overflow on rc35 (met1/2/3/4 at 51.7/57.4/46.0/40.4% of tracks, 4.34 m of wire), rc21 and rc22, after 122 on rc20 and 7,880 on rc13; detailed route of rc21: 74,153, 54,139, 52,804, 32,455, 25,650, 21,833, 18,699, 16,953, 15,347 violations after iterations 0 to 8, stopped; rc35's: 68,534, 50,138, 48,688, 30,235, 22,593 after iterations 0 to 4 (run 16), and the same route stopped after iteration 5 at 19,414 (rc35p, run 17: sign-off counts 13,131 router markers and 6,076 shorted net pairs); the RTL probes of run 17 (table read ports) each ended their global route with overflow (45 to 259); the placement probes of run 16 (padding, blockage, region reserve, density 0.56, routability-driven) routed worse or overflowed | rc21 (run 15, commit 926e6ce), rc35 (run 16, commit 4e1e309) | global route met; detailed route open; attempts in `runs/10_revised_netlist.rst` section 4, `runs/11_abc_buffers.rst` section 3, `runs/12_line_ports.rst`, `runs/13_clock_clusters.rst`, `runs/14_grid_and_strips.rst`, `runs/15_first_clean_global_route.rst`, `runs/16_routability_probes.rst` and `runs/17_table_ports_and_stopped_route.rst`; limited by the table's wire demand |
+| Routing on met1 to met4 | no overflow, no DRC | global route: no overflow on rc35 (met1/2/3/4 at 51.7/57.4/46.0/40.4% of tracks, 4.34 m of wire), rc21 and rc22, after 122 on rc20 and 7,880 on rc13; detailed route of rc21: 74,153, 54,139, 52,804, 32,455, 25,650, 21,833, 18,699, 16,953, 15,347 violations after iterations 0 to 8, stopped; rc35's: 68,534, 50,138, 48,688, 30,235, 22,593 after iterations 0 to 4 (run 16), and the same route stopped after iteration 5 at 19,414 (rc35p, run 17: sign-off counts 13,131 router markers and 6,076 shorted net pairs); rc36's (run 18, the kept flow): 72,293, 52,343, 50,825, 33,498, 25,475, 21,960, 19,783, 18,647 after iterations 0 to 7, stopped (5.7% fewer in the last); the RTL probes of run 17 (table read ports) each ended their global route with overflow (45 to 259); the placement probes of run 16 (padding, blockage, region reserve, density 0.56, routability-driven) routed worse or overflowed | rc21 (run 15, commit 926e6ce), rc35 (run 16, commit 4e1e309), rc36 (run 18, commit 066e434) | global route met; detailed route open; attempts in `runs/10_revised_netlist.rst` section 4, `runs/11_abc_buffers.rst` section 3, `runs/12_line_ports.rst`, `runs/13_clock_clusters.rst`, `runs/14_grid_and_strips.rst`, `runs/15_first_clean_global_route.rst`, `runs/16_routability_probes.rst`, `runs/17_table_ports_and_stopped_route.rst` and `runs/18_clock_slew_and_route.rst`; limited by the table's wire demand |
 | Insertion delay | at most 3.5 ns | on rc35p's extracted parasitics (a route with shorts, run 17): clk_core 3.717, clk_link 3.350, pclk 3.252 ns at ss_100C_1v60 (1.349, 1.248, 1.206 at ff_n40C_1v95); by placement estimate on rc36's tree (run 18, the kept flow): clk_core 3.439, clk_link 3.246, pclk 3.066 ns at ss_100C_1v60, 1.366, 1.311, 1.153 ns at ff_n40C_1v95, in func and shift; by placement estimate: clk_core 3.480, clk_link 3.280, pclk 3.287 ns at ss_100C_1v60 with placement estimates on rc35's tree, in func and shift (rc22: 3.700, 3.501, 3.507; rc21 without `flow/clock_tune.tcl`: 3.910, 3.723, 3.710); 1.417, 1.367, 1.237 ns at ff_n40C_1v95 | own clock report on rc35p's `6_final` with sign-off's SPEF (run 17); estimates on rc36's `4_cts` (run 18, commit 066e434) and rc35's (run 16, commit 4e1e309) | clk_core missed on the stopped route (3.717 ns); clk_link, pclk met; met as estimated |
 | Skew within a domain | at most 0.6 ns | on rc35p's extracted parasitics: clk_core 0.755, clk_link 0.472, pclk 0.113 ns at ss_100C_1v60; by placement estimate on rc36 (run 18): clk_core 0.515, clk_link 0.546, pclk 0.123 ns at ss_100C_1v60; by placement estimate: clk_core 0.487, clk_link 0.389, pclk 0.123 ns at ss_100C_1v60 with placement estimates on rc35 (rc22: 0.487, 0.440, 0.130; rc24 of run 15 with every clock's gates moved: clk_link 1.206) | own clock report on rc35p's `6_final` with sign-off's SPEF (run 17); estimates on rc36's `4_cts` (run 18) and rc35's (run 16) | clk_core missed on the stopped route (0.755 ns); met as estimated |
 | Trees within 0.3 ns of each other in shift | 0.3 ns | register medians after balancing clk_core 3.130, clk_link 2.937, pclk 2.932 ns on rc36 (run 18); 3.275, 3.064, 3.141 ns on rc35 (rc22: 3.420, 3.223, 3.348) | `flow/tree_balance.tcl` in rc36's tree step (run 18) | met as estimated |
@@ -227,8 +231,12 @@ ad79a65 changes only this paragraph.
   came from scripts outside the repository; sign-off's clock item has not
   run on rc36. In the tree step `flow/leaf_slew.tcl` can read a batch of
   splits with the slews from before it in its first rounds (run 18), so it
-  runs six rounds and its own last count is not a figure. `make eco` and its script have not run on
-  a routed database yet.
+  runs six rounds and its own last count is not a figure.
+- `make eco` has not ended on any database. On rc35p (run 18) its repair
+  ran (setup -2.128 to -0.624 ns, 15 scan ports buffered), its incremental
+  global route took about 50 minutes, and the detailed router then aborted
+  in its guide processing (signal 6), twice; whether the new scan port nets
+  take part was not tested.
 - The mutants check repeats the extra benches too, and with them CI takes
   longer than the 20 minutes aimed at.
 - The model counterexamples in `tests/cases` are written as directed sequences;
@@ -242,7 +250,7 @@ ad79a65 changes only this paragraph.
 | `make synth floorplan place cts route final` | each flow stage from the saved database of the one before (`VARIANT=` selects the build) |
 | `make grt` | the flow's own global route of a tree database, which stops on overflow |
 | `make ci` | the CI test command above |
-| `make drt` | detailed route, fill cells and the routed database from a global route that passed (`5_1_grt.odb`); run on rc21 in run 15 and on rc30 and rc35 in run 16, none finished |
+| `make drt` | detailed route, fill cells and the routed database from a global route that passed (`5_1_grt.odb`); run on rc21 in run 15, on rc30 and rc35 in run 16 and on rc35 and rc36 in run 18, none finished |
 | `make judge` | global route of a placed database (`VARIANT=`, `CGW_STAGE=` for another saved stage) against the wire budget, with `scripts/route_demand.py` |
 | `make eco` | repair on a routed database (`ECO_FROM=`) with sign-off's SPEF, then the flow's final report and GDS in the variant `ECO_FROM_eco` |
 | `make signoff` | the flow of rc36 from a clean checkout, sign-off's extraction, `make eco`, `signoff run` on rc36_eco, and every own check on sign-off's parasitics; fails if either fails |
