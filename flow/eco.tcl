@@ -104,7 +104,10 @@ proc buffer_scan_ports {} {
     puts "eco: $added scan ports buffered"
     return $added
 }
-buffer_scan_ports
+# ECO_SCAN_PORT_BUFFERS=0 is a probe setting (run 18) that leaves them out.
+if {![info exists ::env(ECO_SCAN_PORT_BUFFERS)] || $::env(ECO_SCAN_PORT_BUFFERS) ne "0"} {
+    buffer_scan_ports
+}
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap

@@ -128,13 +128,16 @@ e790f17 (`flow/clock_tune.tcl`) and the global route of 8c6471d (no antenna
 round); their record is `runs/15_first_clean_global_route.rst`. rc35
 (run 16) is rc21's placement with the tree and global route of commit
 4e1e309 at four threads; its record, with run 16's routability probes, is
-`runs/16_routability_probes.rst`.
+`runs/16_routability_probes.rst`. rc36 (run 18), the variant that `make
+signoff` builds since then, is rc35's placement with the tree and global
+route of commit 066e434 at four threads and a detailed route at ten that
+was stopped; its record is `runs/18_clock_slew_and_route.rst`.
 Rows that still name run 11 were not measured again on freeze 4.
 
 | Target | Limit | Measured | Run (commit) | State |
 |---|---|---|---|---|
 | Testbench runs on the RTL | all pass | 17 of 17 bench items (the 12 runs and five structural items; the bound and two-gateway benches run under coverage and mutants) | `signoff --only bench` on freeze 4 (run 12) | met |
-| Testbench runs on the netlists (gatesim) | all pass | pass on the synthesized and final netlists of rc35p, the stopped-route probe (24 of 25 items, the 25th its pending row); no final netlist of rc35_eco | sign-off on rc35p (run 17, commit 4e1e309's flow) | met on the probe; open for the release variant |
+| Testbench runs on the netlists (gatesim) | all pass | pass on the synthesized and final netlists of rc35p, the stopped-route probe (24 of 25 items, the 25th its pending row); no final netlist of rc36_eco, the release variant since run 18 | sign-off on rc35p (run 17, commit 4e1e309's flow) | met on the probe; open for the release variant |
 | Core cycles per request | at most 2.0 | 2.000 over whole 48 ns periods; 2.005 at the link port, kept beside it | bench on freeze 4 (run 12) | met |
 | Link cycles per granule, in / out | at most 4.0 | 4.000 / 4.000 | bench on freeze 4 (run 12) | met |
 | Line and branch coverage | 90% | 97.9% of lines, 96.6% of branches by the design's own bench alone (freeze 4); 98.27% / 96.94% with the extra benches on freeze 3 (run 11) | `signoff --only coverage` on freeze 4 (run 12) | met; in CI |
@@ -143,7 +146,7 @@ Rows that still name run 11 were not measured again on freeze 4.
 | Fixed latencies (allocate or RETRY in one cycle, directory write within six) | assertion | hold on freezes 2 to 4; each fires on its delayed RTL copy (`scripts/bench_faults.sh` passes on freeze 3 and 4) | runs 10d, 11, 12 | met |
 | Two-home deadlock | no hang | the two-gateway bench passes on freeze 2 and hangs on the RTL before it; the two-home model fails the old rule and passes the new | runs 10c, 10d | met |
 | Synthesized cells | at most 76,000 | 35,875 | rc9's synthesis (run 12) | met |
-| Equivalence, structure, rtl | pass | pass on rc35p (netlist against RTL with scan_en = 0; 431 of 32,563 compare points on random cycles, sign-off's note); no final database of rc35_eco | sign-off on rc35p (run 17) | met on the probe; open for the release variant |
+| Equivalence, structure, rtl | pass | pass on rc35p (netlist against RTL with scan_en = 0; 431 of 32,563 compare points on random cycles, sign-off's note); no final database of rc36_eco | sign-off on rc35p (run 17) | met on the probe; open for the release variant |
 | Starting utilization | 48% (window 46 to 50%) | 45.04% on rc21's `3_3_place_gp` (the same on rc19; 45.11% on rc9, 45.59% on rc8); the synthesis buffers that the flow now removes no longer count (46.92% with them, run 10g); the outline is fixed at freeze | own floorplan check on rc21 (run 15, commit 926e6ce) | open, in `signoff/pending` |
 | Floorplan and scan rules | pass | macros at the edges in the orientations of run 14, tops 0.2 um below a route cell boundary, pins on their sides, clk_core on the edge nearest its registers, 8 chains of 1,301 to 1,304 flops, lockups, no segment ending on a first stage | `scripts/check_floorplan.py` on rc21's `3_place` (run 15, commit 926e6ce) | met |
 | Routing on met1 to met4 | no overflow, no DRC | global route: no overflow on rc35 (met1/2/3/4 at 51.7/57.4/46.0/40.4% of tracks, 4.34 m of wire), rc21 and rc22, after 122 on rc20 and 7,880 on rc13; detailed route of rc21: 74,153, 54,139, 52,804, 32,455, 25,650, 21,833, 18,699, 16,953, 15,347 violations after iterations 0 to 8, stopped; rc35's: 68,534, 50,138, 48,688, 30,235, 22,593 after iterations 0 to 4 (run 16), and the same route stopped after iteration 5 at 19,414 (rc35p, run 17: sign-off counts 13,131 router markers and 6,076 shorted net pairs); rc36's (run 18, the kept flow): 72,293, 52,343, 50,825, 33,498, 25,475, 21,960, 19,783, 18,647 after iterations 0 to 7, stopped (5.7% fewer in the last); the RTL probes of run 17 (table read ports) each ended their global route with overflow (45 to 259); the placement probes of run 16 (padding, blockage, region reserve, density 0.56, routability-driven) routed worse or overflowed | rc21 (run 15, commit 926e6ce), rc35 (run 16, commit 4e1e309), rc36 (run 18, commit 066e434) | global route met; detailed route open; attempts in `runs/10_revised_netlist.rst` section 4, `runs/11_abc_buffers.rst` section 3, `runs/12_line_ports.rst`, `runs/13_clock_clusters.rst`, `runs/14_grid_and_strips.rst`, `runs/15_first_clean_global_route.rst`, `runs/16_routability_probes.rst`, `runs/17_table_ports_and_stopped_route.rst` and `runs/18_clock_slew_and_route.rst`; limited by the table's wire demand |
@@ -188,13 +191,13 @@ CI runs `.ci/run`, which runs `make ci`:
 
 Open items stand in `signoff/pending` with their figures; a check whose every
 failing item is listed there reports OPEN (the starting utilization is one). On
-this machine, a clean clone of commit ad79a65 (run 17's records; the last
-commit that changes a script is 4e1e309) ran `.ci/run` in 38 minutes 59
-seconds with only PATH and HOME set and passed, with the starting
-utilization OPEN as listed; a clean clone of 4e1e309 ran it in 34 minutes
-26 seconds while rc35's detailed route shared the machine (8054c63 in 39
-minutes 12 seconds, 0994a44 in 42 minutes 21 seconds). The commit after
-ad79a65 changes only this paragraph.
+this machine, a clean clone of commit 0baa59b (run 18; later commits change
+records, documents and a probe setting of the ECO stage, which CI does not
+run) ran `.ci/run` in 41 minutes 31 seconds with only PATH and HOME set and
+passed, at a lowered priority beside rc36's detailed route, with the
+starting utilization OPEN as listed; a clean clone of 4d84e50 ran it in 44
+minutes 39 seconds beside the same route (ad79a65 in 38 minutes 59
+seconds alone).
 
 ## Known limits of the checks
 
