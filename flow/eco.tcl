@@ -70,7 +70,8 @@ lassign [snapshot] nets_before insts_before
 # route stopped with 19,414 violations (run 18), the incremental route took
 # about 50 minutes and the detailed router then aborted in its guide
 # processing (signal 6 in GuideProcessor::genGuides), with and without
-# these settings; the stage has not yet ended on any database.
+# these settings and with the scan port buffers left out; the stage has
+# not yet ended on any database.
 source $::env(CGW_ROOT)/flow/global_route.tcl
 global_route -start_incremental
 

@@ -192,10 +192,12 @@ of run 17, one route iteration and no antenna round
   time without the flow's routing layers and capacity, the second time
   with them (``flow/global_route.tcl`` now sourced by the stage).
 
-So the ECO stage has not yet ended on any database. Whether the new scan
-port nets (each with a pin at the die edge) take part in the abort was not
-tested; on a route with 14,406 markers the stage's route is not the
-intended use, and a clean route is still needed to judge it.
+A third run with the scan port buffers left out (probe setting
+``ECO_SCAN_PORT_BUFFERS=0``: 3,337 nets to route again) aborted at the same
+place after the same incremental route, so the new port nets are not the
+cause. The ECO stage has not yet ended on any database; on a route with
+14,406 markers the stage's route is not its intended use, and a clean route
+is still needed to judge it.
 
 6. Open
 =======

@@ -238,8 +238,8 @@ seconds alone).
 - `make eco` has not ended on any database. On rc35p (run 18) its repair
   ran (setup -2.128 to -0.624 ns, 15 scan ports buffered), its incremental
   global route took about 50 minutes, and the detailed router then aborted
-  in its guide processing (signal 6), twice; whether the new scan port nets
-  take part was not tested.
+  in its guide processing (signal 6), three times, once with the scan port
+  buffers left out.
 - The mutants check repeats the extra benches too, and with them CI takes
   longer than the 20 minutes aimed at.
 - The model counterexamples in `tests/cases` are written as directed sequences;
