@@ -318,6 +318,8 @@ specification gives in section 3.3. Their rules at the top are the following.
 * A packet with data has four beats and is sent without gaps while its
   class's ready stays high. The header travels on its own 64-bit sideband
   with the first beat.
+* The endpoint must deliver the packets of one class from one PE in the
+  order sent. Packets of different classes may arrive in either order.
 * Across a reset, ``cgw_link_tx`` finishes a packet in progress through
   ``eop`` from the data held in the outbound buffer, and an interrupted
   inbound packet is received and dropped through ``eop``. The endpoint

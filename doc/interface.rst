@@ -191,8 +191,9 @@ ftype  ttype  Name                 Data       Class
 13     3      RETRY                no         response
 =====  =====  ===================  =========  =====================================
 
-Any other ftype or ttype is a protocol error. Such a packet is dropped in
-full (its data too), ``STATUS.protocol`` is set and nothing is sent.
+Any other ftype or ttype is a protocol error. Such a packet is dropped
+through its ``eop``, whatever its length, ``STATUS.protocol`` is set and
+nothing is sent.
 
 3.3 Beats, classes and readiness
 --------------------------------
@@ -203,6 +204,7 @@ swapping roles.
 * A packet's class is the response class for ftype 13, else the request class.
 * A beat transfers on a rising edge of ``clk_link`` when valid is high and the
   ready of the packet's class is high. The other class's ready has no effect.
+  A beat that waits for its ready keeps its header and data.
 * Before its first beat has transferred, a packet may be withdrawn (valid
   falls) or replaced by a packet of the other class. Once its first beat has
   transferred, its remaining beats follow in order up to ``eop`` and valid
@@ -210,11 +212,14 @@ swapping roles.
   ready.
 * The sender of a packet with data presents its four beats without gaps
   whenever the ready of its class stays high.
+* The endpoint delivers the packets of one class from one PE in the order
+  sent. Packets of different classes may arrive in either order.
 
 Because each class has its own ready, a response is never held behind a
-request that the other side cannot take. The block itself offers a waiting
-response first. While an intervention waits, at most four responses are sent
-before it, provided that ``srio_tx_ready`` is high when its turn comes.
+request that the other side cannot take. The block chooses between the
+classes freely, except that while an intervention waits, at most four
+responses are sent before it, provided that ``srio_tx_ready`` is high when its
+turn comes.
 
 The block's ready outputs come from registers. ``srio_rx_ready`` is low while
 the inbound request lane or the inbound data buffer cannot take a whole
@@ -302,13 +307,15 @@ The cases that the table leaves out are protocol errors. Each sets
 rows from P itself is served as the I rows, as is READ_HOME or IO_READ_HOME
 from R when R is the owner; a CASTOUT or FLUSH with data from a PE that is
 not the owner drops its granule and is answered DONE with no other change.
+IO_READ_HOME from the owner leaves M (R).
 
 Interventions carry ``tid`` = {generation[2:0], entry[4:0]} of the table entry
 that sends them, ``sec_pe`` = R (``CTRL.home_pe`` for an eviction, which has
 no requester) and the line's address. A sharer answers
 DKILL_SHARER with DONE; an owner answers READ_OWNER, READ_TO_OWN_OWNER and
 IO_READ_OWNER with DATA_ONLY. A PE that no longer holds the line answers any
-intervention with DONE. An owner gives up a modified line only by CASTOUT or
+intervention with DONE, and a PE that holds the line in S answers READ_OWNER
+with DONE. An owner gives up a modified line only by CASTOUT or
 FLUSH with data, never silently, so a recall answered by DONE in place of data
 means that the owner's castout is on its way. The owner's DONE travels in the
 response class and can overtake that castout, so the entry waits until the
@@ -325,10 +332,12 @@ has been answered and memory has been written and, for DATA_ONLY, read.
 4.3 Interventions to the local caches
 -------------------------------------
 
-A remote home sends interventions for lines outside the window that the local
-caches may hold. They are accepted under the same rule as home requests (a
-busy line or a full table answers RETRY) and served through ACE-Lite as
-follows. The response goes to the intervention's ``src_pe`` with its ``tid``.
+A remote home sends interventions only for lines outside the window, which
+the local caches may hold, and a PE has at most one request open for a line.
+Interventions are accepted under the same rule as home requests (a busy line
+or a full table answers RETRY) and served through ACE-Lite as follows. The
+response goes to the intervention's ``src_pe`` with its ``tid``, after the
+last ACE-Lite transaction has completed.
 
 ==================  =================================================  ==========
 Intervention        ACE-Lite transactions, in order                    Response
@@ -354,7 +363,9 @@ therefore leave in the order in which the block accepted their requests.
 
 Responses for different lines may leave in any order. Two requests for one
 line that arrive back to back are accepted or retried in arrival order: the
-second sees the first's allocation.
+second sees the first's allocation. RETRY keeps no order between the
+requesters of a busy line, so one requester can be retried for as long as
+others keep the line busy.
 
 4.5 Eviction
 ------------
@@ -379,7 +390,9 @@ entries. A response that matches no open entry and generation, or that comes
 from a PE from which the entry expects no answer, is dropped: its granule is
 discarded, ``COUNT_STALE`` increments and ``STATUS.stale`` is set. An inbound
 RETRY answering one of the block's interventions makes the block send the same
-intervention again. Inbound responses are always consumed; they never wait for
+intervention again. An inbound RETRY that matches no open entry and
+generation is dropped in the same way (``COUNT_STALE``, ``STATUS.stale``).
+Inbound responses are always consumed; they never wait for
 outbound space.
 
 4.7 Parity
@@ -465,13 +478,18 @@ rst_link_n   Link receive and transmit return to idle. A packet in progress on
 rst_core_n   The table, the directory pipeline and the ACE-Lite master return to
              idle. The same reset is applied to the coherent interconnect, so
              ACE-Lite transactions open at the reset are abandoned by both sides
-             and no R or B beat of them follows. Headers
-             and granules in flight between the domains are discarded. The
-             directory is cleared to I by a 512-cycle walk. After the reset, no
-             request or intervention is accepted until ``RESP_TIMEOUT`` core
-             cycles have passed (and the walk has ended); inbound responses in
-             that time are dropped as stale. The configuration is copied again
-             from the APB registers. Counters and STATUS are cleared.
+             and no R or B beat of them follows. Headers and granules in flight
+             between the domains are discarded. A packet that the link side has
+             already taken from its lane is still sent whole. The directory is
+             cleared to I by a 512-cycle walk. It then records no remote copy,
+             so the system must invalidate the remote copies of the window's
+             lines with the core reset. Data modified there is lost. After the
+             reset, no request or intervention is accepted until
+             ``RESP_TIMEOUT`` core cycles have passed (and the walk has ended).
+             Requests that arrive in that time wait in the inbound request
+             lane, and inbound responses are dropped as stale. The
+             configuration is copied again from the APB registers. Counters and
+             STATUS are cleared.
 rst_apb_n    Only the APB registers and the APB side of their handshakes. The core
              keeps its configuration copy and its counters; after the reset the APB
              registers read their reset values until written.
@@ -480,9 +498,9 @@ rst_apb_n    Only the APB registers and the APB side of their handshakes. The co
 6.2 Access around a reset
 -------------------------
 
-A reset reaches the other domains through synchronizers. When ``rst_core_n``
-or ``rst_link_n`` falls, ``srio_rx_ready`` and ``srio_rx_rsp_ready`` fall within
-four link cycles. A packet accepted before they fall, and every header and
+A reset reaches the other domains through synchronizers. ``srio_rx_ready``
+and ``srio_rx_rsp_ready`` fall at once when ``rst_link_n`` falls, and within
+four link cycles when ``rst_core_n`` falls. A packet accepted before they fall, and every header and
 granule between the domains, is discarded without an answer, so a request
 accepted in those cycles must be sent again by its requester after its own
 timeout.
@@ -511,29 +529,32 @@ completes within 32 ``pclk`` cycles while the core clock runs.
 Address   Name             Access  Reset       Fields
 ========  ===============  ======  ==========  =====================================
 0x000     ID               RO      0x43475701  block identifier
-0x004     CTRL             RW      0x00000000  [3:0] home_pe, [8] inject_parity (self-clearing)
+0x004     CTRL             RW      0x00000000  [3:0] home_pe, [8] inject_parity (self-clearing, reads 0)
 0x008     WINDOW           RW      0x00000000  [6:0] base, address bits [28:22]
 0x00C     RESP_TIMEOUT     RW      0x00000400  [15:0] core cycles
 0x010     STATUS           W1C     0x00000000  [0] link_reset, [1] parity, [2] protocol, [3] stale
 0x014     IRQ_ENABLE       RW      0x00000000  [3:0] enables for STATUS[3:0]
-0x018     COUNT_REQUESTS   RO      0           requests and interventions accepted
+0x018     COUNT_REQUESTS   RO      0           requests and interventions not answered RETRY,
+                                               joined castouts included
 0x01C     COUNT_RETRY      RO      0           RETRY responses sent
 0x020     COUNT_STALE      RO      0           inbound responses dropped
 0x024     COUNT_PARITY     RO      0           directory parity errors
 0x028     OCCUPANCY        RO      0           [5:0] open table entries
 ========  ===============  ======  ==========  =====================================
 
-Counters are 32 bits and wrap. ``apb_irq`` is high while
-``STATUS & IRQ_ENABLE`` is not zero, and follows a change of either within
-eight ``pclk`` cycles.
+Counters are 32 bits and wrap. ``apb_irq`` is high while ``STATUS &
+IRQ_ENABLE`` is not zero, and follows a change of either within eight ``pclk``
+cycles. ``WINDOW`` may be changed only while no remote PE holds a line of the
+window, because the directory tag leaves out the window bits.
 
 7.2 Configuration timing
 ------------------------
 
-A write to CTRL, WINDOW or RESP_TIMEOUT completes (``apb_pready``) only after
-the core domain holds the new value, so a request that arrives after the write
-completes sees it. While the core domain is in reset, such a write completes
-at once and the core takes the value when it leaves reset; reads of STATUS,
+A write to CTRL, WINDOW, RESP_TIMEOUT or STATUS completes (``apb_pready``)
+only after the core domain holds the new value, so a request that arrives
+after the write completes sees it. While the core domain is in reset, such a
+write completes without waiting for the core, as fast as a read of ID, and
+the core takes the value when it leaves reset; reads of STATUS,
 counters and OCCUPANCY then return 0.
 
 8. Throughput and latency
@@ -552,7 +573,8 @@ core_cycles_per_request             core cycles between requests accepted, over 
 link_cycles_per_granule_in          link cycles per inbound granule, over a run  4.0
                                     of CASTOUT packets
 link_cycles_per_granule_out         link cycles per outbound granule, over a     4.0
-                                    run of READ_HOME to lines in state I
+                                    run of READ_HOME to lines in state I,
+                                    offered so that none is answered RETRY
 ==================================  ===========================================  ======
 
 A request is accepted when its header is popped from the inbound request lane.

@@ -38,21 +38,21 @@ SEAFARER-CGW integration notes give them per mode.
 ==============
 
 The following table gives the worst setup and hold slack of each mode and
-corner. Its figures are those of run 09 on rc5, whose routes hold 184,430
-shorts, and are to be replaced by the release run's. A field marked open has
-no figure from any routed run.
+corner. Its figures are those of run 19 on rc36p, a detailed route stopped
+after five iterations with 7,452 shorted net pairs and no post-route repair,
+and are to be replaced by the release run's. Where the run record gives only
+the verdict of an item, the table gives the verdict.
 
-======  =============  ==================  ==================  ============================================
-Mode    Corner         Setup slack         Hold slack          Worst hold path
-======  =============  ==================  ==================  ============================================
-func    ss_100C_1v60   -4.526 ns (run 09)  passes (run 09)     open
-func    tt_025C_1v80   open                passes (run 09)     open
-func    ff_n40C_1v95   open                passes (run 09)     open
-shift   ss_100C_1v60   open                -2.121 ns (run 09)  u_apb_regs/request to
-                                                               u_core_regs/u_request_sync/stage1
-shift   tt_025C_1v80   open                -1.270 ns (run 09)  as at ss_100C_1v60
-shift   ff_n40C_1v95   open                -0.850 ns (run 09)  as at ss_100C_1v60
-======  =============  ==================  ==================  ============================================
+======  =============  ===================  ===================================
+Mode    Corner         Setup slack          Hold slack
+======  =============  ===================  ===================================
+func    ss_100C_1v60   -2.716 ns (run 19)   passes (run 19)
+func    tt_025C_1v80   passes (run 19)      passes (run 19)
+func    ff_n40C_1v95   passes (run 19)      +0.064 ns (run 19), worst of func
+shift   ss_100C_1v60   +14.210 ns (run 19)  passes (run 19)
+shift   tt_025C_1v80   passes (run 19)      passes (run 19)
+shift   ff_n40C_1v95   passes (run 19)      +0.024 ns (run 19), worst of shift
+======  =============  ===================  ===================================
 
 Sign-off writes the paths of each mode and corner under
 ``build/signoff/cgw/timing/MODE/CORNER/``, and its figures
@@ -66,18 +66,14 @@ start and end points and clocks::
 
 Without ``--spef-dir`` it times the database with placement estimates.
 
-On the CI variant's tree with placement estimates (``make cts VARIANT=ci``),
-functional mode missed setup by 0.072 ns at ss_100C_1v60 (rc5's tree gave
--0.074 ns with placement estimates) and met hold at every corner. In shift the
-three worst hold paths at every corner run from ``pclk`` registers to the D
-pins of ``clk_core`` scan flops (``u_apb_regs/request`` to
-``u_core_regs/u_request_sync/stage1``, -1.572 ns at ss_100C_1v60 and
--0.780 ns at ff_n40C_1v95). With ``scan_en`` at 1 those D pins are not
-selected, but the timer does not carry the case value through the scan
-flop's internal multiplexer. ``cgw_func.sdc`` cuts the scan input checks for
-the same reason, and ``cgw_shift.sdc`` has no such cut for the data inputs,
-so these shift-mode misses are open until the constraints settle whether
-the D checks are cut in shift.
+In shift mode the D and DE checks of every scan flop are cut
+(section 3). Before that cut, run 09 timed the functional crossings between
+domains against the one test clock and missed hold by -2.121 ns at
+ss_100C_1v60 (``u_apb_regs/request`` to
+``u_core_regs/u_request_sync/stage1``). With ``scan_en`` at 1 those D pins
+are not selected, but the timer does not carry the case value through the
+scan flop's internal multiplexer. Since the cut every shift-mode hold item
+passes (run 19).
 
 3. Exceptions
 =============
@@ -126,6 +122,13 @@ read by sign-off.
        resets
      - shift
      - The shift conditions (SEAFARER-CGW test notes, section 2).
+   * - ``set_disable_timing -from CLK -to D`` on the scan flop cells and
+       ``-from CLK -to DE`` on the ``sedf`` cells
+     - shift
+     - With ``scan_en`` high every scan flop takes SCD, but the timer does
+       not carry the case value through the flop's internal multiplexer.
+       Without the cut the functional crossings between domains are timed
+       for hold against the one test clock (run 09, -2.121 ns).
    * - ``set_max_transition 1.5`` on the design
      - all
      - The SRAM address and mask pins carry a 0.04 ns limit that no cell
