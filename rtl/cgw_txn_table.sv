@@ -365,7 +365,7 @@ module cgw_txn_table #(
 
   always_comb begin
     for (int e = 0; e < TABLE_DEPTH; e++) begin
-      response_hit[e]       = response_usable & (response_index == INDEX_WIDTH'(e)) & (response_gen == entry_gen[e]) & entry_valid[e] & pending[e][response_pe];
+      response_hit[e]       = response_usable & (response_index == INDEX_WIDTH'(e)) & (response_gen == entry_gen[e]) & entry_valid[e] & pending[e][response_pe] & ~joined[e];
       response_answer[e]    = response_hit[e] & (response_type != RSP_RETRY);
       response_resend[e]    = response_hit[e] & (response_type == RSP_RETRY);
       response_data_take[e] = response_hit[e] & (response_type == RSP_DATA_ONLY) & (entry_int_type[e] != INT_DKILL_SHARER) & ~data_write[e];
@@ -386,9 +386,13 @@ module cgw_txn_table #(
   logic [TABLE_DEPTH-1:0] complete;
   logic [TABLE_DEPTH-1:0] answer_finished;
 
+  // A recall waits on its owner alone, so a joined castout answers the whole
+  // of pending and entry_to_send. Both are masked by joined instead of being
+  // cleared, which keeps the join off their load enables. A later answer or
+  // resend from the owner is then dropped as stale.
   always_comb begin
     for (int e = 0; e < TABLE_DEPTH; e++) begin
-      answered[e]        = pending[e] == 16'd0;
+      answered[e]        = (pending[e] == 16'd0) | joined[e];
       writes_clear[e]    = ~data_write[e] & ~join_write[e] & (writes_out[e] == 2'd0);
       castout_wait[e]    = owner_gave_up[e] & ~joined[e];
       memory_ready[e]    = entry_valid[e] & ~spare[e] & work[e] & answered[e] & writes_clear[e] & ~castout_wait[e];
@@ -402,7 +406,7 @@ module cgw_txn_table #(
       done_ready[e]    = complete[e] & (answer[e] == ANSWER_DONE) & ~answer_sent[e];
       data_ready[e]    = complete[e] & (answer[e] == ANSWER_DATA) & ~answer_sent[e];
       join_ready[e]    = complete[e] & answer_finished[e] & joined[e] & ~join_done[e];
-      int_request[e]   = entry_valid[e] & (entry_to_send[e] != 16'd0);
+      int_request[e]   = entry_valid[e] & (entry_to_send[e] != 16'd0) & ~joined[e];
     end
   end
 
@@ -456,7 +460,7 @@ module cgw_txn_table #(
       choice_pe   = choice_pe   | (choice_entry[e] ? (choice_join ? entry_join_pe[e] : entry_pe[e]) : 4'd0);
       choice_tid  = choice_tid  | (choice_entry[e] ? (choice_join ? entry_join_tid[e] : entry_tid[e]) : 8'd0);
       header_line = header_line | (header_line_pick[e] ? entry_line[e] : 29'd0);
-      int_mask    = int_mask    | (int_entry[e] ? entry_to_send[e] : 16'd0);
+      int_mask    = int_mask    | ((int_entry[e] & ~joined[e]) ? entry_to_send[e] : 16'd0);
       int_type    = int_type    | (int_entry[e] ? entry_int_type[e] : 2'd0);
       int_sec_pe  = int_sec_pe  | (int_entry[e] ? entry_pe[e] : 4'd0);
       int_gen     = int_gen     | (int_entry[e] ? entry_gen[e] : GEN_WIDTH'(0));
