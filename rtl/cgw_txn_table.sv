@@ -439,7 +439,7 @@ module cgw_txn_table #(
     write_pick_slot = '0;
     for (int e = 0; e < TABLE_DEPTH; e++) begin
       master_line     = master_line     | (master_line_pick[e] ? entry_line[e][26:0] : 27'd0);
-      write_pick_slot = write_pick_slot | (write_pick[e] ? (join_write[e] ? entry_join_slot[e] : entry_data_slot[e]) : 6'd0);
+      write_pick_slot = write_pick_slot | (write_pick[e] ? (data_write[e] ? entry_data_slot[e] : entry_join_slot[e]) : 6'd0);
     end
   end
 
@@ -670,17 +670,19 @@ module cgw_txn_table #(
         if (response_answer[e] & recall[e] & (response_type == RSP_DONE)) begin
           owner_gave_up[e] <= 1'b1;
         end
+        // The owner's answer taken before a join holds older data than its
+        // castout, so it is written first and memory ends with the castout.
         if (c_entry_select[e]) begin
           data_write[e] <= c_write & ~c_retry;
         end else if (response_data_take[e]) begin
           data_write[e] <= 1'b1;
-        end else if (write_grant[e] & ~join_write[e]) begin
+        end else if (write_grant[e]) begin
           data_write[e] <= 1'b0;
         end
         if (join_entry[e]) begin
           joined[e]     <= 1'b1;
           join_write[e] <= 1'b1;
-        end else if (write_grant[e] & join_write[e]) begin
+        end else if (write_grant[e] & ~data_write[e]) begin
           join_write[e] <= 1'b0;
         end
         if (join_sent[e]) begin
