@@ -189,6 +189,7 @@ module cgw_core #(
   logic                    m_retry;
   logic                    m_home;
   logic                    m_other;
+  logic                    m_join;
   logic                    m_release;
   logic [INDEX_WIDTH-1:0]  m_entry;
   logic [INDEX_WIDTH-1:0]  m_spare;
@@ -378,6 +379,7 @@ module cgw_core #(
     .m_retry            (m_retry),
     .m_home             (m_home),
     .m_other            (m_other),
+    .m_join             (m_join),
     .m_release          (m_release),
     .m_entry            (m_entry),
     .m_spare            (m_spare),
@@ -471,6 +473,7 @@ module cgw_core #(
     .request_has_data   (request_has_data),
     .request_slot       (request_slot),
     .m_home             (m_home),
+    .m_join             (m_join),
     .m_entry            (m_entry),
     .m_spare            (m_spare),
     .m_spare_valid      (m_spare_valid),

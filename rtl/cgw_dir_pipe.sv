@@ -23,6 +23,7 @@ module cgw_dir_pipe #(
   input  logic                            request_has_data,
   input  logic [5:0]                      request_slot,
   input  logic                            m_home,
+  input  logic                            m_join,
   input  logic [INDEX_WIDTH-1:0]          m_entry,
   input  logic [INDEX_WIDTH-1:0]          m_spare,
   input  logic                            m_spare_valid,
@@ -156,7 +157,11 @@ module cgw_dir_pipe #(
   // --------------------------------------------------------------------------
   // Stage R to C1
   // --------------------------------------------------------------------------
+  // A castout that joins a recall takes no entry but still passes down the
+  // pipeline, because an IO_READ_HOME recall leaves its owner recorded and
+  // only the castout's own row clears it. The table ignores it at stage C.
   logic                   stage1_valid;
+  logic                   stage1_join;
   logic [INDEX_WIDTH-1:0] stage1_entry;
   logic [INDEX_WIDTH-1:0] stage1_spare;
   logic                   stage1_spare_valid;
@@ -170,8 +175,10 @@ module cgw_dir_pipe #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
+      stage1_join  <= 1'b0;
     end else begin
       stage1_valid <= m_home;
+      stage1_join  <= m_join;
     end
   end
 
@@ -239,6 +246,7 @@ module cgw_dir_pipe #(
   // Stage C1 to C2
   // --------------------------------------------------------------------------
   logic                   stage2_valid;
+  logic                   stage2_join;
   logic [INDEX_WIDTH-1:0] stage2_entry;
   logic [INDEX_WIDTH-1:0] stage2_spare;
   logic                   stage2_spare_valid;
@@ -258,13 +266,15 @@ module cgw_dir_pipe #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_valid <= 1'b0;
+      stage2_join  <= 1'b0;
     end else begin
       stage2_valid <= stage1_valid;
+      stage2_join  <= stage1_join;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage1_valid) begin
+    if (stage1_valid | stage1_join) begin
       stage2_entry       <= stage1_entry;
       stage2_spare       <= stage1_spare;
       stage2_spare_valid <= stage1_spare_valid;
@@ -519,7 +529,7 @@ module cgw_dir_pipe #(
   assign c_request_line    = stage2_line;
   assign c_release         = stage2_valid & stage2_has_data & (retry | ~castout_accept);
   assign c_release_slot    = stage2_slot;
-  assign c_parity_error    = stage2_valid & (|parity_bad);
+  assign c_parity_error    = (stage2_valid | stage2_join) & (|parity_bad);
   assign c_protocol_error  = stage2_valid & ~retry & protocol_error;
 
   // --------------------------------------------------------------------------
@@ -532,7 +542,7 @@ module cgw_dir_pipe #(
   logic [12:0] write_tag;
   logic        write_parity;
 
-  assign write_load   = stage2_valid & ~retry & directory_write & (hit | install);
+  assign write_load   = ((stage2_valid & ~retry) | stage2_join) & directory_write & (hit | install);
   assign write_tag    = request_tag;
   assign write_parity = (^{next_state, write_tag, next_mask}) ^ inject_armed;
 

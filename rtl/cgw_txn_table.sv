@@ -33,6 +33,7 @@ module cgw_txn_table #(
   output logic                                   m_retry,
   output logic                                   m_home,
   output logic                                   m_other,
+  output logic                                   m_join,
   output logic                                   m_release,
   output logic [INDEX_WIDTH-1:0]                 m_entry,
   output logic [INDEX_WIDTH-1:0]                 m_spare,
@@ -277,7 +278,6 @@ module cgw_txn_table #(
   logic                   request_castout;
   logic                   request_evicting;
   logic                   request_in_window;
-  logic                   m_join;
   logic                   m_room;
   logic                   m_accept;
   logic [TABLE_DEPTH-1:0] load_entry;
