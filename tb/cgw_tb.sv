@@ -814,6 +814,7 @@ module cgw_tb;
 
   Answer     answer_queue[$];
   Answer     held_answers[$];
+  bit [63:0] deferred_interventions[$];
   bit        hold_pe[16];
   bit [63:0] expected_resends[$];
   int        answers_sent;
@@ -857,6 +858,23 @@ module cgw_tb;
     end
   endtask
 
+  // A PE answers an intervention that it held back once its own request for
+  // the line has been answered, from the copy that it holds by then.
+  initial begin : deferred_sender
+    forever begin
+      @(posedge clk_link);
+      for (int i = 0; i < deferred_interventions.size(); i++) begin
+        bit [63:0] header;
+        header = deferred_interventions[i];
+        if (!request_in_flight(header_destination(header), header_address(header))) begin
+          deferred_interventions.delete(i);
+          void'(pe_answer(header_destination(header), header));
+          i--;
+        end
+      end
+    end
+  end
+
   // The PE answers from its own copy; returns 1 when it gave a final answer
   function automatic bit pe_answer(int pe, bit [63:0] header);
     kind_t      kind;
@@ -869,6 +887,13 @@ module cgw_tb;
     state  = cache_state(pe, line);
     data   = cache_data(pe, line);
     record = line_record(line);
+
+    // held back while the PE's own request for the line is in flight; a
+    // PE under hold_pe is answered by the test itself
+    if (!hold_pe[pe] && request_in_flight(pe, line)) begin
+      deferred_interventions.push_back(header);
+      return 1;
+    end
 
     if (chance(pe_retry_percent)) begin
       expected_resends.push_back(header);
@@ -1054,6 +1079,15 @@ module cgw_tb;
     if (kind == K_RETRY) count_retry++;
   endfunction
 
+  function automatic bit request_in_flight(int pe, bit [28:0] line);
+    foreach (open_txns[key]) begin
+      Txn txn;
+      txn = open_txns[key];
+      if (txn.requester == pe && txn.line == line && !txn.local_side && !txn.responded && !txn.abandoned) return 1;
+    end
+    return 0;
+  endfunction
+
   // ===========================================================================
   // ACE-Lite slave: memory and local caches
   // ===========================================================================
@@ -1170,8 +1204,9 @@ module cgw_tb;
   // reads of these granules are held back until released
   bit ace_held[bit [26:0]];
 
-  // AW held low while set
+  // AW and W held low while set
   bit ace_aw_stall;
+  bit ace_w_stall;
 
   function automatic void ace_abandon_all();
     for (int id = 0; id < 64; id++) begin
@@ -1364,7 +1399,7 @@ module cgw_tb;
 
       ace_arready = ace_delay_max == 0 || chance(60);
       ace_awready = !ace_aw_stall && (ace_delay_max == 0 || chance(60));
-      ace_wready  = ace_delay_max == 0 || chance(70);
+      ace_wready  = !ace_w_stall && (ace_delay_max == 0 || chance(70));
     end
   end
 
