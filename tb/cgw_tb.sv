@@ -2388,6 +2388,450 @@ module cgw_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Castouts joined to recalls
+  // ---------------------------------------------------------------------------
+
+  task automatic use_home(int pe, bit [6:0] base);
+    home_pe     = pe;
+    window_base = base;
+    configure();
+  endtask
+
+  // A home request that the test completes itself
+  function automatic Txn open_request(int requester, kind_t kind, bit [28:0] line);
+    Txn        txn;
+    LineRecord record;
+    record = line_record(line);
+    txn = new_home(requester, kind, line, 0);
+    txn.expected       = home_expectation(requester, kind, line);
+    txn.expected_valid = 1;
+    record.active = txn;
+    open_requests++;
+    issue(txn);
+    return txn;
+  endfunction
+
+  // The owner gives its copy up while a recall of the line is open
+  function automatic Txn castout_from(int owner, bit [28:0] line);
+    Txn         txn;
+    LineRecord  record;
+    bit [255:0] data;
+    record = line_record(line);
+    data = cache_data(owner, line);
+    cache_set(owner, line, ST_I, 0);
+    txn = new_home(owner, K_CASTOUT, line, data);
+    expected_memory[line[26:0]] = data;
+    record.expected_writes++;
+    issue(txn);
+    return txn;
+  endfunction
+
+  function automatic Answer take_held_answer(int pe, bit [28:0] line);
+    Answer answer;
+    foreach (held_answers[i]) begin
+      if (held_answers[i].pe == pe && header_address(held_answers[i].packet.header) == line) begin
+        answer = held_answers[i];
+        held_answers.delete(i);
+        return answer;
+      end
+    end
+    return null;
+  endfunction
+
+  function automatic bit deferred_for(bit [28:0] line);
+    foreach (deferred_interventions[i]) if (header_address(deferred_interventions[i]) == line) return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_recall(bit [28:0] line, string what);
+    realtime deadline;
+    deadline = $realtime + 20000.0;
+    while (line_table[line].interventions.size() == 0 && $realtime < deadline) @(posedge clk_link);
+    if (line_table[line].interventions.size() == 0) fail($sformatf("%s: no recall of %07h", what, line));
+  endtask
+
+  // Waits for the recall's response and the joined castout's DONE, which
+  // must follow it. A castout answered RETRY before the recall's response is
+  // sent again at once, as its PE would, so that it stays in flight.
+  task automatic finish_joined(Txn request, Txn castout, realtime limit_ns, string what, output bit finished);
+    realtime deadline;
+    deadline = $realtime + limit_ns;
+    while ((!request.responded || !castout.responded) && $realtime < deadline) begin
+      @(negedge clk_link);
+      #1;
+      if (castout.responded && castout.response_kind == K_RETRY && !request.responded) begin
+        note($sformatf("%s: CASTOUT answered RETRY, sent again", what));
+        issue(castout);
+      end
+    end
+    finished = request.responded && castout.responded;
+    if (!finished) begin
+      fail($sformatf("%s: %s %s, its joined CASTOUT %s after %0.0f ns", what, kind_name(request.kind),
+                     request.responded ? "answered" : "not answered", castout.responded ? "answered" : "not answered", limit_ns));
+      return;
+    end
+    if (request.response_kind == K_RETRY) begin
+      fail($sformatf("%s: %s to an idle line answered RETRY", what, kind_name(request.kind)));
+      finished = 0;
+    end else if (castout.response_kind != K_DONE) begin
+      fail($sformatf("%s: joined CASTOUT answered %s", what, kind_name(castout.response_kind)));
+    end else if (castout.response_time < request.response_time) begin
+      fail($sformatf("%s: joined CASTOUT's DONE left before the recall's response", what));
+    end
+  endtask
+
+  // The joined castout leaves an IO_READ_HOME line in I, since the read
+  // itself changes nothing
+  task automatic close_joined(Txn request);
+    complete_txn(request);
+    count_accepted++;
+    if (request.kind == K_IO_READ_HOME) begin
+      line_table[request.line].state = ST_I;
+      line_table[request.line].mask  = 0;
+    end
+    line_table[request.line].active = null;
+    open_requests--;
+  endtask
+
+  // A request from another PE shows the state that a join left. Should the
+  // block recall a PE that gave the line up, that PE answers DONE and the
+  // entry waits for a castout. The PE then casts the memory data out so that
+  // the run can go on, and the line is left out of later checks.
+  task automatic probe_line(int requester, kind_t kind, bit [28:0] line, string what, output bit clean);
+    LineRecord record;
+    Txn        probe;
+    Txn        rescue;
+    bit        arrived;
+    record = line_record(line);
+    probe  = open_request(requester, kind, line);
+    wait_response(probe, 20000.0, arrived);
+    clean = arrived && probe.response_kind != K_RETRY;
+    if (clean) begin
+      complete_txn(probe);
+      record.active = null;
+      open_requests--;
+      return;
+    end
+    if (arrived) begin
+      fail($sformatf("%s: %s from %0d to %07h answered RETRY", what, kind_name(kind), requester, line));
+    end else begin
+      fail($sformatf("%s: %s from %0d to %07h (model %s %04h) not answered in 20 us, interventions sent: %0d, first %s", what,
+                     kind_name(kind), requester, line, state_name(record.state), record.mask, record.interventions.size(),
+                     record.interventions.size() > 0 ? header_text(record.interventions[0]) : "none"));
+      foreach (record.interventions[i]) begin
+        if (header_kind(record.interventions[i]) != K_DKILL_SHARER) begin
+          rescue = new_home(header_destination(record.interventions[i]), K_CASTOUT, line, expected_granule(line));
+          issue(rescue);
+          wait_response(rescue, 20000.0, arrived);
+          if (arrived) count_accepted++;
+        end
+      end
+      wait_response(probe, 20000.0, arrived);
+      if (!arrived) open_txns.delete(txn_key(requester, probe.tid));
+      if (record.interventions.size() > 0) count_accepted++;
+    end
+    record.uncertain = 1;
+    record.interventions.delete();
+    record.ops.delete();
+    record.expected_writes = 0;
+    record.active = null;
+    open_requests--;
+  endtask
+
+  // Home 13, window 1B: PE 12's castout joins PE 3's IO_READ_OWNER recall,
+  // and PE 12 answers the recall DONE at once. Nothing is left for PE 12 to
+  // give, so PE 4's READ_HOME must be served from memory.
+  task automatic io_read_joined_castout();
+    string     what;
+    bit [28:0] line;
+    Txn        request;
+    Txn        castout;
+    bit        finished;
+    bit        clean;
+    what = "IO_READ_HOME joined by the owner's CASTOUT";
+    line = 29'h6DFCB1A;
+    use_home(13, 7'h1B);
+    home_quiet(12, K_READ_TO_OWN_HOME, line);
+
+    hold_pe[12] = 1;
+    request = open_request(3, K_IO_READ_HOME, line);
+    link_cycles(4);
+    castout = castout_from(12, line);
+    wait_recall(line, what);
+    release_pe(12);
+    finish_joined(request, castout, 20000.0, what, finished);
+    if (!finished) begin
+      line_table[line].uncertain = 1;
+      line_table[line].active = null;
+      open_requests--;
+      return;
+    end
+    close_joined(request);
+
+    probe_line(4, K_READ_HOME, line, "READ_HOME after a CASTOUT joined an IO_READ_OWNER recall", clean);
+    if (clean) home_quiet(3, K_FLUSH, line);
+  endtask
+
+  // Home 11, window 44: the owner holds the recall back while its CASTOUT is
+  // in flight. The castout joins and supplies the data, so the entry
+  // completes without the owner's answer. That answer, DONE once the
+  // castout's DONE has arrived, is then stale. A FLUSH shows the final state.
+  task automatic held_recall_joined_castout(kind_t kind, int delay, bit [28:0] line);
+    localparam int OWNER     = 12;
+    localparam int REQUESTER = 5;
+    string     what;
+    int        prober;
+    Txn        request;
+    Txn        castout;
+    bit        finished;
+    bit        clean;
+    bit        held;
+    bit [31:0] stale_base;
+    bit [31:0] stale_now;
+    realtime   deadline;
+
+    what = $sformatf("%s to %07h with the owner's CASTOUT %0d link cycles behind", kind_name(kind), line, delay);
+    home_quiet(OWNER, K_READ_TO_OWN_HOME, line);
+    apb_read(REG_COUNT_STALE, stale_base);
+
+    request = open_request(REQUESTER, kind, line);
+    link_cycles(delay);
+    castout = castout_from(OWNER, line);
+    wait_recall(line, what);
+    held = deferred_for(line);
+    if (!held) note($sformatf("%s: the recall reached the owner before its CASTOUT was sent", what));
+    finish_joined(request, castout, 20000.0, what, finished);
+
+    // the owner stops waiting so that the run can go on, and its answer then
+    // completes the entry instead of being stale
+    if (!finished) begin
+      held = 0;
+      hold_pe[OWNER] = 1;
+      foreach (deferred_interventions[i]) begin
+        if (header_address(deferred_interventions[i]) == line) begin
+          void'(pe_answer(OWNER, deferred_interventions[i]));
+          deferred_interventions.delete(i);
+          break;
+        end
+      end
+      release_pe(OWNER);
+      finish_joined(request, castout, 20000.0, what, finished);
+    end
+    if (!finished) begin
+      line_table[line].uncertain = 1;
+      line_table[line].active = null;
+      open_requests--;
+      return;
+    end
+    close_joined(request);
+
+    // the held answer follows the castout's DONE
+    deadline = $realtime + 10000.0;
+    while ((deferred_for(line) || answer_queue.size() != 0 || rx_response_queue.size() != 0 || rx_current != null) && $realtime < deadline)
+      @(posedge clk_link);
+    link_cycles(30);
+    apb_read(REG_COUNT_STALE, stale_now);
+    if (held && stale_now - stale_base != 32'd1)
+      fail($sformatf("%s: COUNT_STALE rose by %0d, expected 1 for the owner's answer after the join", what, stale_now - stale_base));
+
+    do prober = random_remote_pe(); while (prober == OWNER || prober == REQUESTER);
+    probe_line(prober, K_FLUSH, line, what, clean);
+  endtask
+
+  // Home 6, window 01: PE 14 answers IO_READ_OWNER with its data (v1) and
+  // keeps the line, then writes it (v2) and casts it out, while AW and W are
+  // held behind two other castouts. Both of the entry's granules wait for
+  // the write channels and must be written in the order they arrived.
+  task automatic recall_data_before_castout();
+    localparam int OWNER     = 14;
+    localparam int REQUESTER = 4;
+    string      what;
+    bit [28:0]  line;
+    bit [28:0]  others[2];
+    int         other_owners[2];
+    int         others_done;
+    Txn         request;
+    Txn         castout;
+    Answer      answer;
+    bit [255:0] first_data;
+    bit [255:0] second_data;
+    bit [255:0] memory;
+    bit [255:0] written[$];
+    bit         finished;
+    bit         clean;
+    realtime    deadline;
+
+    what = "IO_READ_OWNER answered with data, then a joined CASTOUT, writes held";
+    line = 29'h0739D39;
+    use_home(6, 7'h01);
+    home_quiet(OWNER, K_READ_TO_OWN_HOME, line);
+    first_data = cache_data(OWNER, line);
+    for (int n = 0; n < 2; n++) begin
+      others[n] = window_line(random_free_set());
+      do other_owners[n] = random_remote_pe(); while (other_owners[n] == OWNER || other_owners[n] == REQUESTER);
+      home_quiet(other_owners[n], K_READ_TO_OWN_HOME, others[n]);
+    end
+
+    // two castouts of other lines take the write channels, held low
+    ace_aw_stall = 1;
+    ace_w_stall  = 1;
+    others_done  = 0;
+    for (int n = 0; n < 2; n++) begin
+      fork
+        automatic int k = n;
+        begin
+          home_quiet(other_owners[k], K_CASTOUT, others[k]);
+          others_done++;
+        end
+      join_none
+    end
+    link_cycles(60);
+
+    // the owner answers with v1 and keeps the line
+    hold_pe[OWNER] = 1;
+    request = open_request(REQUESTER, K_IO_READ_HOME, line);
+    wait_recall(line, what);
+    answer = take_held_answer(OWNER, line);
+    hold_pe[OWNER] = 0;
+    if (answer != null) begin
+      answer.due = $realtime;
+      answer_queue.push_back(answer);
+      while (!answer.packet.sent) @(posedge clk_link);
+    end
+
+    // 720 ns later it writes v2 and casts it out
+    link_cycles(45);
+    second_data = random_granule();
+    cache_set(OWNER, line, ST_M, second_data);
+    castout = castout_from(OWNER, line);
+    while (!castout.packet.sent) @(posedge clk_link);
+    link_cycles(40);
+    if (line_table[line].ops.size() != 0) note($sformatf("%s: a write of %07h was issued while AW was held", what, line));
+    ace_aw_stall = 0;
+    ace_w_stall  = 0;
+
+    finish_joined(request, castout, 20000.0, what, finished);
+    if (finished) begin
+      foreach (line_table[line].ops[i]) if (line_table[line].ops[i].kind == OP_WRITE_UNIQUE) written.push_back(line_table[line].ops[i].data);
+      if (written.size() == 2 && (written[0] != first_data || written[1] != second_data))
+        fail($sformatf("%s: writes of %07h carry %h then %h, expected the recall data %h then the castout's %h", what, line,
+                       written[0][63:0], written[1][63:0], first_data[63:0], second_data[63:0]));
+      close_joined(request);
+      memory = slave_granule(line[26:0]);
+      if (memory != second_data)
+        fail($sformatf("%s: memory of %07h holds %h, expected the castout's %h", what, line, memory[63:0], second_data[63:0]));
+    end else begin
+      line_table[line].uncertain = 1;
+      line_table[line].active = null;
+      open_requests--;
+    end
+    deadline = $realtime + 50000.0;
+    while (others_done < 2 && $realtime < deadline) @(posedge clk_link);
+    if (others_done < 2) fail($sformatf("%s: the two other castouts did not finish", what));
+    if (finished) probe_line(REQUESTER, K_FLUSH, line, what, clean);
+  endtask
+
+  // Home 3, window 1F: PE 10's CASTOUT (v2) reaches the port five link
+  // cycles before its DATA_ONLY (v1) to the recall, which the endpoint held
+  // back. The castout joins and is written, and the DATA_ONLY is stale.
+  task automatic castout_before_recall_data();
+    localparam int OWNER     = 10;
+    localparam int REQUESTER = 4;
+    string      what;
+    bit [28:0]  line;
+    Txn         request;
+    Txn         castout;
+    Answer      answer;
+    bit [255:0] second_data;
+    bit [255:0] memory;
+    bit         finished;
+    bit         clean;
+    bit [31:0]  stale_base;
+    bit [31:0]  stale_now;
+    real        gap;
+
+    what = "CASTOUT ahead of the owner's older DATA_ONLY";
+    line = 29'h7C364D1;
+    use_home(3, 7'h1F);
+    home_quiet(OWNER, K_READ_TO_OWN_HOME, line);
+    apb_read(REG_COUNT_STALE, stale_base);
+
+    hold_pe[OWNER] = 1;
+    request = open_request(REQUESTER, K_IO_READ_HOME, line);
+    wait_recall(line, what);
+    answer = take_held_answer(OWNER, line);
+    hold_pe[OWNER] = 0;
+    second_data = random_granule();
+    cache_set(OWNER, line, ST_M, second_data);
+    castout = castout_from(OWNER, line);
+    line_table[line].expected_writes = 1;
+
+    // the DATA_ONLY's first beat five link cycles after the castout's
+    while (castout.packet.first_beat_time == 0.0) begin
+      @(posedge clk_link);
+      #1;
+    end
+    repeat (4) @(posedge clk_link);
+    if (answer != null) send_packet(answer.packet);
+
+    finish_joined(request, castout, 20000.0, what, finished);
+    if (answer != null) begin
+      while (!answer.packet.sent) @(posedge clk_link);
+      gap = (answer.packet.first_beat_time - castout.packet.first_beat_time) / link_period_ns;
+      if (gap < 4.5 || gap > 5.5) note($sformatf("%s: DATA_ONLY taken %0.1f link cycles after the CASTOUT", what, gap));
+    end
+    if (!finished) begin
+      line_table[line].uncertain = 1;
+      line_table[line].active = null;
+      open_requests--;
+      return;
+    end
+    close_joined(request);
+    memory = slave_granule(line[26:0]);
+    if (memory != second_data)
+      fail($sformatf("%s: memory of %07h holds %h, expected the castout's %h", what, line, memory[63:0], second_data[63:0]));
+    link_cycles(30);
+    apb_read(REG_COUNT_STALE, stale_now);
+    if (stale_now - stale_base != 32'd1)
+      fail($sformatf("%s: COUNT_STALE rose by %0d, expected 1 for the DATA_ONLY behind the join", what, stale_now - stale_base));
+    probe_line(REQUESTER, K_FLUSH, line, what, clean);
+  endtask
+
+  // Each case runs under its own home number, window and line, and the run's
+  // own are restored afterwards
+  task automatic joined_castouts();
+    kind_t     kinds[4];
+    int        run_home;
+    bit [6:0]  run_window;
+    run_home   = home_pe;
+    run_window = window_base;
+    kinds      = '{K_READ_HOME, K_READ_TO_OWN_HOME, K_DKILL_HOME, K_FLUSH};
+
+    // the sets of the fixed lines hold no other line
+    void'(line_record(29'h6DFCB1A));
+    void'(line_record(29'h112B9540));
+    void'(line_record(29'h0739D39));
+    void'(line_record(29'h7C364D1));
+
+    io_read_joined_castout();
+
+    use_home(11, 7'h44);
+    apb_write(REG_STATUS, 32'h8);
+    held_recall_joined_castout(K_READ_HOME, 4, 29'h112B9540);
+    for (int delay = 0; delay < 12; delay++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (delay == 4 && k == 0) continue;
+        held_recall_joined_castout(kinds[k], delay, window_line(random_free_set()));
+      end
+    end
+    check_status(4'b1000, 4'b1000, "owner's answers after joined castouts");
+
+    recall_data_before_castout();
+    castout_before_recall_data();
+    use_home(run_home, run_window);
+  endtask
+
   task automatic test_conflicts();
     bit [28:0] line;
     bit [28:0] ways[4];
@@ -2406,10 +2850,14 @@ module cgw_tb;
     Eviction   eviction;
     int        victim_way;
     bit [255:0] data;
+    bit        clean;
 
     counter_baseline();
     ace_delay_max = 3;
     pe_delay_max  = 6;
+
+    // castouts joined to recalls, final states, stale owner answers, write order
+    joined_castouts();
 
     // busy line: the second of two back-to-back requests is retried
     for (int n = 0; n < 4; n++) begin
@@ -2445,6 +2893,8 @@ module cgw_tb;
       first_pe = random_remote_pe_except(owner);
       hold_pe[owner] = 1;
       open_recall_with_castout(line, owner, first_pe, n == 1 ? K_READ_HOME : (n == 2 ? K_IO_READ_HOME : K_READ_TO_OWN_HOME));
+      do second_pe = random_remote_pe(); while (second_pe == owner || second_pe == first_pe);
+      probe_line(second_pe, K_FLUSH, line, "FLUSH after a CASTOUT joined a recall", clean);
     end
 
     // DR-1: requests to every way right behind the request that evicts one of them
@@ -2631,7 +3081,7 @@ module cgw_tb;
     issue(castout);
     while (!castout.packet.sent) @(posedge clk_link);
     link_cycles(40);
-    if (castout.responded) fail($sformatf("CASTOUT joining a recall of %07h answered %s before the recall closed", line, kind_name(castout.response_kind)));
+    if (castout.responded && !request.responded) fail($sformatf("CASTOUT joining a recall of %07h answered %s before the recall's response", line, kind_name(castout.response_kind)));
     // the held answer was given while the owner still held the line; it now answers DONE
     held_answers.delete();
     hold_pe[owner] = 0;
@@ -2943,7 +3393,8 @@ module cgw_tb;
       while (!castout.packet.sent) @(posedge clk_link);
       link_cycles(60);
       if (castout.responded && castout.response_kind == K_RETRY) fail("DR-5: CASTOUT crossing an eviction answered RETRY at a full table");
-      if (castout.responded && castout.response_kind == K_DONE) fail("DR-5: CASTOUT's DONE left before the eviction closed");
+      // the joined castout's DONE leaves only once the eviction has closed
+      if (castout.responded) expect_occupancy(TABLE_ENTRIES - 1, "DR-5 joined CASTOUT answered before its owner");
       for (int i = 0; i < held_answers.size(); i++) begin
         if (held_answers[i].pe == victim_owner) begin
           held_answers.delete(i);
@@ -2957,7 +3408,10 @@ module cgw_tb;
       wait_response(castout, 50000.0, arrived);
       if (!arrived) fail("DR-5: CASTOUT crossing an eviction never answered");
       else if (castout.response_kind != K_DONE) fail($sformatf("DR-5: CASTOUT crossing an eviction answered %s", kind_name(castout.response_kind)));
-      else count_accepted++;
+      else begin
+        count_accepted++;
+        expect_occupancy(TABLE_ENTRIES - 1, "DR-5 joined CASTOUT answered");
+      end
     end else begin
       note("DR-5: the victim was shared; the castout crossing was not exercised");
     end
