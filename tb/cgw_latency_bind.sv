@@ -23,6 +23,7 @@ module cgw_latency_check #(
   input logic        m_retry,
   input logic        m_home,
   input logic        m_other,
+  input logic        m_join,
   input logic        c_valid,
   input logic        c_retry,
   input logic        walk_done,
@@ -89,6 +90,16 @@ module cgw_latency_check #(
         home = between_m_and_c.pop_front();
         if (!c_retry) awaiting_write.push_back(home);
       end
+
+      // A joined castout passes the pipeline without c_valid and may clear
+      // the owner that its recall left, so its set may be written once
+      if (m_fire && m_join) begin
+        home_t home;
+        home.pop_edge = last_pop_edge;
+        home.set      = request_line[8:0];
+        home.install  = 1'b0;
+        awaiting_write.push_back(home);
+      end
       if (walk_done && !dir_web && dir_csb != 4'hF) begin
         int found;
         found = -1;
@@ -103,11 +114,13 @@ module cgw_latency_check #(
           awaiting_write.delete(found);
         end
       end
-      while (awaiting_write.size() > 0 && edge_count - awaiting_write[0].pop_edge + 1 >= WRITE_EDGES) begin
-        if (awaiting_write[0].install)
-          $error("latency: no directory write to set %03h within %0d core cycles of its pop",
-                 awaiting_write[0].set, WRITE_EDGES);
-        void'(awaiting_write.pop_front());
+      for (int i = awaiting_write.size() - 1; i >= 0; i--) begin
+        if (edge_count - awaiting_write[i].pop_edge + 1 >= WRITE_EDGES) begin
+          if (awaiting_write[i].install)
+            $error("latency: no directory write to set %03h within %0d core cycles of its pop",
+                   awaiting_write[i].set, WRITE_EDGES);
+          awaiting_write.delete(i);
+        end
       end
 
       // Acceptance rate over a window that the testbench marks
@@ -173,6 +186,7 @@ bind cgw_core cgw_latency_check u_latency_check (
   .m_retry       (m_retry),
   .m_home        (m_home),
   .m_other       (m_other),
+  .m_join        (m_join),
   .c_valid       (c_valid),
   .c_retry       (c_retry),
   .walk_done     (walk_done),
