@@ -302,6 +302,9 @@ FLUSH (no data)        M (P)   READ_TO_OWN_OWNER to P, write P's data        I; 
 FLUSH (no data)        I       none                                          I; DONE
 =====================  ======  ============================================  ==========================
 
+A CASTOUT or FLUSH with data that joins a recall of the M (P) rows changes
+the final state as section 4.4 gives.
+
 The cases that the table leaves out are protocol errors. Each sets
 ``STATUS.protocol`` and is then served as follows: a request of the M (P)
 rows from P itself is served as the I rows, as is READ_HOME or IO_READ_HOME
@@ -356,10 +359,29 @@ its response has been queued for sending, and while an eviction of it is open.
 A new request or intervention for a busy line is answered RETRY, with one
 exception: a CASTOUT or FLUSH with data from the recorded owner of a line
 whose eviction or READ_TO_OWN_OWNER, READ_OWNER or IO_READ_OWNER recall is
-open joins that transaction. Its granule is written to memory at once and
-supplies the recall's data; its DONE is sent after the recall's response
-(or, for an eviction, after the eviction closes). Responses for one line
-therefore leave in the order in which the block accepted their requests.
+open joins that transaction. The join counts as the owner's answer to the
+recall, so the entry no longer waits for the owner, an intervention to the
+owner that has not yet been sent is not sent, and a later answer from the
+owner to the recall is dropped as stale (section 4.6). The castout's granule
+supplies the recall's data and is written to memory at once, after any granule
+that the owner returned to the recall before the join, so memory ends with the
+castout's data. Its DONE is sent after the recall's response (or, for an
+eviction, after the eviction closes). Responses for one line therefore leave
+in the order in which the block accepted their requests.
+
+The line's final state after a joined castout is given in the following
+table. P is the owner that cast the line out and R the requester.
+
+=============================  ===========
+Transaction joined             Final state
+=============================  ===========
+READ_HOME of M (P)             S, {P, R}
+READ_TO_OWN_HOME of M (P)      M (R)
+DKILL_HOME of M (P)            M (R)
+IO_READ_HOME of M (P)          I
+FLUSH (no data) of M (P)       I
+Eviction of M (P)              I
+=============================  ===========
 
 Responses for different lines may leave in any order. Two requests for one
 line that arrive back to back are accepted or retried in arrival order: the
@@ -387,7 +409,8 @@ line is the victim of an eviction chosen in the previous two core cycles.
 
 An inbound DONE or DATA_ONLY is matched by its ``tid`` against the open
 entries. A response that matches no open entry and generation, or that comes
-from a PE from which the entry expects no answer, is dropped: its granule is
+from a PE from which the entry expects no answer (such as the owner of a
+recall that its castout has joined), is dropped: its granule is
 discarded, ``COUNT_STALE`` increments and ``STATUS.stale`` is set. An inbound
 RETRY answering one of the block's interventions makes the block send the same
 intervention again. An inbound RETRY that matches no open entry and

@@ -194,8 +194,9 @@ Locked ways   cgw_dir_pipe      lock_set[8:0], the set    locked_way[3:0], the w
                                 in stage C1               by open entries
 AR            cgw_ace_master    ar_pick                   ar_pick_line[26:0]                          ar_push
 Write         cgw_ace_master    write_pick                write_pick_line[26:0], write_pick_slot      write_start
-                                                          (the joined castout's slot while its
-                                                          write is pending)
+                                                          (the slot of recall data that waits
+                                                          for its write, else the joined
+                                                          castout's)
 Response      cgw_resp_builder  choice_entry,             choice_pe and choice_tid (the joined        rsp_push
                                 choice_join               castout's with choice_join), choice_line
 Intervention  cgw_resp_builder  int_entry                 int_mask (PEs still to send), int_type,     int_push, with int_sent_pe
@@ -351,10 +352,16 @@ A line is busy from the acceptance of a request or intervention for it until
 its response has been queued, and while an eviction of it is open. A new
 request for a busy line is answered RETRY, with one exception. A CASTOUT or
 FLUSH with data from the recorded owner of a line under recall joins the
-recall's entry and takes no entry of its own. Its granule is written to memory
-at once, which supplies the recall's data and releases the inbound slot, and
-its DONE follows the recall's response. Responses for one line therefore leave
-in allocation order.
+recall's entry and takes no entry of its own. The join clears the entry's wait
+for the owner, because the castout is the owner's answer, and the owner's own
+answer to the recall is later dropped as stale. The castout's granule supplies
+the recall's data and is written to memory at once, after any recall data of
+the same entry that is still waiting for its write, and then releases its
+inbound slot. Its DONE follows the recall's response. The castout also passes
+through the directory pipeline without an entry, and at stage C it writes the
+line to I if the directory still records its sender as the owner, which is
+the case only after IO_READ_HOME. Responses for one line therefore leave in
+allocation order.
 
 9.2 Rules decided after review
 ------------------------------
