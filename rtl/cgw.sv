@@ -83,6 +83,7 @@ module cgw #(
   logic rst_core_sync_n;
   logic rst_link_sync_n;
   logic rst_apb_sync_n;
+  logic rst_link_sampled_n;
   logic cross_core_rst_n;
   logic cross_link_rst_n;
   logic link_alive;
@@ -122,6 +123,18 @@ module cgw #(
     .rst_n (rst_core_sync_n),
     .d     (1'b1),
     .q     (core_alive)
+  );
+
+  // Link reset asserted on clock edges
+  // The receive path and the inbound buffer's write admission take it two
+  // edges after the link reset asserts, so a packet whose last beat was
+  // taken before the reset still reaches its lane and its slot whole.
+  cgw_reset_join u_link_sampled_reset (
+    .clk        (clk_link),
+    .rst_own_n  (rst_link_sync_n),
+    .rst_peer_n (1'b0),
+    .test_mode  (test_mode),
+    .rst_sync_n (rst_link_sampled_n)
   );
 
   // Crossing pointers are reset only while both domains are in reset. Each
@@ -174,7 +187,7 @@ module cgw #(
   logic [63:0] in_buf_read_data;
   logic        in_buf_release;
   logic [5:0]  in_buf_release_slot;
-  logic        in_buf_busy;
+  logic        unused_in_buf_busy;
 
   logic        out_rsp_push;
   logic [63:0] out_rsp_header;
@@ -213,7 +226,7 @@ module cgw #(
     .in_req_skip         (in_req_skip),
     .in_req_rewind       (in_req_rewind),
     .in_req_released     (in_req_released),
-    .in_req_flush        (!link_alive),
+    .in_req_flush        (1'b0),
     .in_rsp_valid        (in_rsp_valid),
     .in_rsp_header       (in_rsp_entry[63:0]),
     .in_rsp_has_data     (in_rsp_entry[70]),
@@ -225,7 +238,7 @@ module cgw #(
     .in_buf_read_data    (in_buf_read_data),
     .in_buf_release      (in_buf_release),
     .in_buf_release_slot (in_buf_release_slot),
-    .in_buf_busy         (in_buf_busy),
+    .in_buf_busy         (unused_in_buf_busy),
     .out_rsp_push        (out_rsp_push),
     .out_rsp_header      (out_rsp_header),
     .out_rsp_has_data    (out_rsp_has_data),
@@ -277,7 +290,6 @@ module cgw #(
   logic        link_protocol_toggle;
   logic        link_open;
   logic        core_open;
-  logic        in_flush_done;
 
   cgw_apb_regs u_apb_regs (
     .pclk           (pclk),
@@ -326,7 +338,6 @@ module cgw #(
     .occupancy            (occupancy),
     .link_alive           (link_alive),
     .link_open            (link_open),
-    .in_flush_done        (in_flush_done),
     .core_open            (core_open),
     .link_up              (link_up)
   );
@@ -351,7 +362,6 @@ module cgw #(
   logic        in_req_next;
   logic        in_req_take;
   logic        in_rsp_take;
-  logic [1:0]  in_buf_taken;
   logic [6:0]  in_buf_written_ptr;
   logic [6:0]  in_buf_release_ptr;
   logic [6:0]  in_buf_filled;
@@ -365,10 +375,12 @@ module cgw #(
   logic        unused_in_rsp_pending;
   logic        unused_in_rsp_issued;
   logic        unused_in_header_drop;
+  logic        unused_in_flush_done;
 
   cgw_link_rx u_link_rx (
     .clk               (clk_link),
-    .rst_n             (rst_link_sync_n),
+    .rst_n             (rst_link_sampled_n),
+    .port_rst_n        (rst_link_sync_n),
     .core_alive        (core_alive),
     .core_open         (core_open),
     .tx_flushing       (tx_flushing),
@@ -407,7 +419,7 @@ module cgw #(
     .read_clk          (clk_core),
     .scan_en           (scan_en),
     .read_cross_rst_n  (cross_core_rst_n),
-    .read_flush        (!link_alive),
+    .read_flush        (1'b0),
     .read_next         (in_req_next),
     .read_commit       (in_req_take),
     .read_rewind       (in_req_rewind),
@@ -430,7 +442,7 @@ module cgw #(
     .read_clk          (clk_core),
     .scan_en           (scan_en),
     .read_cross_rst_n  (cross_core_rst_n),
-    .read_flush        (!link_alive),
+    .read_flush        (1'b0),
     .read_next         (in_rsp_take),
     .read_commit       (in_rsp_take),
     .read_rewind       (1'b0),
@@ -442,7 +454,7 @@ module cgw #(
 
   cgw_data_buffer u_in_buf (
     .write_clk         (clk_link),
-    .write_rst_n       (rst_link_sync_n),
+    .write_rst_n       (rst_link_sampled_n),
     .write_cross_rst_n (cross_link_rst_n),
     .write_flush       (!core_alive),
     .write_drop        (1'b0),
@@ -456,16 +468,14 @@ module cgw #(
     .read_clk          (clk_core),
     .read_rst_n        (rst_core_sync_n),
     .read_cross_rst_n  (cross_core_rst_n),
-    .read_flush        (!link_alive),
+    .read_flush        (1'b0),
     .read              (in_buf_read),
     .read_slot         (in_buf_read_slot),
     .read_beat         (in_buf_read_beat),
     .read_data         (in_buf_read_data),
     .release_valid     (in_buf_release),
     .release_slot      (in_buf_release_slot),
-    .taken             (in_buf_taken),
-    .consumer_busy     (in_buf_busy),
-    .read_flush_done   (in_flush_done),
+    .read_flush_done   (unused_in_flush_done),
     .read_written_ptr  (in_buf_written_ptr),
     .read_release_ptr  (in_buf_release_ptr)
   );
@@ -497,7 +507,6 @@ module cgw #(
   assign in_req_take  = in_req_pop && in_req_valid;
   assign in_req_next  = (in_req_pop || in_req_skip) && in_req_valid;
   assign in_rsp_take  = in_rsp_pop && in_rsp_valid;
-  assign in_buf_taken = 2'(in_req_next && in_req_entry[70] && !in_req_released) + 2'(in_rsp_take && in_rsp_entry[70]);
 
   // ==========================================================================
   // Outbound crossings
@@ -610,8 +619,6 @@ module cgw #(
     .read_data         (tx_buf_read_data),
     .release_valid     (tx_buf_release),
     .release_slot      (tx_buf_release_slot),
-    .taken             (2'd0),
-    .consumer_busy     (1'b0),
     .read_flush_done   (tx_buf_flush_done),
     .read_written_ptr  (tx_buf_written_ptr),
     .read_release_ptr  (tx_buf_release_ptr)

@@ -34,7 +34,6 @@ module cgw_core_regs (
   // Link session
   input  logic        link_alive,
   input  logic        link_open,
-  input  logic        in_flush_done,
   output logic        core_open,
   output logic        link_up
 );
@@ -211,7 +210,7 @@ module cgw_core_regs (
       core_open <= 1'b0;
       link_up   <= 1'b0;
     end else begin
-      core_open <= link_alive && in_flush_done;
+      core_open <= link_alive;
       link_up   <= link_up_next;
     end
   end

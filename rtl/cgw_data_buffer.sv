@@ -28,8 +28,6 @@ module cgw_data_buffer (
   output logic [63:0] read_data,
   input  logic        release_valid,
   input  logic [5:0]  release_slot,
-  input  logic [1:0]  taken,
-  input  logic        consumer_busy,
   output logic        read_flush_done,
   output logic [6:0]  read_written_ptr,
   output logic [6:0]  read_release_ptr
@@ -137,8 +135,11 @@ module cgw_data_buffer (
   logic [6:0]  release_gray_seen;
   logic [6:0]  release_ptr_seen;
 
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
+  // Only a reset of both domains clears the stage. A last beat staged on
+  // the edge before the writer's own reset asserts is still written and
+  // committed, so a header pushed on that edge never lacks its granule.
+  always_ff @(posedge write_clk or negedge write_cross_rst_n) begin
+    if (!write_cross_rst_n) begin
       stage_write <= 1'b0;
       stage_beat  <= '0;
     end else begin
@@ -262,8 +263,7 @@ module cgw_data_buffer (
   assign read_release_ptr = release_ptr;
 
   // Readers see the written pointer one cycle late, which keeps the Gray
-  // decode off their pop paths. A granule then shows one cycle later, and a
-  // lane flushed with this buffer offers no header before the copy is seen.
+  // decode off their pop paths
   always_ff @(posedge read_clk or negedge read_cross_rst_n) begin
     if (!read_cross_rst_n) begin
       read_written_ptr <= '0;
@@ -310,28 +310,23 @@ module cgw_data_buffer (
   // Read side: flush
   // ==========================================================================
 
-  // The reader moves its pointer only after every granule that it has taken
-  // is released and it has seen no activity for four cycles.
-  logic [6:0] outstanding;
+  // The reader moves its pointer after four cycles of flush, so that the
+  // last release has reached the pointer and the marks are clear.
   logic       flush_pending;
   logic       flushing;
-  logic       busy;
   logic [2:0] quiet;
 
-  assign busy            = consumer_busy || (outstanding != 7'd0);
   assign flushing        = read_flush || flush_pending;
   assign copy            = flushing && (quiet == 3'd4);
   assign read_flush_done = !flushing;
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
-      outstanding   <= '0;
       flush_pending <= 1'b0;
       quiet         <= '0;
     end else begin
-      outstanding   <= outstanding + 7'(taken) - 7'(release_valid && (outstanding != 7'd0));
       flush_pending <= read_flush || (flush_pending && !copy);
-      if (busy || !flushing) begin
+      if (!flushing) begin
         quiet <= '0;
       end else if (quiet != 3'd4) begin
         quiet <= quiet + 3'd1;

@@ -5,6 +5,7 @@
 module cgw_link_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
 
   // Link session
   input  logic        core_alive,
@@ -308,8 +309,10 @@ module cgw_link_rx (
   assign room_req    = link_open && (req_free >= 4'd3) && (buf_write_free >= 7'd4);
   assign room_rsp    = link_open && (rsp_free >= 4'd3) && (buf_write_free >= 7'd4);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The readies take the link reset at once. Everything else here takes it
+  // two edges later, so a beat taken before the reset is still handled.
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       srio_rx_ready     <= 1'b0;
       srio_rx_rsp_ready <= 1'b0;
     end else begin

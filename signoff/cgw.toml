@@ -228,7 +228,7 @@ reason = "sticky STATUS flags for apb_irq, each synchronized into pclk on its ow
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core_regs.core_open"]
-reason = "core side open for the link session, set after the inbound flush is done, into clk_link"
+reason = "core side open for the link session, one core cycle after link_alive rises, into clk_link"
 
 [[crossing]]
 scheme = "synchroniser"
