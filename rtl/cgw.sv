@@ -374,7 +374,6 @@ module cgw #(
   logic        unused_in_req_issued;
   logic        unused_in_rsp_pending;
   logic        unused_in_rsp_issued;
-  logic        unused_in_header_drop;
   logic        unused_in_flush_done;
 
   cgw_link_rx u_link_rx (
@@ -457,14 +456,11 @@ module cgw #(
     .write_rst_n       (rst_link_sampled_n),
     .write_cross_rst_n (cross_link_rst_n),
     .write_flush       (!core_alive),
-    .write_drop        (1'b0),
     .write             (rx_buf_write),
     .write_beat        (rx_buf_write_beat),
     .write_data        (rx_buf_write_data),
     .write_slot        (rx_buf_write_slot),
     .write_free        (rx_buf_write_free),
-    .header_push       (1'b0),
-    .header_drop       (unused_in_header_drop),
     .read_clk          (clk_core),
     .read_rst_n        (rst_core_sync_n),
     .read_cross_rst_n  (cross_core_rst_n),
@@ -512,8 +508,6 @@ module cgw #(
   // Outbound crossings
   // ==========================================================================
 
-  logic        out_rsp_accept;
-  logic        out_header_drop;
   logic [3:0]  out_rsp_free;
   logic [4:0]  out_int_free;
   logic        tx_rsp_valid;
@@ -544,11 +538,12 @@ module cgw #(
   logic        unused_out_rsp_issued;
   logic [5:0]  unused_out_write_slot;
 
-  // While the link side is not open, responses are taken and dropped and
-  // interventions wait
-  assign out_rsp_ready  = !link_up || (out_rsp_free != 4'd0);
-  assign out_int_ready  = link_up && (out_int_free != 5'd0);
-  assign out_rsp_accept = out_rsp_push && out_rsp_ready;
+  // Both classes wait while the link side is not open. Responses already in
+  // their lane stay there through a link reset, and the link side sends
+  // again from its commit pointer. Interventions are discarded and the
+  // table sends them again when the link comes up.
+  assign out_rsp_ready = link_up && (out_rsp_free != 4'd0);
+  assign out_int_ready = link_up && (out_int_free != 5'd0);
 
   cgw_hdr_fifo #(
     .WIDTH (65),
@@ -556,8 +551,8 @@ module cgw #(
   ) u_out_rsp_lane (
     .write_clk         (clk_core),
     .write_cross_rst_n (cross_core_rst_n),
-    .write_flush       (!link_alive),
-    .write_push        (out_rsp_accept && link_up && !(out_rsp_has_data && out_header_drop)),
+    .write_flush       (1'b0),
+    .write_push        (out_rsp_push && out_rsp_ready),
     .write_data        ({out_rsp_has_data, out_rsp_header}),
     .write_free        (out_rsp_free),
     .read_clk          (clk_link),
@@ -596,21 +591,20 @@ module cgw #(
     .read_issued       (tx_int_issued)
   );
 
+  // The read side keeps its release marks through a link reset, so a
+  // granule whose packet ended just before the reset is still released.
   cgw_data_buffer u_out_buf (
     .write_clk         (clk_core),
     .write_rst_n       (rst_core_sync_n),
     .write_cross_rst_n (cross_core_rst_n),
-    .write_flush       (!link_alive),
-    .write_drop        (!link_up),
+    .write_flush       (1'b0),
     .write             (out_buf_write),
     .write_beat        (out_buf_write_beat),
     .write_data        (out_buf_write_data),
     .write_slot        (unused_out_write_slot),
     .write_free        (out_buf_free),
-    .header_push       (out_rsp_accept && out_rsp_has_data),
-    .header_drop       (out_header_drop),
     .read_clk          (clk_link),
-    .read_rst_n        (rst_link_sync_n),
+    .read_rst_n        (cross_link_rst_n),
     .read_cross_rst_n  (cross_link_rst_n),
     .read_flush        (tx_buf_flush),
     .read              (tx_buf_read),
@@ -627,6 +621,7 @@ module cgw #(
   cgw_link_tx u_link_tx (
     .clk               (clk_link),
     .rst_n             (rst_link_sync_n),
+    .cross_rst_n       (cross_link_rst_n),
     .core_alive        (core_alive),
     .link_open         (link_open),
     .tx_flushing       (tx_flushing),

@@ -8,14 +8,11 @@ module cgw_data_buffer (
   input  logic        write_rst_n,
   input  logic        write_cross_rst_n,
   input  logic        write_flush,
-  input  logic        write_drop,
   input  logic        write,
   input  logic [1:0]  write_beat,
   input  logic [63:0] write_data,
   output logic [5:0]  write_slot,
   output logic [6:0]  write_free,
-  input  logic        header_push,
-  output logic        header_drop,
 
   // Read side
   input  logic        read_clk,
@@ -54,69 +51,19 @@ module cgw_data_buffer (
   // Write side: granule admission
   // ==========================================================================
 
-  logic drop_now;
   logic granule_keep;
   logic beat_keep;
-  logic granule_start;
 
-  assign drop_now      = write_drop || write_flush;
-  assign granule_start = write && (write_beat == 2'd0);
-
-  // A granule is kept only if the link side stays open from beat 0 to beat 3
-  assign beat_keep = (write_beat == 2'd0) ? !drop_now : (granule_keep && !drop_now);
+  // A granule is kept only if no flush comes between beat 0 and beat 3
+  assign beat_keep = (write_beat == 2'd0) ? !write_flush : (granule_keep && !write_flush);
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       granule_keep <= 1'b0;
     end else if (write) begin
       granule_keep <= beat_keep;
-    end else if (drop_now) begin
+    end else if (write_flush) begin
       granule_keep <= 1'b0;
-    end
-  end
-
-  // ==========================================================================
-  // Write side: header drop bookkeeping
-  // ==========================================================================
-
-  // Granules are counted from beat 0 until their header is pushed. When the
-  // link side goes down every counted granule is lost, so its header is dropped.
-  logic [6:0] kept_pending;
-  logic [6:0] dropped_pending;
-  logic [6:0] pending_total;
-  logic [6:0] pending_total_plus;
-  logic [6:0] pending_total_minus;
-  logic [6:0] dropped_total_next;
-
-  assign header_drop = drop_now || (dropped_pending != 7'd0);
-
-  // The late beat-0 and push flags only select among sums formed from registers
-  assign pending_total       = dropped_pending + kept_pending;
-  assign pending_total_plus  = pending_total + 7'd1;
-  assign pending_total_minus = pending_total - 7'd1;
-
-  always_comb begin
-    if (granule_start) begin
-      dropped_total_next = (header_push && (pending_total_plus != 7'd0)) ? pending_total : pending_total_plus;
-    end else if (header_push && (pending_total != 7'd0)) begin
-      dropped_total_next = pending_total_minus;
-    end else begin
-      dropped_total_next = pending_total;
-    end
-  end
-
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      kept_pending    <= '0;
-      dropped_pending <= '0;
-    end else if (drop_now) begin
-      kept_pending    <= '0;
-      dropped_pending <= dropped_total_next;
-    end else if (header_push && (dropped_pending != 7'd0)) begin
-      kept_pending    <= kept_pending + 7'(granule_start);
-      dropped_pending <= dropped_pending - 7'd1;
-    end else begin
-      kept_pending    <= kept_pending + 7'(granule_start) - 7'(header_push && (kept_pending != 7'd0));
     end
   end
 
@@ -162,7 +109,7 @@ module cgw_data_buffer (
   );
 
   assign release_ptr_seen = from_gray(release_gray_seen);
-  assign commit           = stage_write && (stage_beat == 2'd3) && !drop_now;
+  assign commit           = stage_write && (stage_beat == 2'd3) && !write_flush;
   assign write_slot       = write_ptr[5:0];
   assign write_free       = 7'd64 - (write_ptr - release_ptr_seen);
 

@@ -5,6 +5,7 @@
 module cgw_link_tx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        cross_rst_n,
 
   // Link session
   input  logic        core_alive,
@@ -225,21 +226,30 @@ module cgw_link_tx (
   logic [5:0] xfer_slot;
   logic       out_stalled;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The end of a packet is recorded on flops that a link reset alone does
+  // not clear. A packet whose eop transferred on the edge before the reset
+  // asserts still leaves its lane and releases its slot, and is not sent twice.
+  always_ff @(posedge clk or negedge cross_rst_n) begin
+    if (!cross_rst_n) begin
       xfer_end       <= 1'b0;
-      xfer_first     <= 1'b0;
       xfer_rsp       <= 1'b0;
       xfer_data_flag <= 1'b0;
       xfer_slot      <= '0;
-      out_stalled    <= 1'b0;
     end else begin
       xfer_end       <= xfer && out_eop;
-      xfer_first     <= xfer && out_sop;
       xfer_rsp       <= out_rsp;
       xfer_data_flag <= out_data_flag;
       xfer_slot      <= out_slot;
-      out_stalled    <= out_valid && !xfer && !cut_out;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      xfer_first  <= 1'b0;
+      out_stalled <= 1'b0;
+    end else begin
+      xfer_first  <= xfer && out_sop;
+      out_stalled <= out_valid && !xfer && !cut_out;
     end
   end
 
@@ -538,20 +548,26 @@ module cgw_link_tx (
   assign drained = (queue_count == 4'd0) && !p0_valid && !p1_valid && !p2_valid &&
                    !seq_active && !out_valid && !skid_valid;
 
+  // A core reset owes a flush until one has ended. The request survives a
+  // link reset, so a core reset that ends while the link is in reset still
+  // discards what the core had queued.
+  always_ff @(posedge clk or negedge cross_rst_n) begin
+    if (!cross_rst_n) begin
+      tx_flushing <= 1'b0;
+    end else if (!core_alive) begin
+      tx_flushing <= 1'b1;
+    end else if ((state == S_FLUSH_END) && buf_flush_done) begin
+      tx_flushing <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= S_REWIND;
-      tx_flushing <= 1'b0;
-      sticky      <= 1'b0;
-      cut_first   <= 1'b0;
-      wait_count  <= '0;
+      state      <= S_REWIND;
+      sticky     <= 1'b0;
+      cut_first  <= 1'b0;
+      wait_count <= '0;
     end else begin
-      if (!core_alive) begin
-        tx_flushing <= 1'b1;
-      end else if (state == S_REWIND) begin
-        tx_flushing <= 1'b0;
-      end
-
       case (state)
         S_IDLE: begin
           if ((!core_alive || tx_flushing) && drained) begin
