@@ -88,6 +88,8 @@ module cgw #(
   logic cross_link_rst_n;
   logic link_alive;
   logic core_alive;
+  logic link_alive_join;
+  logic core_alive_join;
 
   cgw_reset_sync u_core_reset (
     .clk        (clk_core),
@@ -111,17 +113,21 @@ module cgw #(
   );
 
   // Each domain's view of the other being out of reset
+  // The other domain's reset level is sampled as data, so the flag moves
+  // only on its reader's clock edge, in both directions. The stages have no
+  // reset, so the reader's own reset never lowers the flag, and the running
+  // clocks settle them within the minimum reset length.
   cgw_sync u_link_alive_sync (
     .clk   (clk_core),
-    .rst_n (rst_link_sync_n),
-    .d     (1'b1),
+    .rst_n (1'b1),
+    .d     (rst_link_sync_n),
     .q     (link_alive)
   );
 
   cgw_sync u_core_alive_sync (
     .clk   (clk_link),
-    .rst_n (rst_core_sync_n),
-    .d     (1'b1),
+    .rst_n (1'b1),
+    .d     (rst_core_sync_n),
     .q     (core_alive)
   );
 
@@ -137,13 +143,28 @@ module cgw #(
     .rst_sync_n (rst_link_sampled_n)
   );
 
-  // Crossing pointers are reset only while both domains are in reset. Each
-  // domain joins its own reset with its view of the other's, both already
-  // synchronized to its clock.
+  // Crossing pointers are reset only while both domains are in reset. The
+  // join takes a view of the other domain that its reset clears at once, so
+  // that a reset released as the other asserts shows as an overlap on both
+  // sides. Only the join's own two stages sample this view.
+  cgw_sync u_link_join_sync (
+    .clk   (clk_core),
+    .rst_n (rst_link_sync_n),
+    .d     (1'b1),
+    .q     (link_alive_join)
+  );
+
+  cgw_sync u_core_join_sync (
+    .clk   (clk_link),
+    .rst_n (rst_core_sync_n),
+    .d     (1'b1),
+    .q     (core_alive_join)
+  );
+
   cgw_reset_join u_cross_core_reset (
     .clk        (clk_core),
     .rst_own_n  (rst_core_sync_n),
-    .rst_peer_n (link_alive),
+    .rst_peer_n (link_alive_join),
     .test_mode  (test_mode),
     .rst_sync_n (cross_core_rst_n)
   );
@@ -151,7 +172,7 @@ module cgw #(
   cgw_reset_join u_cross_link_reset (
     .clk        (clk_link),
     .rst_own_n  (rst_link_sync_n),
-    .rst_peer_n (core_alive),
+    .rst_peer_n (core_alive_join),
     .test_mode  (test_mode),
     .rst_sync_n (cross_link_rst_n)
   );
@@ -380,6 +401,7 @@ module cgw #(
     .clk               (clk_link),
     .rst_n             (rst_link_sampled_n),
     .port_rst_n        (rst_link_sync_n),
+    .cross_rst_n       (cross_link_rst_n),
     .core_alive        (core_alive),
     .core_open         (core_open),
     .tx_flushing       (tx_flushing),

@@ -93,10 +93,12 @@ module cgw_apb_regs (
   logic       acknowledge_seen;
   logic [3:0] status_seen;
 
+  // The core's reset level is sampled as data, so core_alive moves only on
+  // a pclk edge. The stages have no reset, so an APB reset leaves it alone.
   cgw_sync u_core_alive_sync (
     .clk   (pclk),
-    .rst_n (core_rst_n),
-    .d     (1'b1),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
     .q     (core_alive)
   );
 
@@ -299,6 +301,9 @@ module cgw_apb_regs (
     end else begin
       case (state)
         ST_IDLE: begin
+          // Cleared here too, because a request left high in idle would hold
+          // the acknowledge high and stall every later access
+          request <= 1'b0;
           if (load_held) begin
             job_access <= load_access;
             state      <= ST_ISSUE;
@@ -306,7 +311,8 @@ module cgw_apb_regs (
         end
         ST_ISSUE: begin
           if (!core_alive) begin
-            state <= ST_IDLE;
+            request <= 1'b0;
+            state   <= ST_IDLE;
           end else if (!acknowledge_seen) begin
             request <= 1'b1;
             state   <= ST_WAIT;

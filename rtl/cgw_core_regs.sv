@@ -161,13 +161,12 @@ module cgw_core_regs (
     end
   end
 
-  // Link-side protocol errors arrive as a toggle. A link reset clears it, so
-  // its changes count only while link_alive is high and has been for three
-  // cycles. link_alive falls at once with the link reset, before the cleared
-  // toggle can pass its synchronizer.
+  // Link-side protocol errors arrive as a toggle, which a link reset alone
+  // leaves as it is. After a core reset the synchronizer starts from 0, so
+  // changes count only from the third cycle, once it has settled.
   logic       toggle_seen;
   logic       toggle_last;
-  logic [2:0] link_armed;
+  logic [2:0] toggle_armed;
   logic       link_protocol_event;
 
   cgw_sync u_toggle_sync (
@@ -177,15 +176,15 @@ module cgw_core_regs (
     .q     (toggle_seen)
   );
 
-  assign link_protocol_event = link_alive && link_armed[2] && (toggle_seen != toggle_last);
+  assign link_protocol_event = toggle_armed[2] && (toggle_seen != toggle_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      toggle_last <= 1'b0;
-      link_armed  <= '0;
+      toggle_last  <= 1'b0;
+      toggle_armed <= '0;
     end else begin
-      toggle_last <= toggle_seen;
-      link_armed  <= {link_armed[1:0], link_alive};
+      toggle_last  <= toggle_seen;
+      toggle_armed <= {toggle_armed[1:0], 1'b1};
     end
   end
 
@@ -222,7 +221,9 @@ module cgw_core_regs (
   logic [3:0] status_set;
   logic [3:0] status_clear;
 
-  assign status_set[0] = link_up && !link_up_next;
+  // core_open is link_alive one cycle late, so this is every fall of
+  // link_alive, whether or not the link was up
+  assign status_set[0] = core_open && !link_alive;
   assign status_set[1] = parity_event;
   assign status_set[2] = protocol_event || link_protocol_event;
   assign status_set[3] = stale_event;

@@ -6,6 +6,7 @@ module cgw_link_rx (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        port_rst_n,
+  input  logic        cross_rst_n,
 
   // Link session
   input  logic        core_alive,
@@ -281,8 +282,10 @@ module cgw_link_rx (
   assign buf_write_beat = write_beat;
   assign buf_write_data = rx_data_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // A reset of the link alone leaves the toggle as it is, so it never
+  // shows the core a change that is not an event
+  always_ff @(posedge clk or negedge cross_rst_n) begin
+    if (!cross_rst_n) begin
       protocol_toggle <= 1'b0;
     end else if (event_now) begin
       protocol_toggle <= !protocol_toggle;
@@ -306,8 +309,11 @@ module cgw_link_rx (
   assign remaining   = 3'd4 - {1'b0, pkt_beat_next};
   assign ready_now   = pkt_rsp_next ? srio_rx_rsp_ready : srio_rx_ready;
   assign follow_need = pkt_active_next && (pkt_long_next || (remaining > {2'b00, ready_now}));
-  assign room_req    = link_open && (req_free >= 4'd3) && (buf_write_free >= 7'd4);
-  assign room_rsp    = link_open && (rsp_free >= 4'd3) && (buf_write_free >= 7'd4);
+
+  // core_alive is also taken directly, one edge ahead of link_open, so that
+  // the readies fall within four link cycles of a core reset
+  assign room_req    = link_open && core_alive && (req_free >= 4'd3) && (buf_write_free >= 7'd4);
+  assign room_rsp    = link_open && core_alive && (rsp_free >= 4'd3) && (buf_write_free >= 7'd4);
 
   // The readies take the link reset at once. Everything else here takes it
   // two edges later, so a beat taken before the reset is still handled.

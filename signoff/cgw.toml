@@ -238,7 +238,7 @@ reason = "link side open for the link session, into clk_core"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_link_rx.protocol_toggle"]
-reason = "toggle of the link receive protocol error event, into clk_core, where each change counts as one event"
+reason = "toggle of the link receive protocol error event, into clk_core, where each change counts as one event. Only a reset of both domains clears it, so a link reset alone makes no change"
 
 # Resets
 [[crossing]]
@@ -259,17 +259,33 @@ from   = ["rst_apb_n"]
 modes  = ["func"]
 reason = "asynchronous APB reset port into the APB reset synchronizer"
 
+# Alive flags
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.stage2"]
+to     = ["u_core_alive_sync.stage1", "u_apb_regs.u_core_alive_sync.stage1"]
+modes  = ["func"]
+reason = "core reset level, sampled as data by the core-alive flags of clk_link and pclk, two stages without a reset. On assertion each flag falls on the second edge of its own clock, and the link side then flushes and the APB side ends its access. On release it rises on the second edge after the core reset synchronizer releases. The reader's own reset leaves the stages alone, so a flag falls only with a core reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_link_reset.stage2"]
+to     = ["u_link_alive_sync.stage1"]
+modes  = ["func"]
+reason = "link reset level, sampled as data by the link-alive flag of clk_core, two stages without a reset. On assertion link_alive falls on the second core edge, and link_up falls and STATUS.link_reset is set on the next. On release it rises on the second core edge after the link reset synchronizer releases. A core reset leaves the stages alone"
+
+# Crossing reset join views
 [[crossing]]
 scheme = "reset"
 from   = ["u_core_reset.stage2"]
 modes  = ["func"]
-reason = "synchronized core reset clears the core-alive synchronizers of clk_link and pclk, which release two of their own edges after the core leaves reset. In clk_link the core-alive level is joined with the link reset only after both are synchronized, in the crossing reset join"
+reason = "synchronized core reset clears the core view of the crossing reset join of clk_link at once when it asserts, and the view rises two link edges after the core reset is released. Only the join's two stages sample the view, so the join moves only on link edges and holds the link side's crossing pointers in reset only while both domains are"
 
 [[crossing]]
 scheme = "reset"
 from   = ["u_link_reset.stage2"]
 modes  = ["func"]
-reason = "synchronized link reset clears the link-alive synchronizer of clk_core, which releases two core edges after the link leaves reset. In clk_core the link-alive level is joined with the core reset only after both are synchronized, in the crossing reset join"
+reason = "synchronized link reset clears the link view of the crossing reset join of clk_core at once when it asserts, and the view rises two core edges after the link reset is released. Only the join's two stages sample the view, so the join moves only on core edges and holds the core side's crossing pointers in reset only while both domains are"
 
 # ------------------------------------------------------------------------------
 # Power
