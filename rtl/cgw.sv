@@ -88,8 +88,6 @@ module cgw #(
   logic cross_link_rst_n;
   logic link_alive;
   logic core_alive;
-  logic link_alive_join;
-  logic core_alive_join;
 
   cgw_reset_sync u_core_reset (
     .clk        (clk_core),
@@ -144,27 +142,18 @@ module cgw #(
   );
 
   // Crossing pointers are reset only while both domains are in reset. The
-  // join takes a view of the other domain that its reset clears at once, so
-  // that a reset released as the other asserts shows as an overlap on both
-  // sides. Only the join's own two stages sample this view.
-  cgw_sync u_link_join_sync (
-    .clk   (clk_core),
-    .rst_n (rst_link_sync_n),
-    .d     (1'b1),
-    .q     (link_alive_join)
-  );
-
-  cgw_sync u_core_join_sync (
-    .clk   (clk_link),
-    .rst_n (rst_core_sync_n),
-    .d     (1'b1),
-    .q     (core_alive_join)
-  );
-
-  cgw_reset_join u_cross_core_reset (
+  // core side decides, from its own reset and link_alive, and the link side
+  // follows that decision while its own reset is asserted, so the link side
+  // never resets its pointers alone. The core side's decision is held for
+  // at least four core cycles, so clk_link cannot miss it. When the core
+  // side resets its pointers alone, the flush that the core reset starts on
+  // the link side takes them over.
+  cgw_reset_join #(
+    .HOLD (3)
+  ) u_cross_core_reset (
     .clk        (clk_core),
     .rst_own_n  (rst_core_sync_n),
-    .rst_peer_n (link_alive_join),
+    .rst_peer_n (link_alive),
     .test_mode  (test_mode),
     .rst_sync_n (cross_core_rst_n)
   );
@@ -172,7 +161,7 @@ module cgw #(
   cgw_reset_join u_cross_link_reset (
     .clk        (clk_link),
     .rst_own_n  (rst_link_sync_n),
-    .rst_peer_n (core_alive_join),
+    .rst_peer_n (cross_core_rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (cross_link_rst_n)
   );
@@ -358,6 +347,7 @@ module cgw #(
     .link_protocol_toggle (link_protocol_toggle),
     .occupancy            (occupancy),
     .link_alive           (link_alive),
+    .crossing_ready       (cross_core_rst_n),
     .link_open            (link_open),
     .core_open            (core_open),
     .link_up              (link_up)
@@ -520,8 +510,11 @@ module cgw #(
 
   // A request lane head whose granule the core has released is offered
   // without it. The walk past waiting headers advances only the look pointer.
-  assign in_req_valid = in_req_lane_valid && (!in_req_entry[70] || in_req_readable || in_req_released);
-  assign in_rsp_valid = in_rsp_lane_valid && (!in_rsp_entry[70] || in_rsp_readable);
+  // Nothing is taken from the lanes while the link side is in reset, so no
+  // header is in use if a core reset then resets the crossing pointers. The
+  // headers wait in their lanes and are used once link_alive rises.
+  assign in_req_valid = in_req_lane_valid && link_alive && (!in_req_entry[70] || in_req_readable || in_req_released);
+  assign in_rsp_valid = in_rsp_lane_valid && link_alive && (!in_rsp_entry[70] || in_rsp_readable);
   assign in_req_take  = in_req_pop && in_req_valid;
   assign in_req_next  = (in_req_pop || in_req_skip) && in_req_valid;
   assign in_rsp_take  = in_rsp_pop && in_rsp_valid;

@@ -33,6 +33,7 @@ module cgw_core_regs (
 
   // Link session
   input  logic        link_alive,
+  input  logic        crossing_ready,
   input  logic        link_open,
   output logic        core_open,
   output logic        link_up
@@ -194,6 +195,7 @@ module cgw_core_regs (
 
   logic link_open_seen;
   logic link_up_next;
+  logic link_alive_q;
 
   cgw_sync u_link_open_sync (
     .clk   (clk),
@@ -204,13 +206,17 @@ module cgw_core_regs (
 
   assign link_up_next = core_open && link_open_seen && link_alive;
 
+  // The core side opens only once its crossing pointers are out of reset.
+  // The link side's follow the same decision and are released first.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      core_open <= 1'b0;
-      link_up   <= 1'b0;
+      core_open    <= 1'b0;
+      link_up      <= 1'b0;
+      link_alive_q <= 1'b0;
     end else begin
-      core_open <= link_alive;
-      link_up   <= link_up_next;
+      core_open    <= link_alive && crossing_ready;
+      link_up      <= link_up_next;
+      link_alive_q <= link_alive;
     end
   end
 
@@ -221,9 +227,8 @@ module cgw_core_regs (
   logic [3:0] status_set;
   logic [3:0] status_clear;
 
-  // core_open is link_alive one cycle late, so this is every fall of
-  // link_alive, whether or not the link was up
-  assign status_set[0] = core_open && !link_alive;
+  // Every fall of link_alive, whether or not the link was up
+  assign status_set[0] = link_alive_q && !link_alive;
   assign status_set[1] = parity_event;
   assign status_set[2] = protocol_event || link_protocol_event;
   assign status_set[3] = stale_event;

@@ -274,18 +274,12 @@ to     = ["u_link_alive_sync.stage1"]
 modes  = ["func"]
 reason = "link reset level, sampled as data by the link-alive flag of clk_core, two stages without a reset. On assertion link_alive falls on the second core edge, and link_up falls and STATUS.link_reset is set on the next. On release it rises on the second core edge after the link reset synchronizer releases. A core reset leaves the stages alone"
 
-# Crossing reset join views
+# Crossing pointer reset
 [[crossing]]
-scheme = "reset"
-from   = ["u_core_reset.stage2"]
+scheme = "synchroniser"
+from   = ["u_cross_core_reset.g_hold.held_n"]
 modes  = ["func"]
-reason = "synchronized core reset clears the core view of the crossing reset join of clk_link at once when it asserts, and the view rises two link edges after the core reset is released. Only the join's two stages sample the view, so the join moves only on link edges and holds the link side's crossing pointers in reset only while both domains are"
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_link_reset.stage2"]
-modes  = ["func"]
-reason = "synchronized link reset clears the link view of the crossing reset join of clk_core at once when it asserts, and the view rises two core edges after the link reset is released. Only the join's two stages sample the view, so the join moves only on core edges and holds the core side's crossing pointers in reset only while both domains are"
+reason = "the core side's decision to reset the crossing pointers, taken while the core is in reset and link_alive is low, into the reset join of clk_link, whose two stages sample it ORed with the link reset. It asserts and releases on core edges and stays low for at least four core cycles, so clk_link samples it on two edges or more. The link side's pointers are reset only while both it and the core side's are"
 
 # ------------------------------------------------------------------------------
 # Power
