@@ -162,12 +162,14 @@ module cgw_core_regs (
     end
   end
 
-  // Link-side protocol errors arrive as a toggle, which a link reset alone
-  // leaves as it is. After a core reset the synchronizer starts from 0, so
-  // changes count only from the third cycle, once it has settled.
+  // Link-side protocol errors arrive as a toggle, which only the crossing
+  // pointer reset clears. Changes count once the crossing pointers have
+  // been out of reset, and the core out of its own reset, for four cycles.
+  // By then such a clear has passed the synchronizer and the synchronizer
+  // has settled.
   logic       toggle_seen;
   logic       toggle_last;
-  logic [2:0] toggle_armed;
+  logic [3:0] toggle_armed;
   logic       link_protocol_event;
 
   cgw_sync u_toggle_sync (
@@ -177,7 +179,7 @@ module cgw_core_regs (
     .q     (toggle_seen)
   );
 
-  assign link_protocol_event = toggle_armed[2] && (toggle_seen != toggle_last);
+  assign link_protocol_event = (&toggle_armed) && (toggle_seen != toggle_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -185,7 +187,7 @@ module cgw_core_regs (
       toggle_armed <= '0;
     end else begin
       toggle_last  <= toggle_seen;
-      toggle_armed <= {toggle_armed[1:0], 1'b1};
+      toggle_armed <= {toggle_armed[2:0], crossing_ready};
     end
   end
 

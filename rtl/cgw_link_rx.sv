@@ -282,8 +282,8 @@ module cgw_link_rx (
   assign buf_write_beat = write_beat;
   assign buf_write_data = rx_data_q;
 
-  // A reset of the link alone leaves the toggle as it is, so it never
-  // shows the core a change that is not an event
+  // Only the crossing pointer reset clears the toggle, which the core side
+  // also takes, so a reset of the link alone shows the core no change
   always_ff @(posedge clk or negedge cross_rst_n) begin
     if (!cross_rst_n) begin
       protocol_toggle <= 1'b0;

@@ -238,7 +238,7 @@ reason = "link side open for the link session, into clk_core"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_link_rx.protocol_toggle"]
-reason = "toggle of the link receive protocol error event, into clk_core, where each change counts as one event. Only a reset of both domains clears it, so a link reset alone makes no change"
+reason = "toggle of the link receive protocol error event, into clk_core, where each change counts as one event. Only the crossing pointer reset clears it, and the core counts no change until four cycles after that reset ends, so a link reset alone makes no change"
 
 # Resets
 [[crossing]]
