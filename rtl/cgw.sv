@@ -83,6 +83,7 @@ module cgw #(
   logic rst_core_sync_n;
   logic rst_link_sync_n;
   logic rst_apb_sync_n;
+  logic rst_link_sampled_n;
   logic cross_core_rst_n;
   logic cross_link_rst_n;
   logic link_alive;
@@ -110,24 +111,46 @@ module cgw #(
   );
 
   // Each domain's view of the other being out of reset
+  // The other domain's reset level is sampled as data, so the flag moves
+  // only on its reader's clock edge, in both directions. The stages have no
+  // reset, so the reader's own reset never lowers the flag, and the running
+  // clocks settle them within the minimum reset length.
   cgw_sync u_link_alive_sync (
     .clk   (clk_core),
-    .rst_n (rst_link_sync_n),
-    .d     (1'b1),
+    .rst_n (1'b1),
+    .d     (rst_link_sync_n),
     .q     (link_alive)
   );
 
   cgw_sync u_core_alive_sync (
     .clk   (clk_link),
-    .rst_n (rst_core_sync_n),
-    .d     (1'b1),
+    .rst_n (1'b1),
+    .d     (rst_core_sync_n),
     .q     (core_alive)
   );
 
-  // Crossing pointers are reset only while both domains are in reset. Each
-  // domain joins its own reset with its view of the other's, both already
-  // synchronized to its clock.
-  cgw_reset_join u_cross_core_reset (
+  // Link reset asserted on clock edges
+  // The receive path and the inbound buffer's write admission take it two
+  // edges after the link reset asserts, so a packet whose last beat was
+  // taken before the reset still reaches its lane and its slot whole.
+  cgw_reset_join u_link_sampled_reset (
+    .clk        (clk_link),
+    .rst_own_n  (rst_link_sync_n),
+    .rst_peer_n (1'b0),
+    .test_mode  (test_mode),
+    .rst_sync_n (rst_link_sampled_n)
+  );
+
+  // Crossing pointers are reset only while both domains are in reset. The
+  // core side decides, from its own reset and link_alive, and the link side
+  // follows that decision while its own reset is asserted, so the link side
+  // never resets its pointers alone. The core side's decision is held for
+  // at least four core cycles, so clk_link cannot miss it. When the core
+  // side resets its pointers alone, the flush that the core reset starts on
+  // the link side takes them over.
+  cgw_reset_join #(
+    .HOLD (3)
+  ) u_cross_core_reset (
     .clk        (clk_core),
     .rst_own_n  (rst_core_sync_n),
     .rst_peer_n (link_alive),
@@ -138,7 +161,7 @@ module cgw #(
   cgw_reset_join u_cross_link_reset (
     .clk        (clk_link),
     .rst_own_n  (rst_link_sync_n),
-    .rst_peer_n (core_alive),
+    .rst_peer_n (cross_core_rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (cross_link_rst_n)
   );
@@ -174,7 +197,7 @@ module cgw #(
   logic [63:0] in_buf_read_data;
   logic        in_buf_release;
   logic [5:0]  in_buf_release_slot;
-  logic        in_buf_busy;
+  logic        unused_in_buf_busy;
 
   logic        out_rsp_push;
   logic [63:0] out_rsp_header;
@@ -213,7 +236,7 @@ module cgw #(
     .in_req_skip         (in_req_skip),
     .in_req_rewind       (in_req_rewind),
     .in_req_released     (in_req_released),
-    .in_req_flush        (!link_alive),
+    .in_req_flush        (1'b0),
     .in_rsp_valid        (in_rsp_valid),
     .in_rsp_header       (in_rsp_entry[63:0]),
     .in_rsp_has_data     (in_rsp_entry[70]),
@@ -225,7 +248,7 @@ module cgw #(
     .in_buf_read_data    (in_buf_read_data),
     .in_buf_release      (in_buf_release),
     .in_buf_release_slot (in_buf_release_slot),
-    .in_buf_busy         (in_buf_busy),
+    .in_buf_busy         (unused_in_buf_busy),
     .out_rsp_push        (out_rsp_push),
     .out_rsp_header      (out_rsp_header),
     .out_rsp_has_data    (out_rsp_has_data),
@@ -277,7 +300,6 @@ module cgw #(
   logic        link_protocol_toggle;
   logic        link_open;
   logic        core_open;
-  logic        in_flush_done;
 
   cgw_apb_regs u_apb_regs (
     .pclk           (pclk),
@@ -325,8 +347,8 @@ module cgw #(
     .link_protocol_toggle (link_protocol_toggle),
     .occupancy            (occupancy),
     .link_alive           (link_alive),
+    .crossing_ready       (cross_core_rst_n),
     .link_open            (link_open),
-    .in_flush_done        (in_flush_done),
     .core_open            (core_open),
     .link_up              (link_up)
   );
@@ -351,7 +373,6 @@ module cgw #(
   logic        in_req_next;
   logic        in_req_take;
   logic        in_rsp_take;
-  logic [1:0]  in_buf_taken;
   logic [6:0]  in_buf_written_ptr;
   logic [6:0]  in_buf_release_ptr;
   logic [6:0]  in_buf_filled;
@@ -364,11 +385,13 @@ module cgw #(
   logic        unused_in_req_issued;
   logic        unused_in_rsp_pending;
   logic        unused_in_rsp_issued;
-  logic        unused_in_header_drop;
+  logic        unused_in_flush_done;
 
   cgw_link_rx u_link_rx (
     .clk               (clk_link),
-    .rst_n             (rst_link_sync_n),
+    .rst_n             (rst_link_sampled_n),
+    .port_rst_n        (rst_link_sync_n),
+    .cross_rst_n       (cross_link_rst_n),
     .core_alive        (core_alive),
     .core_open         (core_open),
     .tx_flushing       (tx_flushing),
@@ -407,7 +430,7 @@ module cgw #(
     .read_clk          (clk_core),
     .scan_en           (scan_en),
     .read_cross_rst_n  (cross_core_rst_n),
-    .read_flush        (!link_alive),
+    .read_flush        (1'b0),
     .read_next         (in_req_next),
     .read_commit       (in_req_take),
     .read_rewind       (in_req_rewind),
@@ -430,7 +453,7 @@ module cgw #(
     .read_clk          (clk_core),
     .scan_en           (scan_en),
     .read_cross_rst_n  (cross_core_rst_n),
-    .read_flush        (!link_alive),
+    .read_flush        (1'b0),
     .read_next         (in_rsp_take),
     .read_commit       (in_rsp_take),
     .read_rewind       (1'b0),
@@ -442,30 +465,25 @@ module cgw #(
 
   cgw_data_buffer u_in_buf (
     .write_clk         (clk_link),
-    .write_rst_n       (rst_link_sync_n),
+    .write_rst_n       (rst_link_sampled_n),
     .write_cross_rst_n (cross_link_rst_n),
     .write_flush       (!core_alive),
-    .write_drop        (1'b0),
     .write             (rx_buf_write),
     .write_beat        (rx_buf_write_beat),
     .write_data        (rx_buf_write_data),
     .write_slot        (rx_buf_write_slot),
     .write_free        (rx_buf_write_free),
-    .header_push       (1'b0),
-    .header_drop       (unused_in_header_drop),
     .read_clk          (clk_core),
     .read_rst_n        (rst_core_sync_n),
     .read_cross_rst_n  (cross_core_rst_n),
-    .read_flush        (!link_alive),
+    .read_flush        (1'b0),
     .read              (in_buf_read),
     .read_slot         (in_buf_read_slot),
     .read_beat         (in_buf_read_beat),
     .read_data         (in_buf_read_data),
     .release_valid     (in_buf_release),
     .release_slot      (in_buf_release_slot),
-    .taken             (in_buf_taken),
-    .consumer_busy     (in_buf_busy),
-    .read_flush_done   (in_flush_done),
+    .read_flush_done   (unused_in_flush_done),
     .read_written_ptr  (in_buf_written_ptr),
     .read_release_ptr  (in_buf_release_ptr)
   );
@@ -492,19 +510,19 @@ module cgw #(
 
   // A request lane head whose granule the core has released is offered
   // without it. The walk past waiting headers advances only the look pointer.
-  assign in_req_valid = in_req_lane_valid && (!in_req_entry[70] || in_req_readable || in_req_released);
-  assign in_rsp_valid = in_rsp_lane_valid && (!in_rsp_entry[70] || in_rsp_readable);
+  // Nothing is taken from the lanes while the link side is in reset, so no
+  // header is in use if a core reset then resets the crossing pointers. The
+  // headers wait in their lanes and are used once link_alive rises.
+  assign in_req_valid = in_req_lane_valid && link_alive && (!in_req_entry[70] || in_req_readable || in_req_released);
+  assign in_rsp_valid = in_rsp_lane_valid && link_alive && (!in_rsp_entry[70] || in_rsp_readable);
   assign in_req_take  = in_req_pop && in_req_valid;
   assign in_req_next  = (in_req_pop || in_req_skip) && in_req_valid;
   assign in_rsp_take  = in_rsp_pop && in_rsp_valid;
-  assign in_buf_taken = 2'(in_req_next && in_req_entry[70] && !in_req_released) + 2'(in_rsp_take && in_rsp_entry[70]);
 
   // ==========================================================================
   // Outbound crossings
   // ==========================================================================
 
-  logic        out_rsp_accept;
-  logic        out_header_drop;
   logic [3:0]  out_rsp_free;
   logic [4:0]  out_int_free;
   logic        tx_rsp_valid;
@@ -535,11 +553,12 @@ module cgw #(
   logic        unused_out_rsp_issued;
   logic [5:0]  unused_out_write_slot;
 
-  // While the link side is not open, responses are taken and dropped and
-  // interventions wait
-  assign out_rsp_ready  = !link_up || (out_rsp_free != 4'd0);
-  assign out_int_ready  = link_up && (out_int_free != 5'd0);
-  assign out_rsp_accept = out_rsp_push && out_rsp_ready;
+  // Both classes wait while the link side is not open. Responses already in
+  // their lane stay there through a link reset, and the link side sends
+  // again from its commit pointer. Interventions are discarded and the
+  // table sends them again when the link comes up.
+  assign out_rsp_ready = link_up && (out_rsp_free != 4'd0);
+  assign out_int_ready = link_up && (out_int_free != 5'd0);
 
   cgw_hdr_fifo #(
     .WIDTH (65),
@@ -547,8 +566,8 @@ module cgw #(
   ) u_out_rsp_lane (
     .write_clk         (clk_core),
     .write_cross_rst_n (cross_core_rst_n),
-    .write_flush       (!link_alive),
-    .write_push        (out_rsp_accept && link_up && !(out_rsp_has_data && out_header_drop)),
+    .write_flush       (1'b0),
+    .write_push        (out_rsp_push && out_rsp_ready),
     .write_data        ({out_rsp_has_data, out_rsp_header}),
     .write_free        (out_rsp_free),
     .read_clk          (clk_link),
@@ -587,21 +606,20 @@ module cgw #(
     .read_issued       (tx_int_issued)
   );
 
+  // The read side keeps its release marks through a link reset, so a
+  // granule whose packet ended just before the reset is still released.
   cgw_data_buffer u_out_buf (
     .write_clk         (clk_core),
     .write_rst_n       (rst_core_sync_n),
     .write_cross_rst_n (cross_core_rst_n),
-    .write_flush       (!link_alive),
-    .write_drop        (!link_up),
+    .write_flush       (1'b0),
     .write             (out_buf_write),
     .write_beat        (out_buf_write_beat),
     .write_data        (out_buf_write_data),
     .write_slot        (unused_out_write_slot),
     .write_free        (out_buf_free),
-    .header_push       (out_rsp_accept && out_rsp_has_data),
-    .header_drop       (out_header_drop),
     .read_clk          (clk_link),
-    .read_rst_n        (rst_link_sync_n),
+    .read_rst_n        (cross_link_rst_n),
     .read_cross_rst_n  (cross_link_rst_n),
     .read_flush        (tx_buf_flush),
     .read              (tx_buf_read),
@@ -610,8 +628,6 @@ module cgw #(
     .read_data         (tx_buf_read_data),
     .release_valid     (tx_buf_release),
     .release_slot      (tx_buf_release_slot),
-    .taken             (2'd0),
-    .consumer_busy     (1'b0),
     .read_flush_done   (tx_buf_flush_done),
     .read_written_ptr  (tx_buf_written_ptr),
     .read_release_ptr  (tx_buf_release_ptr)
@@ -620,6 +636,7 @@ module cgw #(
   cgw_link_tx u_link_tx (
     .clk               (clk_link),
     .rst_n             (rst_link_sync_n),
+    .cross_rst_n       (cross_link_rst_n),
     .core_alive        (core_alive),
     .link_open         (link_open),
     .tx_flushing       (tx_flushing),

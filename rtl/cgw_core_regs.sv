@@ -33,8 +33,8 @@ module cgw_core_regs (
 
   // Link session
   input  logic        link_alive,
+  input  logic        crossing_ready,
   input  logic        link_open,
-  input  logic        in_flush_done,
   output logic        core_open,
   output logic        link_up
 );
@@ -162,13 +162,14 @@ module cgw_core_regs (
     end
   end
 
-  // Link-side protocol errors arrive as a toggle. A link reset clears it, so
-  // its changes count only while link_alive is high and has been for three
-  // cycles. link_alive falls at once with the link reset, before the cleared
-  // toggle can pass its synchronizer.
+  // Link-side protocol errors arrive as a toggle, which only the crossing
+  // pointer reset clears. Changes count once the crossing pointers have
+  // been out of reset, and the core out of its own reset, for four cycles.
+  // By then such a clear has passed the synchronizer and the synchronizer
+  // has settled.
   logic       toggle_seen;
   logic       toggle_last;
-  logic [2:0] link_armed;
+  logic [3:0] toggle_armed;
   logic       link_protocol_event;
 
   cgw_sync u_toggle_sync (
@@ -178,15 +179,15 @@ module cgw_core_regs (
     .q     (toggle_seen)
   );
 
-  assign link_protocol_event = link_alive && link_armed[2] && (toggle_seen != toggle_last);
+  assign link_protocol_event = (&toggle_armed) && (toggle_seen != toggle_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      toggle_last <= 1'b0;
-      link_armed  <= '0;
+      toggle_last  <= 1'b0;
+      toggle_armed <= '0;
     end else begin
-      toggle_last <= toggle_seen;
-      link_armed  <= {link_armed[1:0], link_alive};
+      toggle_last  <= toggle_seen;
+      toggle_armed <= {toggle_armed[2:0], crossing_ready};
     end
   end
 
@@ -196,6 +197,7 @@ module cgw_core_regs (
 
   logic link_open_seen;
   logic link_up_next;
+  logic link_alive_q;
 
   cgw_sync u_link_open_sync (
     .clk   (clk),
@@ -206,13 +208,17 @@ module cgw_core_regs (
 
   assign link_up_next = core_open && link_open_seen && link_alive;
 
+  // The core side opens only once its crossing pointers are out of reset.
+  // The link side's follow the same decision and are released first.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      core_open <= 1'b0;
-      link_up   <= 1'b0;
+      core_open    <= 1'b0;
+      link_up      <= 1'b0;
+      link_alive_q <= 1'b0;
     end else begin
-      core_open <= link_alive && in_flush_done;
-      link_up   <= link_up_next;
+      core_open    <= link_alive && crossing_ready;
+      link_up      <= link_up_next;
+      link_alive_q <= link_alive;
     end
   end
 
@@ -223,7 +229,8 @@ module cgw_core_regs (
   logic [3:0] status_set;
   logic [3:0] status_clear;
 
-  assign status_set[0] = link_up && !link_up_next;
+  // Every fall of link_alive, whether or not the link was up
+  assign status_set[0] = link_alive_q && !link_alive;
   assign status_set[1] = parity_event;
   assign status_set[2] = protocol_event || link_protocol_event;
   assign status_set[3] = stale_event;

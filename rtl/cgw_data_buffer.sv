@@ -8,14 +8,11 @@ module cgw_data_buffer (
   input  logic        write_rst_n,
   input  logic        write_cross_rst_n,
   input  logic        write_flush,
-  input  logic        write_drop,
   input  logic        write,
   input  logic [1:0]  write_beat,
   input  logic [63:0] write_data,
   output logic [5:0]  write_slot,
   output logic [6:0]  write_free,
-  input  logic        header_push,
-  output logic        header_drop,
 
   // Read side
   input  logic        read_clk,
@@ -28,8 +25,6 @@ module cgw_data_buffer (
   output logic [63:0] read_data,
   input  logic        release_valid,
   input  logic [5:0]  release_slot,
-  input  logic [1:0]  taken,
-  input  logic        consumer_busy,
   output logic        read_flush_done,
   output logic [6:0]  read_written_ptr,
   output logic [6:0]  read_release_ptr
@@ -56,69 +51,19 @@ module cgw_data_buffer (
   // Write side: granule admission
   // ==========================================================================
 
-  logic drop_now;
   logic granule_keep;
   logic beat_keep;
-  logic granule_start;
 
-  assign drop_now      = write_drop || write_flush;
-  assign granule_start = write && (write_beat == 2'd0);
-
-  // A granule is kept only if the link side stays open from beat 0 to beat 3
-  assign beat_keep = (write_beat == 2'd0) ? !drop_now : (granule_keep && !drop_now);
+  // A granule is kept only if no flush comes between beat 0 and beat 3
+  assign beat_keep = (write_beat == 2'd0) ? !write_flush : (granule_keep && !write_flush);
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       granule_keep <= 1'b0;
     end else if (write) begin
       granule_keep <= beat_keep;
-    end else if (drop_now) begin
+    end else if (write_flush) begin
       granule_keep <= 1'b0;
-    end
-  end
-
-  // ==========================================================================
-  // Write side: header drop bookkeeping
-  // ==========================================================================
-
-  // Granules are counted from beat 0 until their header is pushed. When the
-  // link side goes down every counted granule is lost, so its header is dropped.
-  logic [6:0] kept_pending;
-  logic [6:0] dropped_pending;
-  logic [6:0] pending_total;
-  logic [6:0] pending_total_plus;
-  logic [6:0] pending_total_minus;
-  logic [6:0] dropped_total_next;
-
-  assign header_drop = drop_now || (dropped_pending != 7'd0);
-
-  // The late beat-0 and push flags only select among sums formed from registers
-  assign pending_total       = dropped_pending + kept_pending;
-  assign pending_total_plus  = pending_total + 7'd1;
-  assign pending_total_minus = pending_total - 7'd1;
-
-  always_comb begin
-    if (granule_start) begin
-      dropped_total_next = (header_push && (pending_total_plus != 7'd0)) ? pending_total : pending_total_plus;
-    end else if (header_push && (pending_total != 7'd0)) begin
-      dropped_total_next = pending_total_minus;
-    end else begin
-      dropped_total_next = pending_total;
-    end
-  end
-
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      kept_pending    <= '0;
-      dropped_pending <= '0;
-    end else if (drop_now) begin
-      kept_pending    <= '0;
-      dropped_pending <= dropped_total_next;
-    end else if (header_push && (dropped_pending != 7'd0)) begin
-      kept_pending    <= kept_pending + 7'(granule_start);
-      dropped_pending <= dropped_pending - 7'd1;
-    end else begin
-      kept_pending    <= kept_pending + 7'(granule_start) - 7'(header_push && (kept_pending != 7'd0));
     end
   end
 
@@ -137,8 +82,11 @@ module cgw_data_buffer (
   logic [6:0]  release_gray_seen;
   logic [6:0]  release_ptr_seen;
 
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
+  // Only a reset of both domains clears the stage. A last beat staged on
+  // the edge before the writer's own reset asserts is still written and
+  // committed, so a header pushed on that edge never lacks its granule.
+  always_ff @(posedge write_clk or negedge write_cross_rst_n) begin
+    if (!write_cross_rst_n) begin
       stage_write <= 1'b0;
       stage_beat  <= '0;
     end else begin
@@ -161,7 +109,7 @@ module cgw_data_buffer (
   );
 
   assign release_ptr_seen = from_gray(release_gray_seen);
-  assign commit           = stage_write && (stage_beat == 2'd3) && !drop_now;
+  assign commit           = stage_write && (stage_beat == 2'd3) && !write_flush;
   assign write_slot       = write_ptr[5:0];
   assign write_free       = 7'd64 - (write_ptr - release_ptr_seen);
 
@@ -262,8 +210,7 @@ module cgw_data_buffer (
   assign read_release_ptr = release_ptr;
 
   // Readers see the written pointer one cycle late, which keeps the Gray
-  // decode off their pop paths. A granule then shows one cycle later, and a
-  // lane flushed with this buffer offers no header before the copy is seen.
+  // decode off their pop paths
   always_ff @(posedge read_clk or negedge read_cross_rst_n) begin
     if (!read_cross_rst_n) begin
       read_written_ptr <= '0;
@@ -310,28 +257,23 @@ module cgw_data_buffer (
   // Read side: flush
   // ==========================================================================
 
-  // The reader moves its pointer only after every granule that it has taken
-  // is released and it has seen no activity for four cycles.
-  logic [6:0] outstanding;
+  // The reader moves its pointer after four cycles of flush, so that the
+  // last release has reached the pointer and the marks are clear.
   logic       flush_pending;
   logic       flushing;
-  logic       busy;
   logic [2:0] quiet;
 
-  assign busy            = consumer_busy || (outstanding != 7'd0);
   assign flushing        = read_flush || flush_pending;
   assign copy            = flushing && (quiet == 3'd4);
   assign read_flush_done = !flushing;
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
-      outstanding   <= '0;
       flush_pending <= 1'b0;
       quiet         <= '0;
     end else begin
-      outstanding   <= outstanding + 7'(taken) - 7'(release_valid && (outstanding != 7'd0));
       flush_pending <= read_flush || (flush_pending && !copy);
-      if (busy || !flushing) begin
+      if (!flushing) begin
         quiet <= '0;
       end else if (quiet != 3'd4) begin
         quiet <= quiet + 3'd1;

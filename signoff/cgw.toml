@@ -228,7 +228,7 @@ reason = "sticky STATUS flags for apb_irq, each synchronized into pclk on its ow
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core_regs.core_open"]
-reason = "core side open for the link session, set after the inbound flush is done, into clk_link"
+reason = "core side open for the link session, one core cycle after link_alive rises, into clk_link"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -238,7 +238,7 @@ reason = "link side open for the link session, into clk_core"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_link_rx.protocol_toggle"]
-reason = "toggle of the link receive protocol error event, into clk_core, where each change counts as one event"
+reason = "toggle of the link receive protocol error event, into clk_core, where each change counts as one event. Only the crossing pointer reset clears it, and the core counts no change until four cycles after that reset ends, so a link reset alone makes no change"
 
 # Resets
 [[crossing]]
@@ -259,17 +259,27 @@ from   = ["rst_apb_n"]
 modes  = ["func"]
 reason = "asynchronous APB reset port into the APB reset synchronizer"
 
+# Alive flags
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["u_core_reset.stage2"]
+to     = ["u_core_alive_sync.stage1", "u_apb_regs.u_core_alive_sync.stage1"]
 modes  = ["func"]
-reason = "synchronized core reset clears the core-alive synchronizers of clk_link and pclk, which release two of their own edges after the core leaves reset. In clk_link the core-alive level is joined with the link reset only after both are synchronized, in the crossing reset join"
+reason = "core reset level, sampled as data by the core-alive flags of clk_link and pclk, two stages without a reset. On assertion each flag falls on the second edge of its own clock, and the link side then flushes and the APB side ends its access. On release it rises on the second edge after the core reset synchronizer releases. The reader's own reset leaves the stages alone, so a flag falls only with a core reset"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["u_link_reset.stage2"]
+to     = ["u_link_alive_sync.stage1"]
 modes  = ["func"]
-reason = "synchronized link reset clears the link-alive synchronizer of clk_core, which releases two core edges after the link leaves reset. In clk_core the link-alive level is joined with the core reset only after both are synchronized, in the crossing reset join"
+reason = "link reset level, sampled as data by the link-alive flag of clk_core, two stages without a reset. On assertion link_alive falls on the second core edge, and link_up falls and STATUS.link_reset is set on the next. On release it rises on the second core edge after the link reset synchronizer releases. A core reset leaves the stages alone"
+
+# Crossing pointer reset
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cross_core_reset.g_hold.held_n"]
+modes  = ["func"]
+reason = "the core side's decision to reset the crossing pointers, taken while the core is in reset and link_alive is low, into the reset join of clk_link, whose two stages sample it ORed with the link reset. It asserts and releases on core edges and stays low for at least four core cycles, so clk_link samples it on two edges or more. The link side's pointers are reset only while both it and the core side's are"
 
 # ------------------------------------------------------------------------------
 # Power
