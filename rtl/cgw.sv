@@ -197,7 +197,6 @@ module cgw #(
   logic [63:0] in_buf_read_data;
   logic        in_buf_release;
   logic [5:0]  in_buf_release_slot;
-  logic        unused_in_buf_busy;
 
   logic        out_rsp_push;
   logic [63:0] out_rsp_header;
@@ -236,7 +235,6 @@ module cgw #(
     .in_req_skip         (in_req_skip),
     .in_req_rewind       (in_req_rewind),
     .in_req_released     (in_req_released),
-    .in_req_flush        (1'b0),
     .in_rsp_valid        (in_rsp_valid),
     .in_rsp_header       (in_rsp_entry[63:0]),
     .in_rsp_has_data     (in_rsp_entry[70]),
@@ -248,7 +246,6 @@ module cgw #(
     .in_buf_read_data    (in_buf_read_data),
     .in_buf_release      (in_buf_release),
     .in_buf_release_slot (in_buf_release_slot),
-    .in_buf_busy         (unused_in_buf_busy),
     .out_rsp_push        (out_rsp_push),
     .out_rsp_header      (out_rsp_header),
     .out_rsp_has_data    (out_rsp_has_data),

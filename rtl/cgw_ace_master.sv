@@ -41,8 +41,6 @@ module cgw_ace_master #(
   input  logic [5:0]                      release_stage_c_slot,
   input  logic                            release_response_valid,
   input  logic [5:0]                      release_response_slot,
-  input  logic                            popped_request_granule,
-  input  logic                            popped_response_granule,
   output logic                            protocol_error,
 
   // inbound data buffer
@@ -52,7 +50,6 @@ module cgw_ace_master #(
   input  logic [63:0]                     in_buf_read_data,
   output logic                            in_buf_release,
   output logic [5:0]                      in_buf_release_slot,
-  output logic                            in_buf_busy,
 
   // outbound data buffer
   output logic                            out_buf_write,
@@ -589,8 +586,7 @@ module cgw_ace_master #(
   logic [5:0]  release_response_slot_q;
 
   // The releases from stage M, stage C and the response match are registered
-  // before the slot decode to keep their logic off the marks. A release one
-  // cycle later only holds in_buf_busy high one cycle longer.
+  // before the slot decode to keep their logic off the marks.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       release_request_valid_q  <= 1'b0;
@@ -646,50 +642,6 @@ module cgw_ace_master #(
       release_mark        <= (release_mark & ~release_pick) | release_set;
       in_buf_release      <= |release_mark;
       in_buf_release_slot <= release_pick_slot;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Granules held
-  // --------------------------------------------------------------------------
-  logic [6:0] granules_held;
-  logic [6:0] granules_held_next;
-  logic       request_granule_q;
-  logic       response_granule_q;
-
-  // The pops are counted one cycle late to keep the lane's read mux off this
-  // counter. The link-side flush waits for in_buf_busy low over several
-  // cycles, so the late count cannot open it early.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      request_granule_q  <= 1'b0;
-      response_granule_q <= 1'b0;
-    end else begin
-      request_granule_q  <= popped_request_granule;
-      response_granule_q <= popped_response_granule;
-    end
-  end
-
-  always_comb begin
-    granules_held_next = granules_held;
-    if (request_granule_q) begin
-      granules_held_next = granules_held_next + 7'd1;
-    end
-    if (response_granule_q) begin
-      granules_held_next = granules_held_next + 7'd1;
-    end
-    if (in_buf_release) begin
-      granules_held_next = granules_held_next - 7'd1;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      granules_held <= '0;
-      in_buf_busy   <= 1'b0;
-    end else begin
-      granules_held <= granules_held_next;
-      in_buf_busy   <= granules_held_next != 7'd0;
     end
   end
 

@@ -32,7 +32,6 @@ module cgw_core #(
   output logic        in_req_skip,
   output logic        in_req_rewind,
   output logic        in_req_released,
-  input  logic        in_req_flush,
 
   // inbound response lane
   input  logic        in_rsp_valid,
@@ -48,7 +47,6 @@ module cgw_core #(
   input  logic [63:0] in_buf_read_data,
   output logic        in_buf_release,
   output logic [5:0]  in_buf_release_slot,
-  output logic        in_buf_busy,
 
   // outbound response lane
   output logic        out_rsp_push,
@@ -175,7 +173,6 @@ module cgw_core #(
   logic [5:0]              request_slot;
   logic                    request_retry;
   logic                    request_retry_fire;
-  logic                    granule_taken;
   logic                    granule_release;
   logic                    response_valid;
   logic [1:0]              response_type;
@@ -319,7 +316,6 @@ module cgw_core #(
     .in_req_skip        (in_req_skip),
     .in_req_rewind      (in_req_rewind),
     .in_req_released    (in_req_released),
-    .in_req_flush       (in_req_flush),
     .in_rsp_valid       (in_rsp_valid),
     .in_rsp_header      (in_rsp_header),
     .in_rsp_has_data    (in_rsp_has_data),
@@ -330,7 +326,6 @@ module cgw_core #(
     .response_room      (retry_room),
     .request_take       (m_fire),
     .response_allow     (running),
-    .granule_taken      (granule_taken),
     .granule_release    (granule_release),
     .request_valid      (request_valid),
     .request_retry      (request_retry),
@@ -542,8 +537,6 @@ module cgw_core #(
     .release_stage_c_slot    (c_release_slot),
     .release_response_valid  (response_release),
     .release_response_slot   (response_slot),
-    .popped_request_granule  (granule_taken),
-    .popped_response_granule (in_rsp_pop & in_rsp_has_data),
     .protocol_error          (ace_protocol_error),
     .in_buf_read             (in_buf_read),
     .in_buf_read_slot        (in_buf_read_slot),
@@ -551,7 +544,6 @@ module cgw_core #(
     .in_buf_read_data        (in_buf_read_data),
     .in_buf_release          (in_buf_release),
     .in_buf_release_slot     (in_buf_release_slot),
-    .in_buf_busy             (in_buf_busy),
     .out_buf_write           (out_buf_write),
     .out_buf_write_beat      (out_buf_write_beat),
     .out_buf_write_data      (out_buf_write_data),

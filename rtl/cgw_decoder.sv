@@ -14,7 +14,6 @@ module cgw_decoder (
   output logic        in_req_skip,
   output logic        in_req_rewind,
   output logic        in_req_released,
-  input  logic        in_req_flush,
 
   input  logic        in_rsp_valid,
   input  logic [63:0] in_rsp_header,
@@ -28,7 +27,6 @@ module cgw_decoder (
   input  logic        request_take,
   input  logic        response_allow,
 
-  output logic        granule_taken,
   output logic        granule_release,
 
   output logic        request_valid,
@@ -137,17 +135,13 @@ module cgw_decoder (
   assign in_req_skip     = in_req_valid & pop_slot & ~response_room;
   assign in_req_rewind   = ~lane_started | (pop_slot & response_room & (lane_ahead != 4'd0));
   assign granule_release = in_req_skip & in_req_has_data & ~in_req_released;
-  assign granule_taken   = (request_load | in_req_skip) & in_req_has_data & ~in_req_released;
 
   // Counted from the commit pointer: the entries that the look pointer has
   // passed, and those whose granules are released
   always_comb begin
     lane_ahead_next    = lane_ahead;
     lane_released_next = lane_released;
-    if (in_req_flush) begin
-      lane_ahead_next    = '0;
-      lane_released_next = '0;
-    end else if (in_req_skip) begin
+    if (in_req_skip) begin
       lane_ahead_next = lane_ahead + 4'd1;
       if (!in_req_released) begin
         lane_released_next = lane_released + 4'd1;
