@@ -320,11 +320,13 @@ specification gives in section 3.3. Their rules at the top are the following.
   with the first beat.
 * The endpoint must deliver the packets of one class from one PE in the
   order sent. Packets of different classes may arrive in either order.
-* Across a reset, ``cgw_link_tx`` finishes a packet in progress through
-  ``eop`` from the data held in the outbound buffer, and an interrupted
-  inbound packet is received and dropped through ``eop``. The endpoint
-  therefore never sees a packet cut short by the block, and must itself end a
-  packet that it has started.
+* Across a core reset, ``cgw_link_tx`` finishes a packet in progress through
+  ``eop`` from the data held in the outbound buffer. A link reset cuts a
+  packet under way on ``srio_tx``, because ``srio_tx_valid`` is low while the
+  link domain is in reset. The endpoint must discard a packet cut in this
+  way, and the block sends a cut response again whole once the link side is
+  ready. An interrupted inbound packet is dropped through ``eop``, and the
+  endpoint must itself end a packet that it has started.
 
 8.2 ACE-Lite interconnect
 -------------------------

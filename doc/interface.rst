@@ -491,13 +491,15 @@ to its power-up state.
 ===========  ======================================================================
 Reset        Effect
 ===========  ======================================================================
-rst_link_n   Link receive and transmit return to idle. A packet in progress on
-             ``srio_tx`` when the core side must flush is finished through ``eop``
-             first; a packet in progress on ``srio_rx`` is received and dropped
-             through ``eop``. Headers and granules in flight between the domains
-             are discarded. Open table entries stay open; every intervention that
-             has not been answered is sent again once the link side is ready.
-             ``STATUS.link_reset`` is set.
+rst_link_n   Link receive and transmit return to idle. The reset cuts a packet
+             under way on ``srio_tx`` (``srio_tx_valid`` is low during the
+             reset), and the endpoint discards it. Every response that the block
+             owes, whether queued or cut in this way, is sent whole once the link
+             side is ready. A packet in progress on ``srio_rx`` is dropped through
+             ``eop``, and every inbound packet whose last beat was taken before
+             the reset is served. Open table entries stay open; every
+             intervention that has not been answered is sent again once the link
+             side is ready. ``STATUS.link_reset`` is set.
 rst_core_n   The table, the directory pipeline and the ACE-Lite master return to
              idle. The same reset is applied to the coherent interconnect, so
              ACE-Lite transactions open at the reset are abandoned by both sides
@@ -523,10 +525,11 @@ rst_apb_n    Only the APB registers and the APB side of their handshakes. The co
 
 A reset reaches the other domains through synchronizers. ``srio_rx_ready``
 and ``srio_rx_rsp_ready`` fall at once when ``rst_link_n`` falls, and within
-four link cycles when ``rst_core_n`` falls. A packet accepted before they fall, and every header and
-granule between the domains, is discarded without an answer, so a request
-accepted in those cycles must be sent again by its requester after its own
-timeout.
+four link cycles when ``rst_core_n`` falls. After ``rst_core_n`` falls, a
+packet accepted before they fall, and every header and granule between the
+domains, is discarded without an answer, so a request accepted in those cycles
+must be sent again by its requester after its own timeout. ``rst_link_n``
+discards only an inbound packet whose last beat had not transferred.
 
 After ``rst_link_n`` rises, ``srio_rx_ready`` and ``srio_rx_rsp_ready`` rise
 within 16 link cycles provided the core is out of reset, and a beat offered in

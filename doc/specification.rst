@@ -270,18 +270,30 @@ core reserves an outbound slot before it issues the ReadOnce that fills it.
 ---------
 
 The Gray pointers of a crossing and their synchronizers are reset only while
-both of its domains are in reset. Each domain judges this from its own reset
-and its synchronized view of the other domain's reset. A reset of one side
-alone starts a flush.
-The live side stops taking entries and finishes any ACE-Lite burst it has
-issued (the SRAMs keep their data). It then sets its pointer to the other
-side's synchronized pointer, so that the crossing is empty. The side that was
-reset accepts transfers only after the flush handshake reports done. While the
-link side is down the outbound buffer drops whole granules, the outbound
-response lane drops the matching headers, and the intervention lane holds its
-headers, so the core needs no special case. The inbound crossing does not move
-its read pointer during a link-side flush until every popped granule has been
-consumed.
+both of its domains are in reset. The core side decides this from its own
+reset and ``link_alive``, and holds the decision for at least four core
+cycles. The link side resets its pointers only while its own reset and that
+decision are both asserted, so the two sides never reset their pointers apart.
+
+A link reset alone flushes no data. Whole headers and granules stay in their
+crossings in both directions, and the core takes no header from an inbound
+lane while ``link_alive`` is low. ``cgw_link_rx`` and the inbound buffer's
+write side take the link reset two ``clk_link`` edges after it asserts, so a
+packet whose last beat was taken before the reset still reaches its lane and
+its slot whole, and a packet cut by the reset is dropped. The core queues no
+response while ``link_up`` is low, so a response chosen meanwhile waits in its
+table entry. ``cgw_link_tx`` commits a response's lane entry and releases its
+granule only after the packet's ``eop`` has transferred. After the reset it
+starts again from the lane's commit pointer and the buffer's release pointer,
+so a response cut by the reset is sent again whole. The intervention lane is
+flushed, and the table sends every unanswered intervention again once
+``link_up`` rises.
+
+A core reset alone starts a flush on the link side. ``cgw_link_tx`` first
+finishes a packet in progress through ``eop``, the link side then sets its
+pointers to the core side's synchronized pointers, so that every crossing is
+empty, and the core side accepts transfers again only after the flush
+handshake reports done.
 
 8. Resets
 =========
@@ -292,7 +304,9 @@ consumed.
 Each domain has its own active-low reset, asserted asynchronously and released
 through a two-stage ``cgw_reset_sync``. In test mode the synchronizer output
 follows the port. A unit that needs the reset of another domain gets it through
-a synchronizer of its own in its clock, and two resets are combined only after
+a synchronizer of its own in its clock, which samples the other domain's
+synchronized reset as data, so that it changes only on its own clock's edge,
+when the reset asserts as when it releases. Two resets are combined only after
 both are synchronized to the clock of the flip-flops that they reset (section
 18), so that the release of one reset as the other asserts cannot make a pulse
 shorter than a flip-flop's minimum reset width. What each reset alone does is
@@ -305,17 +319,20 @@ given in the following table.
    * - Reset
      - Effect
    * - rst_link_n
-     - Link receive and transmit return to idle. ``cgw_link_tx`` first finishes
-       a packet in progress through ``eop`` from the data still held in the
-       outbound buffer SRAM, and ``cgw_link_rx`` receives an interrupted inbound
-       packet through ``eop`` and drops it. Every crossing flushes. Open table
-       entries stay open. When ``link_up`` rises again, every entry still
-       waiting on intervention answers sends its unanswered interventions
-       again. ``STATUS.link_reset`` is set.
+     - Link receive and transmit return to idle. The reset cuts a packet
+       under way on ``srio_tx``, and ``cgw_link_rx`` drops an interrupted
+       inbound packet through ``eop``. Whole headers and granules stay in the
+       crossings (section 7.2), so a response cut or still queued is sent
+       again whole and an inbound packet taken whole is served. The
+       intervention lane is flushed. Open table entries stay open. When
+       ``link_up`` rises again, every entry still waiting on intervention
+       answers sends its unanswered interventions again.
+       ``STATUS.link_reset`` is set on every fall of ``link_alive``.
    * - rst_core_n
      - The table, the directory pipeline, the decoder, the response builder
        and the ACE-Lite master return to idle after the ACE-Lite bursts already
-       issued have finished. Every crossing flushes. The directory walk clears
+       issued have finished. Every crossing flushes, after ``cgw_link_tx`` has
+       finished a packet in progress through ``eop``. The directory walk clears
        every entry. No request or intervention is accepted until
        ``RESP_TIMEOUT`` core cycles have passed and the walk has ended, and
        inbound responses in that time are dropped as stale. The configuration
@@ -909,15 +926,22 @@ seen at the ports beyond the latencies that doc/interface.rst allows.
        no open entry holds it, else the lowest way that no open entry holds.
    * - Slot release
      - Inbound granule slots are released by registered requests, one cycle
-       after the decision, so ``in_buf_busy`` may stay high one cycle longer.
+       after the decision.
    * - Crossing resets
-     - Each domain sees its peer's reset through a two-stage synchronizer of
-       its own (``link_alive``, ``core_alive``). The crossing pointers of a
-       domain are reset by ``cgw_reset_join``, which samples the OR of the
-       domain's synchronized reset and its view of the peer through two more
-       stages without a reset. It asserts and releases on clock edges only,
-       two cycles after both are in reset and after either leaves it. In test
-       mode it follows the domain's own reset port.
+     - Each domain sees its peer's synchronized reset through a two-stage
+       synchronizer of its own without a reset (``link_alive``,
+       ``core_alive``), which samples it as data, so the view moves only on
+       its own clock's edge and the domain's own reset never moves it. The
+       crossing pointers are reset by ``cgw_reset_join``, which samples the
+       OR of two resets through two more stages without a reset. On the core
+       side it joins the core reset with ``link_alive`` and holds its output
+       low for three more core cycles, so that ``clk_link`` samples it on two
+       edges or more. On the link side it joins the link reset with the core
+       side's output. It asserts and releases on clock edges only. In test
+       mode it follows the domain's own reset port. A third
+       ``cgw_reset_join`` of the link reset alone resets ``cgw_link_rx`` and
+       the inbound buffer's write side two ``clk_link`` edges after the
+       reset asserts, while the readies take the reset at once.
    * - Requests without RETRY room
      - The decoder counts, from the request lane's commit pointer, the
        headers that its look pointer has passed and those whose granules are
