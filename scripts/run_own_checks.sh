@@ -73,12 +73,13 @@ synth_netlist() {
 }
 
 # ----------------------------------------------------------------------------
-# ci: floorplan and scan rules on the placed database
+# ci: floorplan and scan rules on the placed database, alive flag crossings
 # ----------------------------------------------------------------------------
 
 ci() {
     run check_floorplan "$PYTHON" scripts/check_floorplan.py --odb "${ODB:-$RESULTS/3_place.odb}" \
         --utilization-odb "${START_ODB:-$RESULTS/3_3_place_gp.odb}"
+    run alive_sim "$PYTHON" scripts/alive_sim.py --work "$WORK/alive_sim"
 }
 
 # ----------------------------------------------------------------------------
@@ -129,6 +130,19 @@ expect_failure() {
     else
         echo "=== fault $name: NOT CAUGHT"
         failures+=("fault_$name")
+    fi
+}
+
+# A copy of the RTL with one file changed by a sed case, which must change it
+patched_rtl() {
+    local name="$1" file="$2" folder="$3"
+    rm -rf "$folder"
+    mkdir -p "$folder"
+    cp rtl/*.sv "$folder/"
+    sed -f "tests/cases/$name.sed" "rtl/$file" > "$folder/$file"
+    if cmp -s "rtl/$file" "$folder/$file"; then
+        echo "    tests/cases/$name.sed changed nothing in rtl/$file"
+        return 1
     fi
 }
 
@@ -236,6 +250,35 @@ faults() {
         > "$cases/reset_sim.out" 2>&1
     cat "$cases/reset_sim.out"
     expect_failure reset_sim "$cases/reset_sim.out" "UNKNOWN apb_pready" "^RESET_SIM FAIL"
+
+    echo "=== fault alive_sim"
+    if patched_rtl alive_sync_wrong_clock cgw.sv "$cases/alive_sync_wrong_clock"; then
+        "$PYTHON" scripts/alive_sim.py --rtl "$cases/alive_sync_wrong_clock" --work "$cases/alive_sim_clock" \
+            > "$cases/alive_sim_clock.out" 2>&1
+        cat "$cases/alive_sim_clock.out"
+        expect_failure alive_sim_clock "$cases/alive_sim_clock.out" "^FAIL alive_edges " \
+            "u_link_alive_sync\.q (rose|fell) at .* after a clk_core edge" "^ALIVE_SIM FAIL"
+    else
+        failures+=("fault_alive_sim_clock_case")
+    fi
+    if patched_rtl status_link_reset_lost cgw_core_regs.sv "$cases/status_link_reset_lost"; then
+        "$PYTHON" scripts/alive_sim.py --rtl "$cases/status_link_reset_lost" --work "$cases/alive_sim_status" \
+            > "$cases/alive_sim_status.out" 2>&1
+        cat "$cases/alive_sim_status.out"
+        expect_failure alive_sim_status "$cases/alive_sim_status.out" "^FAIL link_reset_status " \
+            "STATUS reads 0+ after the link reset" "^ALIVE_SIM FAIL"
+    else
+        failures+=("fault_alive_sim_status_case")
+    fi
+    if patched_rtl apb_pready_unreset cgw_apb_regs.sv "$cases/apb_pready_unreset"; then
+        "$PYTHON" scripts/alive_sim.py --rtl "$cases/apb_pready_unreset" --work "$cases/alive_sim_unknown" \
+            > "$cases/alive_sim_unknown.out" 2>&1
+        cat "$cases/alive_sim_unknown.out"
+        expect_failure alive_sim_unknown "$cases/alive_sim_unknown.out" "^FAIL unknown_outputs " \
+            "apb_pready unknown from" "^ALIVE_SIM FAIL"
+    else
+        failures+=("fault_alive_sim_unknown_case")
+    fi
 
     echo "=== fault check_lef"
     "$PYTHON" scripts/check_lef.py tests/cases/abstract_faults.lef > "$cases/check_lef.out" 2>&1
