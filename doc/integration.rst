@@ -170,19 +170,22 @@ latches, which give them half a test period of hold margin.
 Each domain has its own active-low reset, asserted asynchronously and
 released through a two-stage synchronizer in its own clock, so the top may
 release a reset at any time. Each reset must be held low for at least 320 ns
-(eight ``pclk`` periods) with every clock running, because a reset of one
-domain starts flush handshakes with the other domains, and these need their
-clocks. What each reset alone does at the ports is given in the following
+(eight ``pclk`` periods) with every clock running, because a core reset
+starts a flush handshake with the link domain, and every reset reaches the
+other domains through synchronizers that need their clocks. What each reset alone does at the ports is given in the following
 table.
 
 ============  ====================================================================
 Reset         Effect at the ports
 ============  ====================================================================
-rst_link_n    ``srio_rx_ready`` and ``srio_rx_rsp_ready`` fall within four link cycles.
-              Open transactions stay open and their unanswered interventions are
-              sent again. The readies rise within 16 link cycles of the release if
-              the core is out of reset.
-rst_core_n    The ACE-Lite valids fall and the SRIO readies fall. The top must apply
+rst_link_n    ``srio_rx_ready``, ``srio_rx_rsp_ready`` and ``srio_tx_valid`` fall at once,
+              and a packet under way on ``srio_tx`` is cut. Open transactions stay
+              open and their unanswered interventions are sent again. Responses
+              that the block owes are sent whole after the release, and inbound
+              packets taken whole before the reset are served. The readies rise
+              within 16 link cycles of the release if the core is out of reset.
+rst_core_n    The ACE-Lite valids fall, and the SRIO readies fall within four link
+              cycles. The top must apply
               the same reset to the coherent interconnect, because ACE-Lite
               transactions open at the reset are abandoned by both sides. After
               the release the directory walk takes 512 core cycles and no request is
@@ -194,8 +197,8 @@ rst_apb_n     Only the APB registers. ``apb_pready`` is low during the reset, an
 
 Resets asserted together act as each alone, and with all three asserted the
 block returns to its power-up state. A request accepted in the cycles before
-the SRIO readies fall is discarded without an answer, so the requester must
-send it again after its own timeout.
+the SRIO readies fall after a core reset is discarded without an answer, so
+the requester must send it again after its own timeout.
 
 ``test_mode`` and ``scan_en`` must be held at 0 in functional operation. Both
 are constants in the functional constraints, so their transitions are not

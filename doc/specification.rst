@@ -254,7 +254,7 @@ Headers cross in ``cgw_hdr_fifo``, a flop FIFO with Gray pointers and two-stage
 synchronizers on both pointers. Each direction has a request lane and a
 response lane, so a response never waits behind a request. The decoder always
 consumes inbound responses, and consuming one never waits for outbound space.
-``cgw_link_tx`` offers a waiting response first, but sends a waiting
+``cgw_link_tx`` chooses between the classes freely, but sends a waiting
 intervention after at most four responses.
 
 Each data buffer is two 256x32 SRAMs side by side, 64 bits wide and 256 words
@@ -273,7 +273,10 @@ The Gray pointers of a crossing and their synchronizers are reset only while
 both of its domains are in reset. The core side decides this from its own
 reset and ``link_alive``, and holds the decision for at least four core
 cycles. The link side resets its pointers only while its own reset and that
-decision are both asserted, so the two sides never reset their pointers apart.
+decision are both asserted. The link side is open for the core (``link_up``)
+while the core has seen ``link_open`` from ``cgw_link_rx``, ``link_alive`` is
+high and its own side is open (``core_open``, set once its crossing pointers
+are out of reset).
 
 A link reset alone flushes no data. Whole headers and granules stay in their
 crossings in both directions, and the core takes no header from an inbound
