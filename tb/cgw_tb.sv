@@ -744,6 +744,16 @@ module cgw_tb;
   int        turn_responses;
   int        turn_total;
 
+  // beat sampled half a cycle before the edge that may take it
+  bit        tx_sample_sop;
+  bit        tx_sample_eop;
+  bit [63:0] tx_sample_header;
+  bit [63:0] tx_sample_data;
+  realtime   tx_sample_time;
+
+  // packets that a link reset cut on srio_tx, discarded by the endpoint
+  bit [63:0] tx_cut_headers[$];
+
   initial begin : srio_tx_monitor
     bit       response_class;
     bit       ready;
@@ -756,14 +766,28 @@ module cgw_tb;
       response_class = tx_in_packet ? tx_class_response : srio_tx_header[63:60] == 4'd13;
       ready = response_class ? srio_tx_rsp_ready : srio_tx_ready;
       fire  = srio_tx_valid === 1'b1 && ready;
-      if (power_up_done && rst_link_n) begin
-        if (tx_in_packet && srio_tx_valid !== 1'b1) begin
-          fail("srio_tx_valid fell before the last beat of a packet");
-          tx_in_packet = 0;
-        end
-        if (fire) tx_accept_beat();
-      end else if (!rst_link_n) begin
+      tx_sample_sop    = srio_tx_sop === 1'b1;
+      tx_sample_eop    = srio_tx_eop === 1'b1;
+      tx_sample_header = srio_tx_header;
+      tx_sample_data   = srio_tx_data;
+      tx_sample_time   = $realtime;
+      if (power_up_done && rst_link_n && tx_in_packet && srio_tx_valid !== 1'b1) begin
+        fail("srio_tx_valid fell before the last beat of a packet");
         tx_in_packet = 0;
+      end
+
+      // A link reset that falls before the edge takes no beat and cuts the
+      // packet. The beat is judged 5 ps before the edge, so that processes
+      // that wake on the edge still see a packet that it ends.
+      #(link_period_ns / 2.0 - 0.005);
+      if (!rst_link_n) begin
+        if (tx_in_packet) begin
+          tx_cut_headers.push_back(tx_header);
+          if (trace) $display("trace %0.1f tx cut %s after %0d beats", $realtime, header_text(tx_header), tx_beat);
+        end
+        tx_in_packet = 0;
+      end else if (power_up_done && fire) begin
+        tx_accept_beat();
       end
       @(posedge clk_link);
       #0.5;
@@ -774,25 +798,25 @@ module cgw_tb;
 
   task automatic tx_accept_beat();
     if (!tx_in_packet) begin
-      if (srio_tx_sop !== 1'b1) fail("srio_tx first beat without srio_tx_sop");
-      tx_header         = srio_tx_header;
-      tx_class_response = srio_tx_header[63:60] == 4'd13;
-      tx_beats          = kind_has_data(header_kind(srio_tx_header)) ? 4 : 1;
+      if (!tx_sample_sop) fail("srio_tx first beat without srio_tx_sop");
+      tx_header         = tx_sample_header;
+      tx_class_response = tx_sample_header[63:60] == 4'd13;
+      tx_beats          = kind_has_data(header_kind(tx_sample_header)) ? 4 : 1;
       tx_beat           = 0;
-      tx_start_time     = $realtime;
-      if (turn_watch && kind_is_response(header_kind(srio_tx_header))) begin
+      tx_start_time     = tx_sample_time;
+      if (turn_watch && kind_is_response(header_kind(tx_sample_header))) begin
         turn_total++;
         if (!turn_intervention) turn_responses++;
       end
-      if (turn_watch && kind_is_intervention(header_kind(srio_tx_header))) turn_intervention = 1;
-      if (header_kind(srio_tx_header) == K_UNKNOWN)
-        fail($sformatf("block sent an undefined packet type %02h", srio_tx_header[63:56]));
-    end else if (srio_tx_sop !== 1'b0) begin
+      if (turn_watch && kind_is_intervention(header_kind(tx_sample_header))) turn_intervention = 1;
+      if (header_kind(tx_sample_header) == K_UNKNOWN)
+        fail($sformatf("block sent an undefined packet type %02h", tx_sample_header[63:56]));
+    end else if (tx_sample_sop) begin
       fail("srio_tx_sop high inside a packet");
     end
-    tx_data[tx_beat*64 +: 64] = srio_tx_data;
+    tx_data[tx_beat*64 +: 64] = tx_sample_data;
     tx_beat++;
-    if (srio_tx_eop !== (tx_beat == tx_beats)) fail($sformatf("srio_tx_eop wrong on beat %0d of %s", tx_beat - 1, header_text(tx_header)));
+    if (tx_sample_eop != (tx_beat == tx_beats)) fail($sformatf("srio_tx_eop wrong on beat %0d of %s", tx_beat - 1, header_text(tx_header)));
     if (tx_beat == tx_beats) begin
       if (trace) $display("trace %0.1f tx %s", $realtime, header_text(tx_header));
       tx_in_packet = 0;
