@@ -894,6 +894,8 @@ module cgw_tb;
     data   = cache_data(pe, line);
     record = line_record(line);
 
+    if (intervention_deferred(pe, header)) return 0;
+
     if (chance(pe_retry_percent)) begin
       expected_resends.push_back(header);
       schedule_answer(pe, K_RETRY, header, 0);
@@ -3329,6 +3331,7 @@ module cgw_tb;
   function automatic bit lost_allowed(Txn txn);
     realtime window;
     window = 4.0 * link_period_ns + 1.0;
+    if (whole_packets_kept()) return lost_in_link_reset(txn, window);
     if (!txn.packet.sent) return latest_reset_fall() > txn.send_time;
     return latest_reset_fall() + window > txn.packet.first_beat_time || link_reset_fall_time > txn.send_time;
   endfunction
@@ -3358,7 +3361,7 @@ module cgw_tb;
           txn.abandoned = 1;
           continue;
         end
-        fail($sformatf("no response to %s tid %02h for %07h, no reset since it was sent", kind_name(kind), txn.tid, line));
+        fail($sformatf("no response to %s tid %02h for %07h, which no reset may drop", kind_name(kind), txn.tid, line));
         break;
       end
       if (txn.response_kind == K_RETRY) begin
@@ -3605,6 +3608,401 @@ module cgw_tb;
     apb_write(REG_IRQ_ENABLE, 32'h0);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Packets owed or taken across a link reset
+  // ---------------------------------------------------------------------------
+
+  localparam realtime LINK_RESET_NS = 330.0;
+  localparam realtime PE_TIMEOUT_NS = 12000.0;
+
+  // A PE holds back an intervention for a line while its own request for that
+  // line is open, and answers it from its copy once the response has arrived.
+  bit        defer_pe[16];
+  bit [63:0] deferred_interventions[$];
+
+  function automatic bit intervention_deferred(int pe, bit [63:0] header);
+    if (!defer_pe[pe]) return 0;
+    deferred_interventions.push_back(header);
+    if (trace) $display("trace %0.1f PE %0d holds back %s", $realtime, pe, header_text(header));
+    return 1;
+  endfunction
+
+  function automatic void answer_deferred(int pe);
+    bit [63:0] held[$];
+    bit [63:0] others[$];
+    defer_pe[pe] = 0;
+    foreach (deferred_interventions[i]) begin
+      if (header_destination(deferred_interventions[i]) == pe) held.push_back(deferred_interventions[i]);
+      else others.push_back(deferred_interventions[i]);
+    end
+    deferred_interventions = others;
+    foreach (held[i]) void'(pe_answer(pe, held[i]));
+  endfunction
+
+  // In this run a packet whose last beat was taken before rst_link_n fell
+  // must be served. Only a packet that the reset cut, or one taken in the
+  // four link cycles after the fall, may be lost and sent again.
+  bit      keep_whole_packets;
+  realtime link_reset_falls[$];
+
+  always @(negedge rst_link_n) link_reset_falls.push_back($realtime);
+
+  function automatic bit whole_packets_kept();
+    return keep_whole_packets;
+  endfunction
+
+  // The driver stamps a beat 0.5 ns after the edge that takes it
+  function automatic bit lost_in_link_reset(Txn txn, realtime window);
+    realtime first_edge;
+    realtime last_edge;
+    if (!txn.packet.sent) return link_reset_fall_time > txn.send_time;
+    first_edge = txn.packet.first_beat_time - 0.5;
+    last_edge  = txn.packet.last_beat_time - 0.5;
+    foreach (link_reset_falls[i]) begin
+      if (link_reset_falls[i] > txn.send_time && link_reset_falls[i] <= last_edge &&
+          first_edge <= link_reset_falls[i] + window)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // Sends a home request again after each RETRY; answered stays 0 when no
+  // other answer came before the deadline
+  task automatic request_by(Txn txn, realtime deadline, output bit answered);
+    bit arrived;
+    answered = 0;
+    while ($realtime < deadline) begin
+      line_table[txn.line].active = txn;
+      issue(txn);
+      wait_response(txn, deadline - $realtime, arrived);
+      if (!arrived) begin
+        txn.abandoned = 1;
+        return;
+      end
+      if (txn.response_kind != K_RETRY) begin
+        answered = 1;
+        return;
+      end
+      link_cycles(random_range(2, 40));
+    end
+  endtask
+
+  task automatic use_configuration(int home, bit [6:0] window);
+    home_pe = home;
+    window_base = window;
+    apb_write(REG_CTRL, home_pe);
+    apb_write(REG_WINDOW, window_base);
+  endtask
+
+  // The requester of a READ_TO_OWN_HOME must receive its DATA_ONLY whole, once,
+  // although the response was still queued behind a low srio_tx_rsp_ready at
+  // the link reset, or was cut by it on srio_tx. The directory already names
+  // the requester as owner, so the reader's READ_HOME that follows recalls the
+  // line from it. A lost DATA_ONLY leaves the owner answering DONE and the
+  // reader waiting for a castout that never comes.
+  task automatic owed_response_across_link_reset(bit cut);
+    int        saved_home;
+    bit [6:0]  saved_window;
+    bit [28:0] line;
+    int        requester;
+    int        reader;
+    int        cut_after;
+    int        cuts_before;
+    Txn        request;
+    Txn        resend;
+    Txn        read;
+    LineRecord record;
+    realtime   deadline;
+    bit        arrived;
+    bit        read_answered;
+    bit        read_done;
+    bit        under_way;
+    string     what;
+
+    saved_home   = home_pe;
+    saved_window = window_base;
+    if (cut) begin
+      line      = 29'h17e92333;
+      requester = 8;
+      reader    = 3;
+      use_configuration(7, line[28:22]);
+      what = "DATA_ONLY cut on srio_tx by a link reset";
+    end else begin
+      line      = 29'h2dabcbf;
+      requester = 12;
+      reader    = 14;
+      use_configuration(3, line[28:22]);
+      what = "DATA_ONLY queued at a link reset";
+    end
+    record = line_record(line);
+    tx_rsp_ready_percent = cut ? 20 : 0;
+
+    request = new_home(requester, K_READ_TO_OWN_HOME, line, 0);
+    request.expected       = home_expectation(requester, K_READ_TO_OWN_HOME, line);
+    request.expected_valid = 1;
+    record.active = request;
+    defer_pe[requester] = 1;
+    open_requests++;
+    issue(request);
+
+    // reset 2 ns after the edge that takes beat cut_after of the DATA_ONLY,
+    // or 4 us after the request while the DATA_ONLY waits
+    if (cut) begin
+      cut_after   = random_range(1, 3);
+      cuts_before = tx_cut_headers.size();
+      deadline    = $realtime + 20000.0;
+      under_way   = 0;
+      while (!under_way && $realtime < deadline) begin
+        @(posedge clk_link);
+        #0.1;
+        under_way = tx_in_packet && tx_beat == cut_after && header_kind(tx_header) == K_DATA_ONLY &&
+                    header_destination(tx_header) == requester;
+      end
+      if (!under_way) fail($sformatf("%s: no DATA_ONLY to PE %0d under way", what, requester));
+      #1.9;
+    end else begin
+      bit read_seen;
+      #4000.0;
+      read_seen = 0;
+      foreach (record.ops[i]) if (record.ops[i].kind == OP_READ_ONCE && record.ops[i].done) read_seen = 1;
+      if (!read_seen) fail($sformatf("%s: no ReadOnce of %07h before the reset, so no response was owed", what, line));
+      #(real'($urandom % 1600) / 100.0);
+    end
+    assert_resets(0, 1, 0, LINK_RESET_NS);
+    wait_link_ready(what);
+    tx_rsp_ready_percent = cut ? 20 : 100;
+    if (cut && (tx_cut_headers.size() == cuts_before || header_kind(tx_cut_headers[$]) != K_DATA_ONLY ||
+                header_destination(tx_cut_headers[$]) != requester))
+      fail($sformatf("%s: the reset did not cut the DATA_ONLY to PE %0d", what, requester));
+
+    // the reader's READ_HOME follows soon after the link is up
+    read = new_home(reader, K_READ_HOME, line, 0);
+    read_done = 0;
+    fork
+      begin
+        link_cycles(random_range(0, 100));
+        open_requests++;
+        request_by(read, $realtime + 3.0 * PE_TIMEOUT_NS, read_answered);
+        read_done = 1;
+      end
+    join_none
+
+    // the requester sends its request again after its own timeout
+    wait_response(request, request.send_time + PE_TIMEOUT_NS - $realtime, arrived);
+    if (arrived) begin
+      // the reader's recall may already be held back by the requester
+      bit [63:0] recalls[$];
+      recalls = record.interventions.find(header) with (header_secondary(header) == reader);
+      record.interventions = record.interventions.find(header) with (header_secondary(header) != reader);
+      complete_home(request);
+      record.interventions = recalls;
+    end else begin
+      fail($sformatf("%s: PE %0d got no DATA_ONLY for %07h within its timeout of %0.1f us", what, requester, line,
+                     PE_TIMEOUT_NS / 1000.0));
+      request.abandoned = 1;
+      resend = new_home(requester, K_READ_TO_OWN_HOME, line, 0);
+      issue(resend);
+      wait_response(resend, 4000.0, arrived);
+      if (arrived) note($sformatf("%s: PE %0d sent its request again and got %s", what, requester, kind_name(resend.response_kind)));
+      else resend.abandoned = 1;
+      record.uncertain = 1;
+    end
+    open_requests--;
+    answer_deferred(requester);
+
+    while (!read_done) @(posedge clk_link);
+    if (!read_answered) begin
+      fail($sformatf("%s: READ_HOME from PE %0d for %07h not answered within %0.1f us", what, reader, line,
+                     3.0 * PE_TIMEOUT_NS / 1000.0));
+      record.uncertain = 1;
+    end else if (!record.uncertain) begin
+      read.expected       = home_expectation(reader, K_READ_HOME, line);
+      read.expected_valid = 1;
+      complete_home(read);
+    end
+    record.active = null;
+    open_requests--;
+
+    // both copies go, and memory keeps the owner's data
+    if (!record.uncertain) begin
+      home_quiet(5, K_FLUSH, line);
+      if (slave_granule(line[26:0]) != expected_granule(line))
+        fail($sformatf("%s: memory of %07h does not hold PE %0d's data", what, line, requester));
+    end
+    tx_rsp_ready_percent = 100;
+    link_cycles(100);
+    check_status(4'b0001, 4'b0001, what);
+    use_configuration(saved_home, saved_window);
+  endtask
+
+  // The owner's DATA_ONLY to a READ_TO_OWN_OWNER is taken whole before the
+  // link reset falls, delay_cycles link cycles after its last beat. The block
+  // must use it. Sent again, the recall would find the owner in I, which then
+  // answers DONE and leaves the entry waiting for a castout.
+  task automatic taken_answer_across_link_reset(bit [28:0] line, int delay_cycles);
+    int        owner;
+    int        requester;
+    Txn        request;
+    Answer     answer;
+    LineRecord record;
+    realtime   deadline;
+    realtime   fall;
+    bit        answered;
+    bit        done;
+    string     what;
+
+    owner     = 13;
+    requester = 9;
+    what   = $sformatf("owner's DATA_ONLY taken %0d link cycles before a link reset", delay_cycles);
+    record = line_record(line);
+    home_quiet(owner, K_READ_TO_OWN_HOME, line);
+
+    hold_pe[owner] = 1;
+    request = new_home(requester, K_READ_TO_OWN_HOME, line, 0);
+    request.expected       = home_expectation(requester, K_READ_TO_OWN_HOME, line);
+    request.expected_valid = 1;
+    done = 0;
+    open_requests++;
+    fork
+      begin
+        request_by(request, $realtime + 3.0 * PE_TIMEOUT_NS, answered);
+        done = 1;
+      end
+    join_none
+
+    // the owner's answer is held until the testbench has its packet
+    answer   = null;
+    deadline = $realtime + 20000.0;
+    while (answer == null && $realtime < deadline) begin
+      @(posedge clk_link);
+      foreach (held_answers[i]) if (held_answers[i].pe == owner) answer = held_answers[i];
+    end
+    release_pe(owner);
+    if (answer == null) begin
+      fail($sformatf("%s: no READ_TO_OWN_OWNER to PE %0d", what, owner));
+    end else begin
+      while (!answer.packet.sent && $realtime < deadline) #1;
+      if (!answer.packet.sent) fail($sformatf("%s: the answer was not taken", what));
+      fall = answer.packet.last_beat_time - 0.5 + real'(delay_cycles) * link_period_ns + real'(random_range(200, 1400)) / 100.0;
+      if (fall > $realtime) #(fall - $realtime);
+      assert_resets(0, 1, 0, LINK_RESET_NS);
+      wait_link_ready(what);
+    end
+
+    while (!done) @(posedge clk_link);
+    if (record.interventions.size() > 1)
+      fail($sformatf("%s: %s sent again after its answer was taken", what, header_text(record.interventions[1])));
+    if (!answered) begin
+      fail($sformatf("%s: READ_TO_OWN_HOME from PE %0d for %07h not answered within %0.1f us", what, requester, line,
+                     3.0 * PE_TIMEOUT_NS / 1000.0));
+      record.uncertain = 1;
+      record.interventions.delete();
+    end else begin
+      complete_home(request);
+      if (slave_granule(line[26:0]) != expected_granule(line))
+        fail($sformatf("%s: memory of %07h does not hold PE %0d's data", what, line, owner));
+    end
+    record.active = null;
+    open_requests--;
+    if (!record.uncertain) home_quiet(5, K_FLUSH, line);
+    check_status(4'b0001, 4'b0001, what);
+  endtask
+
+  task automatic taken_answers_across_link_reset();
+    bit [6:0]  saved_window;
+    bit [28:0] line;
+    int        delays[3] = '{0, 3, 6};
+    saved_window = window_base;
+    line = 29'h14f30eb3;
+    use_configuration(home_pe, line[28:22]);
+    foreach (delays[i]) begin
+      taken_answer_across_link_reset(line, delays[i]);
+      line = window_line(random_free_set());
+    end
+    use_configuration(home_pe, saved_window);
+  endtask
+
+  // A request whose only beat was taken just before rst_link_n fell is served
+  // without being sent again. A CASTOUT cut after two beats is dropped,
+  // although the endpoint finishes it after the reset, and is served only
+  // when its owner sends it again.
+  task automatic requests_across_link_reset();
+    int         delays[2] = '{0, 3};
+    int         owner;
+    bit [28:0]  line;
+    bit [255:0] data;
+    Txn         txn;
+    Txn         cut;
+    realtime    deadline;
+    realtime    fall;
+    bit         answered;
+    bit         under_way;
+    string      what;
+
+    foreach (delays[i]) begin
+      what = $sformatf("IO_READ_HOME taken %0d link cycles before a link reset", delays[i]);
+      line = window_line(random_free_set());
+      txn = new_home(random_remote_pe(), K_IO_READ_HOME, line, 0);
+      txn.expected       = home_expectation(txn.requester, K_IO_READ_HOME, line);
+      txn.expected_valid = 1;
+      line_table[line].active = txn;
+      issue(txn);
+      deadline = $realtime + 20000.0;
+      while (!txn.packet.sent && $realtime < deadline) #1;
+      fall = txn.packet.last_beat_time - 0.5 + real'(delays[i]) * link_period_ns + real'(random_range(200, 1400)) / 100.0;
+      if (fall > $realtime) #(fall - $realtime);
+      assert_resets(0, 1, 0, LINK_RESET_NS);
+      wait_link_ready(what);
+      wait_response(txn, PE_TIMEOUT_NS, answered);
+      if (!answered) begin
+        fail($sformatf("%s: not answered within %0.1f us", what, PE_TIMEOUT_NS / 1000.0));
+        txn.abandoned = 1;
+      end else begin
+        complete_home(txn);
+      end
+      line_table[line].active = null;
+      check_status(4'b0001, 4'b0001, what);
+    end
+
+    what  = "CASTOUT cut by a link reset";
+    owner = random_remote_pe();
+    line  = window_line(random_free_set());
+    home_quiet(owner, K_READ_TO_OWN_HOME, line);
+    data = cache_data(owner, line);
+    cache_set(owner, line, ST_I, 0);
+    cut = new_home(owner, K_CASTOUT, line, data);
+    cut.expected       = home_expectation(owner, K_CASTOUT, line);
+    cut.expected_valid = 1;
+    line_table[line].active = cut;
+    issue(cut);
+    deadline  = $realtime + 20000.0;
+    under_way = 0;
+    while (!under_way && $realtime < deadline) begin
+      @(posedge clk_link);
+      #1.0;
+      under_way = rx_current == cut.packet && rx_beat == 2;
+    end
+    if (!under_way) fail({what, ": the CASTOUT was not under way"});
+    #1.0;
+    assert_resets(0, 1, 0, LINK_RESET_NS);
+    wait_link_ready(what);
+    wait_response(cut, PE_TIMEOUT_NS, answered);
+    if (answered) fail($sformatf("%s: the cut packet was answered %s", what, kind_name(cut.response_kind)));
+    cut.abandoned = 1;
+    txn = new_home(owner, K_CASTOUT, line, data);
+    txn.expected       = cut.expected;
+    txn.expected_valid = 1;
+    request_by(txn, $realtime + PE_TIMEOUT_NS, answered);
+    if (!answered) begin
+      fail({what, ": the CASTOUT sent again was not answered"});
+      line_table[line].uncertain = 1;
+    end else begin
+      complete_home(txn);
+    end
+    line_table[line].active = null;
+    check_status(4'b0001, 4'b0001, what);
+  endtask
+
   task automatic test_link_reset();
     bit [28:0] line;
     bit [28:0] second_line;
@@ -3622,6 +4020,14 @@ module cgw_tb;
 
     ace_delay_max = 4;
     pe_delay_max  = 6;
+    keep_whole_packets = 1;
+
+    // responses owed and answers taken when the link reset falls
+    owed_response_across_link_reset(0);
+    owed_response_across_link_reset(1);
+    taken_answers_across_link_reset();
+    requests_across_link_reset();
+
     apb_read(REG_COUNT_STALE, stale_base);
     stale_sent = 0;
 
