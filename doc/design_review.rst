@@ -16,7 +16,8 @@ come from the first review and R2-1 to R2-6 from a second review of the
 crossing, reset and flow-control rules. M-1 to M-3 were found by the protocol
 models, DR-12 by the routing runs, DR-13 by working a case that the
 message model is too small to reach, and PF-4 by the first full pass, after
-which the two-home model reproduced it. Model checks run with ``make model``, and runs are those of the
+which the two-home model reproduced it. RV-1 to RV-8 come from the review of
+the link-reset and joined-castout change (section 4). Model checks run with ``make model``, and runs are those of the
 top-level testbench (``tb/plan.rst``). The case files in ``tests/cases`` describe
 each model counterexample as a directed sequence; the testbench does not read
 them, and a run is named only where it drives that case. The faults are listed
@@ -300,3 +301,117 @@ toggle reached it within two (run 10d, record section 9). RTL freeze 3 gates
 the event with ``link_alive`` itself, and the ``link_reset`` run of the bench
 checks the rule after one, two and three errors; it fails on freeze 2 and
 passes on freeze 3 (run 11, record section 6).
+
+4. Review of the link-reset and joined-castout change
+=====================================================
+
+The change that keeps whole packets through a link reset, samples each alive
+flag as data, decides the crossing pointer reset on the core side and lets a
+joined castout answer its recall was reviewed in the same way, from the
+requirements and the documents alone. The faults below were shown by cases
+worked on the documents, not by simulation. Where the RTL already covers a
+case, the evidence named is a directed simulation made during the change,
+which the repository does not keep. The faults are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - rst_core_n falls up to about 68 ns after rst_link_n rises.
+       ``link_alive`` is still low, so the core side resets its crossing
+       pointers, while the link side's own reset has already ended and its
+       pointers are kept. The core-reset flush may copy pointer values that
+       have not yet passed the synchronizers.
+     - high
+     - Open. A directed sweep during the change (one reset released and the
+       other asserted 300 ns before to 80 ns after, both orders, with
+       responses in flight) replayed nothing. Proposed: the link side
+       acknowledges the pointer reset, and the core resets its pointers only
+       on that acknowledgement.
+     - No committed run. The overlap run spaces the resets by 0.1 ns only.
+   * - RV-2
+     - rst_link_n asserts during a core-side flush that waits for
+       ``srio_tx_rsp_ready`` at beat 1 of a DATA_ONLY, after the core has
+       left reset. The flush could be lost and old responses sent.
+     - high
+     - Open. In the RTL the flush state of ``cgw_link_tx`` is reset only by
+       a reset of both domains and clears only when a flush ends, which is
+       meant to carry the flush through the link reset.
+     - No committed run.
+   * - RV-3
+     - A DATA_ONLY answering a recall is cut on ``srio_rx`` by rst_link_n.
+       The entry sends the recall again, the owner (now in I) answers DONE,
+       and the entry waits for a castout that never comes.
+     - high
+     - Open. Proposed: ``cgw_link_rx`` keeps a packet in progress across a
+       link reset alone and completes it from the beats that follow, which
+       the endpoint still owes under the interface specification, section
+       3.3.
+     - No committed run.
+   * - RV-4
+     - A castout joins a recall whose intervention still waits in the
+       outbound intervention lane (``srio_tx_ready`` low). The entry closes,
+       the owner takes the line again in a new entry, and then receives the
+       stale recall and answers it from its new copy. That answer is dropped
+       as stale, the directory records M (P) with no copy at P, and the data
+       is lost. The joined-castout mend of defect 2 opened this case; before
+       it the entry deadlocked instead.
+     - high
+     - Open in RTL freeze 5. Proposed: a joined entry sends its response and
+       the castout's DONE at once but keeps the line busy until the owner
+       answers a recall that was already pushed, and discards that answer's
+       data.
+     - No run of freeze 5.
+   * - RV-5
+     - After a link reset the table sends an unanswered intervention again
+       while the owner's answer is already whole in the inbound response
+       lane or still in the endpoint. The duplicate can reach the owner
+       after it has taken the line again, with the same loss as RV-4.
+     - high
+     - Open. The resend predates the change; the change only keeps more
+       answers in the lane. Proposed: keep the intervention lane through a
+       link reset, commit after ``eop`` and drop the table's resend.
+     - No committed run.
+   * - RV-6
+     - The ``eop`` of a response transfers on the edge just before
+       rst_link_n falls, its commit is lost and the response is sent twice.
+     - medium
+     - Covered by the RTL: the end-of-packet record of ``cgw_link_tx`` and
+       the outbound buffer's release marks are reset only with both domains.
+       A directed sweep of 0.5 to 33 ns after an ``eop`` sent each response
+       once.
+     - No committed run steps the reset after an outbound ``eop``.
+   * - RV-7
+     - The readies and ``srio_tx_valid`` fall asynchronously with
+       rst_link_n, so a beat near the falling edge can be counted as
+       transferred by one side only.
+     - medium
+     - Open. Required of the top: the endpoint's own link logic is reset by
+       the same rst_link_n.
+     - None.
+   * - RV-8
+     - The core-reset flush can copy the inbound pointers between a
+       packet's ``eop`` and its header push, leaving a header without its
+       granule or a packet served that should be discarded.
+     - medium
+     - Open.
+     - No committed run steps rst_core_n around an inbound ``eop``.
+
+The review also listed places where the documents were silent or disagreed.
+The integration notes' reset table, ``link_up``, the outbound class choice
+and the length of the crossing reset decision were corrected with the
+change. Still open are the flush handshake's definition and its behaviour
+under a link reset, the number of link edges from an inbound ``eop`` to its
+header push, the slot order that a restart from the outbound buffer's release
+pointer assumes, the state of an inbound packet cut by a reset (whether its
+remaining beats count as protocol errors), and whether the endpoint may lose
+packets across rst_link_n. The protocol models do not cover the link-reset
+rules.
+
