@@ -201,6 +201,16 @@ class Gateway:
                 entry.castout_due = False
                 self.memory[request.address] = request.data
                 self.counters["requests"] += 1
+
+                # The castout is the owner's answer, so the entry stops waiting for it
+                # and any later answer from the owner is stale. An owner may hold the
+                # recall back until this castout's DONE.
+                entry.waiting.discard(request.src_pe)
+
+                # An IO_READ_HOME recall leaves the owner recorded
+                state, mask = self.state(entry.line)
+                if state == "M" and mask == {request.src_pe}:
+                    self.write_directory(entry.line, "I", set())
                 return self.try_finish(entry)
         return None
 
@@ -389,15 +399,16 @@ def self_test():
     assert out[0].kind == "DATA_ONLY" and out[0].data == (1, 2, 3, 4)
     assert gw.state(line) == ("S", {3, 5})
 
-    # a castout crossing a recall joins it and is answered after the recall
+    # a castout crossing a recall answers it, and the owner's late answer is stale
     gw.receive(Packet("READ_TO_OWN_HOME", 6, home, line + 1))
     out = gw.receive(Packet("READ_TO_OWN_HOME", 7, home, line + 1, tid=9))
     recall = out[0]
     assert (recall.kind, recall.dst_pe) == ("READ_TO_OWN_OWNER", 6)
-    assert gw.receive(Packet("CASTOUT", 6, home, line + 1, tid=4, data=(9, 9, 9, 9))) == []
-    out = gw.receive(Packet("DONE", 6, home, line + 1, tid=recall.tid))
-    assert [(p.kind, p.dst_pe) for p in out] == [("DATA_ONLY", 7), ("DONE", 6)]
-    assert out[0].data == (9, 9, 9, 9)
+    out = gw.receive(Packet("CASTOUT", 6, home, line + 1, tid=4, data=(9, 9, 9, 9)))
+    assert [(p.kind, p.dst_pe, p.tid) for p in out] == [("DATA_ONLY", 7, 9), ("DONE", 6, 4)]
+    assert out[0].data == (9, 9, 9, 9) and gw.state(line + 1) == ("M", {7})
+    assert gw.receive(Packet("DONE", 6, home, line + 1, tid=recall.tid)) == []
+    assert gw.counters["stale"] == 1
 
     # a recall answered DONE waits for the owner's castout
     out = gw.receive(Packet("READ_HOME", 8, home, line + 1, tid=5))
@@ -408,7 +419,42 @@ def self_test():
 
     # a stale answer is dropped and counted
     assert gw.receive(Packet("DONE", 7, home, line + 1, tid=recall.tid)) == []
-    assert gw.counters["stale"] == 1
+    assert gw.counters["stale"] == 2
+
+    # final state after a joined castout, for each recall row
+    rows = [("READ_HOME", "READ_OWNER", ("S", {1, 2})),
+            ("READ_TO_OWN_HOME", "READ_TO_OWN_OWNER", ("M", {2})),
+            ("DKILL_HOME", "READ_TO_OWN_OWNER", ("M", {2})),
+            ("FLUSH", "READ_TO_OWN_OWNER", ("I", set())),
+            ("IO_READ_HOME", "IO_READ_OWNER", ("I", set()))]
+    for k, (kind, recall_kind, final) in enumerate(rows):
+        row_line = 0x300 + k
+        gw.receive(Packet("READ_TO_OWN_HOME", 1, home, row_line))
+        out = gw.receive(Packet(kind, 2, home, row_line, tid=k))
+        assert [(p.kind, p.dst_pe) for p in out] == [(recall_kind, 1)]
+        out = gw.receive(Packet("FLUSH_DATA", 1, home, row_line, tid=8, data=(k, 0, 0, 0)))
+        assert [p.dst_pe for p in out] == [2, 1] and out[1].kind == "DONE"
+        assert gw.state(row_line) == final and not gw.busy(row_line)
+
+    # the next recall after a joined IO_READ_HOME is served from memory
+    out = gw.receive(Packet("READ_HOME", 4, home, 0x304, tid=3))
+    assert [p.kind for p in out] == ["DATA_ONLY"] and out[0].data == (4, 0, 0, 0)
+
+    # the owner's recall data taken before its castout is the older granule
+    gw.receive(Packet("READ_TO_OWN_HOME", 14, home, 0x400))
+    recall = gw.receive(Packet("IO_READ_HOME", 4, home, 0x400))[0]
+    out = gw.receive(Packet("DATA_ONLY", 14, home, 0x400, tid=recall.tid, data=(1, 1, 1, 1)))
+    assert out[0].data == (1, 1, 1, 1) and gw.state(0x400) == ("M", {14})
+    gw.receive(Packet("CASTOUT", 14, home, 0x400, data=(2, 2, 2, 2)))
+    assert gw.memory[0x400] == (2, 2, 2, 2) and gw.state(0x400) == ("I", set())
+
+    # ... and when the castout arrives first, that data is stale and never written
+    gw.receive(Packet("READ_TO_OWN_HOME", 10, home, 0x401))
+    recall = gw.receive(Packet("IO_READ_HOME", 4, home, 0x401))[0]
+    out = gw.receive(Packet("CASTOUT", 10, home, 0x401, data=(2, 2, 2, 2)))
+    assert [p.kind for p in out] == ["DATA_ONLY", "DONE"] and out[0].data == (2, 2, 2, 2)
+    assert gw.receive(Packet("DATA_ONLY", 10, home, 0x401, tid=recall.tid, data=(1, 1, 1, 1))) == []
+    assert gw.memory[0x401] == (2, 2, 2, 2) and gw.counters["stale"] == 3
 
     # a fifth line in a full set evicts a way with no open transaction
     for k in range(4):
@@ -417,6 +463,13 @@ def self_test():
     assert [(p.kind, p.dst_pe) for p in out] == [("READ_TO_OWN_OWNER", 10), ("DATA_ONLY", 11)]
     assert gw.busy(0x1000)
     assert gw.receive(Packet("READ_HOME", 12, home, 0x1000))[0].kind == "RETRY"
+
+    # the victim's castout closes its eviction, and the victim ends in I
+    eviction = out[0]
+    out = gw.receive(Packet("CASTOUT", 10, home, 0x1000, tid=2, data=(3, 3, 3, 3)))
+    assert [(p.kind, p.dst_pe) for p in out] == [("DONE", 10)]
+    assert not gw.busy(0x1000) and gw.state(0x1000) == ("I", set())
+    assert gw.receive(Packet("DONE", 10, home, 0x1000, tid=eviction.tid)) == []
 
     # an intervention to the local caches
     gw.local_caches[0x2000] = (7, 7, 7, 7)
