@@ -15,20 +15,28 @@ CFLAGS      = -O2 -mcx16
 # Fault variants: switch=value, the model file, and the text the error must show
 # ----------------------------------------------------------------------------
 
-# Without the stall, several threads can reach the broken single-writer
-# invariant before the recall one, so either text (split by /) counts for
-# that variant.
+# Several threads can reach a later symptom of a fault first, so any text
+# split by / counts: the broken single-writer invariant without the stall,
+# and a requester that gets stale data when a recall answered DONE does not
+# wait for its castout.
+#
+# An owner left recorded by a joined IO_READ_HOME shows only at the next
+# recall of the line, so that variant lets PE 2 send a second request to
+# each home.
 FAULTS = \
   pipeline:VICTIM_EXIT=false:missing.from.the.directory \
   pipeline:BYPASS=false:missing.from.the.directory \
   pipeline:SPARE_AT_M=false:no.table.entry.for.the.eviction \
   pipeline:FULL_EXIT=false:stage.C.has.no.way.to.replace \
   pipeline:WRITE_EDGE=5:read.and.write.in.one.edge \
-  messages:WAIT_CASTOUT=false:memory.is.current \
+  messages:WAIT_CASTOUT=false:memory.is.current/did.not.get.the.last.written.value \
   messages:STALL_PENDING=false:recall.reached.a.sharer/single.writer \
   messages:RESERVED=0,ENTRIES=1:can.always.return.to.idle \
   messages:JOIN_CASTOUT=false:can.always.return.to.idle \
-  homes:RETRY_FREES_GRANULE=false:deadlock
+  messages:JOIN_ANSWERS=false:deadlock \
+  homes:RETRY_FREES_GRANULE=false:deadlock \
+  homes:JOIN_ANSWERS=false:deadlock \
+  homes:JOIN_CLEARS_OWNER=false,REMOTE_BUDGET=2:deadlock
 
 .PHONY: all models faults clean
 

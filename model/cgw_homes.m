@@ -19,6 +19,10 @@ const
   -- On in the design; off is the earlier rule, in which the granule waits with its header
   RETRY_FREES_GRANULE : true;
 
+  -- On in the design; off is the rule of RTL freeze 4
+  JOIN_ANSWERS        : true;   -- the joined castout is the owner's answer to its recall
+  JOIN_CLEARS_OWNER   : true;   -- the joined castout clears the owner that IO_READ_HOME left
+
 type
   Pe      : 0..GATEWAYS;       -- PE 2 is a remote node without a gateway
   Gateway : 0..GATEWAYS-1;
@@ -37,6 +41,7 @@ type
     line   : Line;
     entry  : EntryId;
     slot   : Slot;       -- inbound buffer slot of its granule
+    late   : boolean;    -- intervention or answer that a joined castout has made stale
   end;
 
   LaneQueue : record
@@ -52,6 +57,7 @@ type
     state   : State;
     pending : Pending;
     sent    : boolean;
+    holding : boolean;   -- interventions held back until the castout's DONE
   end;
 
   -- one outstanding request of PE 2 to one home
@@ -82,6 +88,7 @@ type
     castwait     : boolean;    -- owner answered DONE, castout due
     entry        : EntryId;    -- served intervention: the home's entry
     snooped      : boolean;    -- served intervention: answer known
+    late         : boolean;    -- served intervention made stale by a join
     answer       : Kind;
     answered     : boolean;    -- main answer queued, castout DONE due
   end;
@@ -263,13 +270,53 @@ begin
   end;
 end;
 
--- A cache with a read in flight defers interventions until its answer arrives
+-- A cache with a read in flight defers interventions until its answer arrives,
+-- and one with a castout in flight may
 function snoopBlocked(c : Gateway) : boolean;
 begin
-  return cache[c].sent & (cache[c].pending = READ | cache[c].pending = OWN);
+  return cache[c].sent
+         & (cache[c].pending = READ | cache[c].pending = OWN
+            | cache[c].pending = CAST & cache[c].holding);
 end;
 
-procedure snoop(c : Gateway; k : Kind; var answer : Kind);
+function interventionWaiting(c : Gateway) : boolean;
+begin
+  return exists e : EntryId do
+           table[c][e].valid & table[c][e].role = SERVE & !table[c][e].snooped
+         endexists;
+end;
+
+-- Mark every copy of entry x's intervention to the peer, and of its answer, as stale
+procedure markLate(g : Gateway; x : EntryId);
+var p : Gateway;
+begin
+  p := peer(g);
+  for i : 0..LANE-1 do
+    if i < outInterv[g].count & outInterv[g].items[i].entry = x then
+      outInterv[g].items[i].late := true;
+    end;
+    if i < inResponse[g].count & inResponse[g].items[i].entry = x then
+      inResponse[g].items[i].late := true;
+    end;
+    if i < inRequest[p].count & inRequest[p].items[i].line = g
+       & inRequest[p].items[i].entry = x then
+      inRequest[p].items[i].late := true;
+    end;
+    if i < outResponse[p].count & responseToGateway(outResponse[p].items[i])
+       & outResponse[p].items[i].entry = x then
+      outResponse[p].items[i].late := true;
+    end;
+  end;
+  for y : EntryId do
+    if table[p][y].valid & table[p][y].role = SERVE & table[p][y].entry = x then
+      table[p][y].late := true;
+    end;
+  end;
+end;
+
+-- A stale recall looks like any other to the cache. Only READ_TO_OWN_OWNER at an
+-- owner does harm, since the owner would give up a line that the home has granted it since.
+procedure snoop(c : Gateway; k : Kind; late : boolean; var answer : Kind);
 begin
   switch k
   case DKILL_SHARER:
@@ -279,8 +326,15 @@ begin
     cache[c].state := I;
     answer := DONE;
   case READ_TO_OWN_OWNER, IO_READ_OWNER:
-    if cache[c].state = S then
+    if cache[c].state = M & late & k = READ_TO_OWN_OWNER then
+      error "stale recall reached a new owner";
+    elsif cache[c].state = S & !late then
       error "recall reached a sharer";
+    elsif cache[c].state = S then
+      if k = READ_TO_OWN_OWNER then
+        cache[c].state := I;
+      end;
+      answer := DONE;
     elsif cache[c].state = M then
       answer := DATA_ONLY;
       if k = READ_TO_OWN_OWNER then
@@ -306,6 +360,7 @@ begin
   switch m.kind
   case RETRY:
     cache[c].sent := false;
+    cache[c].holding := false;
   case DATA_ONLY:
     if cache[c].pending = READ then
       cache[c].state := S;
@@ -322,6 +377,7 @@ begin
     end;
     cache[c].pending := NONE;
     cache[c].sent := false;
+    cache[c].holding := false;
   else
     error "request class message to a cache";
   end;
@@ -412,6 +468,7 @@ startstate "idle"
     cache[g].state := I;
     cache[g].pending := NONE;
     cache[g].sent := false;
+    cache[g].holding := false;
     budget[g] := BUDGET;
     remote[g].busy := false;
     castout[g].busy := false;
@@ -470,6 +527,12 @@ ruleset c : Gateway do
       receive(inRequest[peer(c)], peer(c), makeMessage(k, c, peer(c), peer(c)));
       cache[c].sent := true;
     end;
+
+  rule "cache holds interventions back behind its castout"
+    cache[c].pending = CAST & cache[c].sent & !cache[c].holding & interventionWaiting(c)
+  ==>
+    cache[c].holding := true;
+  end;
 
 end;
 
@@ -576,16 +639,25 @@ ruleset g : Gateway do
     begin
       m := inRequest[g].items[0];
 
-      -- join an open recall of the peer's caches
+      -- join an open recall of the peer's caches, as its answer
       if joinable(g, m) then
         for x : EntryId do
           if table[g][x].valid & table[g][x].line = g & table[g][x].role = HOME
              & table[g][x].recall & !table[g][x].castin then
             table[g][x].castin := true;
             table[g][x].castwait := false;
+            if JOIN_ANSWERS then
+              if table[g][x].waiting & !table[g][x].unsent then
+                markLate(g, x);
+              end;
+              table[g][x].waiting := false;
+              table[g][x].unsent := false;
+            end;
           end;
         end;
-        dirState[g] := I;
+        if JOIN_CLEARS_OWNER & dirState[g] = M then
+          dirState[g] := I;
+        end;
         lanePop(inRequest[g]);
         release(g, m.slot);
 
@@ -674,6 +746,7 @@ ruleset g : Gateway do
           table[g][e].kind := m.kind;
           table[g][e].entry := m.entry;
           table[g][e].snooped := false;
+          table[g][e].late := m.late;
         end;
 
       -- RETRY: the granule is dropped now, and the header waits for response room
@@ -691,6 +764,7 @@ ruleset g : Gateway do
         r := makeMessage(RETRY, g, m.source, m.line);
         if !isundefined(m.entry) then
           r.entry := m.entry;
+          r.late := m.late;
         end;
         respond(g, r);
       end;
@@ -707,6 +781,7 @@ ruleset g : Gateway do
       r := makeMessage(RETRY, g, m.source, m.line);
       if !isundefined(m.entry) then
         r.entry := m.entry;
+        r.late := m.late;
       end;
       respond(g, r);
       retryChosen[g] := false;
@@ -716,8 +791,18 @@ ruleset g : Gateway do
 -- Decoder: responses are always consumed
 -- ============================================================================
 
+  -- The RTL tells a stale answer by the generation in its tid
+  rule "decoder drops a stale response"
+    inResponse[g].count > 0 & inResponse[g].items[0].late
+  ==>
+    if inResponse[g].items[0].kind = DATA_ONLY then
+      release(g, inResponse[g].items[0].slot);
+    end;
+    lanePop(inResponse[g]);
+  end;
+
   rule "decoder consumes a response"
-    inResponse[g].count > 0
+    inResponse[g].count > 0 & !inResponse[g].items[0].late
   ==>
     var m : Message;
     var e : EntryId;
@@ -764,6 +849,7 @@ ruleset g : Gateway; e : EntryId do
     begin
       m := makeMessage(table[g][e].intervention, g, peer(g), g);
       m.entry := e;
+      m.late := false;
       lanePush(outInterv[g], m);
       table[g][e].unsent := false;
     end;
@@ -774,7 +860,7 @@ ruleset g : Gateway; e : EntryId do
   ==>
     var answer : Kind;
     begin
-      snoop(g, table[g][e].kind, answer);
+      snoop(g, table[g][e].kind, table[g][e].late, answer);
       table[g][e].answer := answer;
       table[g][e].snooped := true;
     end;
@@ -792,6 +878,7 @@ ruleset g : Gateway; e : EntryId do
       else
         m := makeMessage(table[g][e].answer, g, peer(g), table[g][e].line);
         m.entry := table[g][e].entry;
+        m.late := table[g][e].late;
       end;
       respond(g, m);
       if table[g][e].role = HOME & table[g][e].castin then
@@ -876,6 +963,16 @@ cover "a castout joins a recall"
     exists e : EntryId do
       table[g][e].valid & table[g][e].role = HOME & table[g][e].castin
     endexists
+  endexists;
+
+cover "an owner holds a recall back behind its castout"
+  exists c : Gateway do
+    cache[c].holding & interventionWaiting(c)
+  endexists;
+
+cover "a stale answer reaches its home"
+  exists g : Gateway do
+    inResponse[g].count > 0 & inResponse[g].items[0].late
   endexists;
 
 -- A retry loop that never ends is caught here, since it is not a stuck state

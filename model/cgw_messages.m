@@ -14,11 +14,13 @@ const
   NETWORK       : 1;     -- depth of every endpoint queue
   SLOTS         : 1;     -- inbound granule slots per gateway
   VALUES        : 3;
-  BUDGET        : 2;     -- home requests that each cache may start
+  BUDGET        : 2;     -- home requests that PE 0 and PE 1 may start
+  REMOTE_BUDGET : 2;     -- home requests that PE 2 may start
   SEQUENCES     : 4;
 
   -- Every switch below is on in the design, and make model checks that turning it off is caught
   JOIN_CASTOUT  : true;  -- a castout from the owner joins an open recall
+  JOIN_ANSWERS  : true;  -- the joined castout is the owner's answer to that recall
   WAIT_CASTOUT  : true;  -- a recall answered DONE by the owner waits for its castout
   STALL_PENDING : true;  -- a PE with a sent request defers interventions for that line
   RESERVED      : 1;     -- entries that only interventions may take
@@ -42,6 +44,7 @@ type
     line       : Line;
     entry      : EntryId;
     data       : Value;
+    late       : boolean;   -- intervention or answer that a joined castout has made stale
   end;
 
   Queue : record
@@ -63,6 +66,7 @@ type
     pending   : Pending;
     sent      : boolean;   -- the pending request is in flight or accepted
     castdata  : Value;
+    holding   : boolean;   -- interventions held back until the castout's DONE
   end;
 
   Role : enum { HOME, SERVE };
@@ -82,6 +86,7 @@ type
     castwait    : boolean;                 -- owner answered DONE, castout due
     castsequence: Sequence;
     entry       : EntryId;                 -- served intervention: the home's entry
+    late        : boolean;                 -- served intervention made stale by a join
     finished    : boolean;
     data        : Value;
     answer      : Kind;
@@ -110,7 +115,7 @@ var
 
   -- caches; cache p holds lines other than its own home line
   cache  : array [Pe] of array [Line] of CacheLine;
-  budget : array [Pe] of 0..BUDGET;
+  budget : array [Pe] of 0..REMOTE_BUDGET;
 
   -- ghost state for the checks
   lastWritten   : array [Line] of Value;
@@ -304,14 +309,81 @@ begin
   end;
 end;
 
--- Outcome of a local snoop on PE p's cache for an intervention
+-- A castout is a home request too, so its PE may hold interventions back until its DONE
 function snoopBlocked(p : Pe; l : Line) : boolean;
 begin
-  return STALL_PENDING & cache[p][l].sent
-         & (cache[p][l].pending = READ | cache[p][l].pending = OWN);
+  return cache[p][l].sent
+         & (STALL_PENDING & (cache[p][l].pending = READ | cache[p][l].pending = OWN)
+            | cache[p][l].pending = CAST & cache[p][l].holding);
 end;
 
-procedure snoop(p : Pe; l : Line; k : Kind; var answer : Kind; var data : Value);
+function interventionWaiting(p : Pe; l : Line) : boolean;
+begin
+  if isGateway(p) then
+    return exists e : EntryId do
+             table[p][e].valid & table[p][e].role = SERVE & !table[p][e].finished
+             & table[p][e].line = l
+           endexists;
+  else
+    return remoteRequestNet.count > 0 & remoteRequestNet.items[0].line = l;
+  end;
+end;
+
+-- Mark every copy of entry x's intervention to p, and of its answer, as stale
+procedure markLate(g : Gateway; x : EntryId; p : Pe);
+begin
+  for i : 0..LANE-1 do
+    if i < outInterv[g].count & outInterv[g].items[i].entry = x
+       & outInterv[g].items[i].target = p then
+      outInterv[g].items[i].late := true;
+    end;
+    if i < inResponse[g].count & inResponse[g].items[i].entry = x
+       & inResponse[g].items[i].source = p then
+      inResponse[g].items[i].late := true;
+    end;
+  end;
+  for i : 0..NETWORK-1 do
+    if i < gatewayResponseNet[g].count & gatewayResponseNet[g].items[i].entry = x
+       & gatewayResponseNet[g].items[i].source = p then
+      gatewayResponseNet[g].items[i].late := true;
+    end;
+  end;
+  if isGateway(p) then
+    for i : 0..NETWORK-1 do
+      if i < gatewayRequestNet[p].count & gatewayRequestNet[p].items[i].line = g
+         & gatewayRequestNet[p].items[i].source = g & gatewayRequestNet[p].items[i].entry = x then
+        gatewayRequestNet[p].items[i].late := true;
+      end;
+    end;
+    for i : 0..LANE-1 do
+      if i < inRequest[p].count & inRequest[p].items[i].line = g
+         & inRequest[p].items[i].source = g & inRequest[p].items[i].entry = x then
+        inRequest[p].items[i].late := true;
+      end;
+      if i < outResponse[p].count & outResponse[p].items[i].line = g
+         & outResponse[p].items[i].target = g & outResponse[p].items[i].entry = x then
+        outResponse[p].items[i].late := true;
+      end;
+    end;
+    for y : EntryId do
+      if table[p][y].valid & table[p][y].role = SERVE & table[p][y].line = g
+         & table[p][y].entry = x then
+        table[p][y].late := true;
+      end;
+    end;
+  else
+    for i : 0..NETWORK-1 do
+      if i < remoteRequestNet.count & remoteRequestNet.items[i].source = g
+         & remoteRequestNet.items[i].entry = x then
+        remoteRequestNet.items[i].late := true;
+      end;
+    end;
+  end;
+end;
+
+-- A stale recall looks like any other to the PE. In I or S it does no harm, but an
+-- owner would give up a line that the home has granted it since.
+procedure snoop(p : Pe; l : Line; k : Kind; late : boolean; var answer : Kind; var data : Value);
 begin
   undefine data;
   switch k
@@ -323,8 +395,16 @@ begin
     undefine cache[p][l].data;
     answer := DONE;
   case READ_OWNER, READ_TO_OWN_OWNER:
-    if cache[p][l].state = S then
+    if cache[p][l].state = M & late then
+      error "stale recall reached a new owner";
+    elsif cache[p][l].state = S & !late then
       error "recall reached a sharer";
+    elsif cache[p][l].state = S then
+      if k = READ_TO_OWN_OWNER then
+        cache[p][l].state := I;
+        undefine cache[p][l].data;
+      end;
+      answer := DONE;
     elsif cache[p][l].state = M then
       answer := DATA_ONLY;
       data := cache[p][l].data;
@@ -371,12 +451,17 @@ startstate "idle"
   remoteRequestNet.count := 0;
   for p : Pe do
     cacheResponseNet[p].count := 0;
-    budget[p] := BUDGET;
+    if isGateway(p) then
+      budget[p] := BUDGET;
+    else
+      budget[p] := REMOTE_BUDGET;
+    end;
     for l : Line do
       if cacheUses(p, l) then
         cache[p][l].state := I;
         cache[p][l].pending := NONE;
         cache[p][l].sent := false;
+        cache[p][l].holding := false;
       end;
     end;
   end;
@@ -444,6 +529,13 @@ ruleset p : Pe; l : Line do
       cache[p][l].sent := true;
     end;
 
+  rule "cache holds interventions back behind its castout"
+    cacheUses(p, l) & cache[p][l].pending = CAST & cache[p][l].sent & !cache[p][l].holding
+    & interventionWaiting(p, l)
+  ==>
+    cache[p][l].holding := true;
+  end;
+
 end;
 
 -- ============================================================================
@@ -467,6 +559,7 @@ ruleset p : Pe do
       switch m.kind
       case RETRY:
         cache[p][l].sent := false;
+        cache[p][l].holding := false;
       case DATA_ONLY:
         if cache[p][l].pending = READ then
           assert m.data = lastWritten[l] "reader did not get the last written value";
@@ -488,6 +581,7 @@ ruleset p : Pe do
         end;
         cache[p][l].pending := NONE;
         cache[p][l].sent := false;
+        cache[p][l].holding := false;
         undefine cache[p][l].castdata;
       else
         error "request class message in a response queue";
@@ -512,9 +606,10 @@ rule "remote PE answers an intervention"
   begin
     m := remoteRequestNet.items[0];
     netPop(remoteRequestNet);
-    snoop(GATEWAYS, m.line, m.kind, answer, data);
+    snoop(GATEWAYS, m.line, m.kind, m.late, answer, data);
     r := makeMessage(answer, GATEWAYS, m.source, m.line);
     r.entry := m.entry;
+    r.late := m.late;
     if answer = DATA_ONLY then
       r.data := data;
     end;
@@ -601,6 +696,16 @@ ruleset g : Gateway do
             nextSequence[m.line] := (nextSequence[m.line] + 1) % SEQUENCES;
             memory[m.line] := m.data;
             joined := true;
+
+            -- The castout answers the recall. An intervention already sent is
+            -- stale, and so is its answer.
+            if JOIN_ANSWERS then
+              if table[g][x].waiting[m.source] & !table[g][x].unsent[m.source] then
+                markLate(g, x, m.source);
+              end;
+              table[g][x].waiting[m.source] := false;
+              table[g][x].unsent[m.source] := false;
+            end;
           end;
         end;
       end;
@@ -705,6 +810,7 @@ ruleset g : Gateway do
           table[g][e].role := SERVE;
           table[g][e].owner := m.source;
           table[g][e].entry := m.entry;
+          table[g][e].late := m.late;
         end;
 
       -- RETRY, which needs a place for its answer
@@ -716,6 +822,7 @@ ruleset g : Gateway do
         r := makeMessage(RETRY, g, m.source, m.line);
         if !isundefined(m.entry) then
           r.entry := m.entry;
+          r.late := m.late;
         end;
         lanePush(outResponse[g], r);
       end;
@@ -745,6 +852,7 @@ ruleset g : Gateway; e : EntryId; p : Pe do
         m := makeMessage(DKILL_SHARER, g, p, g);
       end;
       m.entry := e;
+      m.late := false;
       lanePush(outInterv[g], m);
       table[g][e].unsent[p] := false;
     end;
@@ -753,8 +861,18 @@ end;
 
 ruleset g : Gateway do
 
+  -- The RTL tells a stale answer by the generation in its tid
+  rule "decoder drops a stale response"
+    inResponse[g].count > 0 & inResponse[g].items[0].late
+  ==>
+    if inResponse[g].items[0].kind = DATA_ONLY then
+      release(g);
+    end;
+    lanePop(inResponse[g]);
+  end;
+
   rule "decoder consumes a response"
-    inResponse[g].count > 0
+    inResponse[g].count > 0 & !inResponse[g].items[0].late
   ==>
     var m : Message;
     var e : EntryId;
@@ -798,7 +916,7 @@ ruleset g : Gateway; e : EntryId do
     var answer : Kind;
     var data : Value;
     begin
-      snoop(g, table[g][e].line, table[g][e].kind, answer, data);
+      snoop(g, table[g][e].line, table[g][e].kind, table[g][e].late, answer, data);
       table[g][e].answer := answer;
       if answer = DATA_ONLY then
         table[g][e].data := data;
@@ -831,6 +949,7 @@ ruleset g : Gateway; e : EntryId do
       else
         m := makeMessage(table[g][e].answer, g, table[g][e].owner, table[g][e].line);
         m.entry := table[g][e].entry;
+        m.late := table[g][e].late;
       end;
       if table[g][e].answer = DATA_ONLY then
         m.data := table[g][e].data;
@@ -905,6 +1024,21 @@ invariant "memory is current when no PE owns the line"
   forall l : Line do
     (dirState[l] != M & busyEntryCount(l, l) = 0) -> memory[l] = lastWritten[l]
   endforall;
+
+-- Cases the check must reach, so that a pass is not vacuous
+cover "an owner holds a recall back behind its castout"
+  exists p : Pe do
+    exists l : Line do
+      cacheUses(p, l) & cache[p][l].holding & interventionWaiting(p, l)
+    endexists
+  endexists;
+
+-- Only a join makes an answer stale
+cover "a stale answer reaches its home"
+  !JOIN_CASTOUT
+  | exists g : Gateway do
+      inResponse[g].count > 0 & inResponse[g].items[0].late
+    endexists;
 
 -- A retry loop that never ends is caught here, since it is not a stuck state
 liveness "the gateways can always return to idle"
