@@ -38,11 +38,33 @@ FAULTS = \
   homes:JOIN_ANSWERS=false:deadlock \
   homes:JOIN_CLEARS_OWNER=false,REMOTE_BUDGET=2:deadlock
 
-.PHONY: all models faults clean
+# ----------------------------------------------------------------------------
+# Larger sizes: model:switch=value, which must find nothing as well
+# ----------------------------------------------------------------------------
 
-all: models faults
+# With a third request PE 2 can cast a line out and take it back while a
+# recall made stale by its castout is still on the way to it.
+SIZES = \
+  messages:REMOTE_BUDGET=3
+
+.PHONY: all models sizes faults clean
+
+all: models sizes faults
 
 models: $(BUILD)/messages.pass $(BUILD)/pipeline.pass $(BUILD)/homes.pass
+
+# Copy model $$1 to $(BUILD)/$$3 with the settings $$2 and build it
+VARIANT = variant() { \
+  cp cgw_$$1.m $(BUILD)/$$3.m; \
+  for setting in $$(echo $$2 | tr ',' ' '); do \
+    key=$${setting%%=*}; value=$${setting\#*=}; \
+    sed -i "s/^\(  $$key *: *\)[A-Za-z0-9]*;/\1$$value;/" $(BUILD)/$$3.m; \
+    grep -q "^  $$key *: *$$value;" $(BUILD)/$$3.m \
+      || { echo "FAIL $$3: cannot set $$key"; return 1; }; \
+  done; \
+  $(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/$$3.c $(BUILD)/$$3.m || return 1; \
+  $(CC) $(CFLAGS) -o $(BUILD)/$$3 $(BUILD)/$$3.c -lpthread || return 1; \
+}
 
 # ----------------------------------------------------------------------------
 # Design models must finish within the limit and find nothing
@@ -62,23 +84,33 @@ $(BUILD)/%.pass: cgw_%.m
 	@echo "PASS $*"
 
 # ----------------------------------------------------------------------------
+# Larger sizes must also finish within the limit and find nothing
+# ----------------------------------------------------------------------------
+
+sizes:
+	@mkdir -p $(BUILD)
+	@set -e; $(VARIANT); for size in $(SIZES); do \
+	  model=$${size%%:*}; change=$${size#*:}; \
+	  name=$$model-$$(echo $$change | tr ',=' '__'); \
+	  variant $$model $$change $$name; \
+	  timeout $(LIMIT) $(BUILD)/$$name > $(BUILD)/$$name.log 2>&1 \
+	    || { tail -40 $(BUILD)/$$name.log; echo "FAIL $$name: error found or not finished in $(LIMIT) s"; exit 1; }; \
+	  grep -q "No error found" $(BUILD)/$$name.log \
+	    || { echo "FAIL $$name: no result line in the log"; exit 1; }; \
+	  grep "states," $(BUILD)/$$name.log | tail -1; \
+	  echo "PASS $$name"; \
+	done
+
+# ----------------------------------------------------------------------------
 # Each fault variant must be caught, with the expected error
 # ----------------------------------------------------------------------------
 
 faults:
 	@mkdir -p $(BUILD)
-	@set -e; for fault in $(FAULTS); do \
+	@set -e; $(VARIANT); for fault in $(FAULTS); do \
 	  model=$${fault%%:*}; rest=$${fault#*:}; change=$${rest%%:*}; expect=$${rest#*:}; \
 	  name=$$model-$$(echo $$change | tr ',=' '__'); \
-	  cp cgw_$$model.m $(BUILD)/$$name.m; \
-	  for setting in $$(echo $$change | tr ',' ' '); do \
-	    key=$${setting%%=*}; value=$${setting#*=}; \
-	    sed -i "s/^\(  $$key *: *\)[A-Za-z0-9]*;/\1$$value;/" $(BUILD)/$$name.m; \
-	    grep -q "^  $$key *: *$$value;" $(BUILD)/$$name.m \
-	      || { echo "FAIL $$name: cannot set $$key"; exit 1; }; \
-	  done; \
-	  $(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/$$name.c $(BUILD)/$$name.m; \
-	  $(CC) $(CFLAGS) -o $(BUILD)/$$name $(BUILD)/$$name.c -lpthread; \
+	  variant $$model $$change $$name; \
 	  status=0; timeout $(LIMIT) $(BUILD)/$$name > $(BUILD)/$$name.log 2>&1 || status=$$?; \
 	  shown=0; for text in $$(echo $$expect | tr '/' ' '); do \
 	    grep -q "$$text" $(BUILD)/$$name.log && shown=1; \
