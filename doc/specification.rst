@@ -423,6 +423,7 @@ R2-6 of the design review record).
 
 The protocol models of section 17 found the first three cases below, and the
 two-home model reproduces the fourth, which the first full pass brought up.
+Both gateway models reproduce the fifth, a defect of RTL freeze 4.
 Their rules are part of this specification.
 
 * Recall answered DONE. A recall (READ_OWNER, READ_TO_OWN_OWNER or
@@ -450,6 +451,11 @@ Their rules are part of this specification.
   header, two gateways that are each other's sharers could each hold a full
   inbound buffer, and with it the other's responses, while waiting for
   outbound space that only those responses would free.
+* Castout joined to a recall. A CASTOUT is a home request, so its owner may
+  hold back a recall of the line while the castout is in flight. The join
+  therefore counts as the owner's answer (section 9.1). Otherwise the joined
+  castout's DONE waits for the recall's response, the response for the
+  owner's answer, and the owner for its castout's DONE.
 
 10. Throughput and latency
 ==========================
@@ -728,10 +734,9 @@ netlist before the table's read ports (run 10).
 Three Murphi models are checked with rumur. The message and pipeline models
 were checked before the table and directory RTL were written, and the
 two-home model after the first full pass. ``make model`` runs all three and
-then runs each fault variant listed below, which must be caught with its
-expected error. The figures in the following table come from runs with four
-threads, except those of the two-home model, which come from two threads
-(run 10).
+then runs the message model at a larger size and each fault variant listed
+below, which must be caught with its expected error. The figures in the
+following table come from runs with four threads (run 20).
 
 .. list-table::
    :header-rows: 1
@@ -745,19 +750,19 @@ threads, except those of the two-home model, which come from two threads
      - two gateways, each the home of one line and a cache of the other's,
        one remote PE, 2 table entries (1 reserved), lanes, endpoint queues and
        inbound buffer of depth 1, 2 home requests per PE
-     - 1,366,185
-     - 77 s
+     - 1,944,501
+     - 97 to 120 s
    * - pipeline model
      - one set of 2 ways, 5 lines, 4 table entries, stages per core cycle
      - 3,404,082
-     - 150 to 175 s
+     - 128 to 131 s
    * - two-home model
      - two gateways connected link to link, each the home of one line and a
        cache of the other's, one remote PE that sends IO_READ_HOME, FLUSH and
        castouts of other lines to either home, 2 table entries (1 reserved),
        lanes of depth 1, one inbound granule slot, 2 home requests per cache
-     - 1,631,373
-     - 121 s
+     - 2,142,201
+     - 73 to 78 s
 
 The message model checks single writer, that every copy and every reader get
 the last written value, that memory is current when no PE owns a line, that
@@ -779,6 +784,12 @@ recall.
 
 17.2 What the models leave out
 ------------------------------
+
+In both gateway models a remote PE whose CASTOUT is in flight may hold back
+an intervention for that line until the castout's DONE, or answer it at once,
+and a joined castout counts as the owner's answer (section 9.1). A recall
+that was sent before the join is then stale, and a flag on the recall stands
+for the generation check of its ``tid``, which never wraps in the models.
 
 The message model leaves out IO_READ_HOME, DKILL_HOME and FLUSH, sharers that
 drop a line silently, eviction (the pipeline model covers it), resets and
@@ -846,6 +857,27 @@ its counterexample is a directed case under ``tests/cases``.
      - deadlock: each gateway holds a granule for a RETRY that waits behind
        an answer to the other, whose full buffer holds that answer off (PF-4)
      - m4_retried_granule_holds_buffer
+   * - joined castout does not answer the recall (RTL freeze 4)
+     - deadlock in the message and two-home models: the joined castout's
+       DONE waits for the recall's response, which waits for the owner, who
+       waits for its castout's DONE
+     - m5_owner_holds_recall_behind_castout
+   * - joined castout leaves the owner of IO_READ_HOME recorded (RTL freeze
+       4), with a second request for PE 2
+     - deadlock in the two-home model: the next recall goes to a PE that
+       holds nothing and waits for a castout
+     - m6_joined_io_read_keeps_owner
+
+The message model with a third home request for the remote PE, which
+``make model`` runs as a larger size that must find nothing, fails on the
+rule of RTL freeze 5 with "stale recall reached a new owner"
+(m7_stale_recall_reaches_new_owner, review case RV-4 of the design review
+record). A recall sent before a castout joined it can reach its old owner
+after that PE has taken the line again, and the PE then gives up its new
+copy. A rule that keeps the line busy until the old owner has answered the
+stale recall found no error at that size in a scratch run without the
+liveness check (12,589,705 states); with the liveness check that run did not
+finish within ten minutes. The rule is not yet settled.
 
 17.4 Decisions made while modelling
 -----------------------------------
