@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        CGW_ROOT=$(ROOT) \
        $(ORFS_ARGS)
 
-.PHONY: views synth floorplan place cts grt drt route final judge eco model clean
+.PHONY: views synth floorplan place cts grt grt-kept drt route final judge eco model clean
 
 # ----------------------------------------------------------------------------
 # Run-time SRAM views
@@ -53,6 +53,11 @@ route: views $(RESULTS)/4_cts.odb
 # Global route alone, which stops on overflow
 grt: views $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
+
+# Global route kept with its overflow, without repair, for a stopped-route
+# probe whose global route does not pass
+grt-kept: views $(RESULTS)/4_cts.odb
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/route_congested.tcl RUN_LOG_NAME_STEM=5_1_grt_kept
 
 # Detailed route from a global route that passed (5_1_grt.odb, written only
 # without overflow), so that a global route is not run twice
