@@ -4216,13 +4216,14 @@ module cgw_tb;
 
   // After a core reset the link port takes requests into the inbound request
   // lane while the walk and RESP_TIMEOUT keep the core from popping them. A
-  // link reset in that time flushes the lane, so those requests are never
-  // served: no ACE-Lite read and no answer may follow for them.
-  task automatic lane_flush_in_walk();
+  // link reset in that time keeps every request whose last beat was taken, so
+  // each must still be served exactly once after the timeout.
+  task automatic lane_across_link_reset();
     Txn      waiting[4];
     realtime deadline;
     realtime earliest;
     bit      all_sent;
+    bit      arrived;
 
     #(real'($urandom % 1200) / 100.0);
     rst_core_n = 0;
@@ -4235,6 +4236,8 @@ module cgw_tb;
 
     foreach (waiting[i]) begin
       waiting[i] = new_home(random_remote_pe(), K_IO_READ_HOME, window_line(random_free_set()), 0);
+      waiting[i].expected       = home_expectation(waiting[i].requester, K_IO_READ_HOME, waiting[i].line);
+      waiting[i].expected_valid = 1;
       line_table[waiting[i].line].active = waiting[i];
       issue(waiting[i]);
     end
@@ -4244,26 +4247,43 @@ module cgw_tb;
       all_sent = 1;
       foreach (waiting[i]) all_sent &= waiting[i].packet.sent;
     end while (!all_sent && $realtime < deadline);
-    if (!all_sent) fail("lane flush: the link port took no request during the walk after a core reset");
+    if (!all_sent) fail("lane at a link reset: the link port took no request during the walk after a core reset");
     link_cycles(20);
-    if ($realtime > earliest) fail("lane flush: the walk ended before the link reset");
+    if ($realtime > earliest) fail("lane at a link reset: the walk ended before the link reset");
 
     #(real'($urandom % 1600) / 100.0);
     assert_resets(0, 1, 0, RESET_LENGTH_NS + real'($urandom % 20000) / 100.0);
     wait_link_ready("link reset during the walk");
     wait_ready_after_core_reset();
+
+    // one ReadOnce and one DATA_ONLY each
+    foreach (waiting[i]) begin
+      LineRecord record;
+      record = line_table[waiting[i].line];
+      wait_response(waiting[i], 20000.0, arrived);
+      if (!arrived) begin
+        fail($sformatf("lane at a link reset: IO_READ_HOME from %0d to %07h, taken before the reset, never answered (%0d ACE-Lite transactions)",
+                       waiting[i].requester, waiting[i].line, record.ops.size()));
+        open_txns.delete(txn_key(waiting[i].requester, waiting[i].tid));
+        record.ops.delete();
+      end else begin
+        complete_txn(waiting[i]);
+      end
+      record.active = null;
+    end
+
+    // no second service
     link_cycles(300);
     foreach (waiting[i]) begin
       LineRecord record;
       record = line_table[waiting[i].line];
       if (record.ops.size() != 0)
-        fail($sformatf("lane flush: IO_READ_HOME to %07h, in the lane at a link reset, reached ACE-Lite after it", waiting[i].line));
-      if (waiting[i].responded)
-        fail($sformatf("lane flush: IO_READ_HOME to %07h, in the lane at a link reset, answered %s after it", waiting[i].line, kind_name(waiting[i].response_kind)));
-      open_txns.delete(txn_key(waiting[i].requester, waiting[i].tid));
+        fail($sformatf("lane at a link reset: IO_READ_HOME to %07h reached ACE-Lite again after its answer (%s)",
+                       waiting[i].line, op_name(record.ops[0].kind)));
       record.ops.delete();
-      record.active = null;
     end
+    apb_expect(REG_COUNT_REQUESTS, 32'hFFFF_FFFF, 4, "lane at a link reset: requests accepted after the core reset");
+    apb_expect(REG_COUNT_RETRY, 32'hFFFF_FFFF, 0, "lane at a link reset: RETRY sent after the core reset");
     check_status(4'b0001, 4'b0001, "link reset during the walk");
     count_accepted = 0;
     count_retry = 0;
@@ -4403,7 +4423,7 @@ module cgw_tb;
       counter_baseline();
     end
 
-    lane_flush_in_walk();
+    lane_across_link_reset();
 
     // the directory is empty: no sharer is asked to invalidate
     foreach (lines[n]) begin
