@@ -38,21 +38,31 @@ SEAFARER-CGW integration notes give them per mode.
 ==============
 
 The following table gives the worst setup and hold slack of each mode and
-corner. Its figures are those of run 19 on rc36p, a detailed route stopped
-after five iterations with 7,452 shorted net pairs and no post-route repair,
-and are to be replaced by the release run's. Where the run record gives only
-the verdict of an item, the table gives the verdict.
+corner. Its figures are those of run 20 on rc37p, RTL freeze 5 with its
+global route kept with 110 overflow, no repair after the tree and a detailed
+route stopped after five iterations, and are to be replaced by the release
+run's. Where the run record gives only the verdict of an item, the table
+gives the verdict. Functional mode also misses recovery by -0.172 ns at
+ss_100C_1v60, from the core reset synchronizer to the ACE-Lite master's
+resets.
 
 ======  =============  ===================  ===================================
 Mode    Corner         Setup slack          Hold slack
 ======  =============  ===================  ===================================
-func    ss_100C_1v60   -2.716 ns (run 19)   passes (run 19)
-func    tt_025C_1v80   passes (run 19)      passes (run 19)
-func    ff_n40C_1v95   passes (run 19)      +0.064 ns (run 19), worst of func
-shift   ss_100C_1v60   +14.210 ns (run 19)  passes (run 19)
-shift   tt_025C_1v80   passes (run 19)      passes (run 19)
-shift   ff_n40C_1v95   passes (run 19)      +0.024 ns (run 19), worst of shift
+func    ss_100C_1v60   -5.182 ns (run 20)   passes (run 20)
+func    tt_025C_1v80   passes (run 20)      passes (run 20)
+func    ff_n40C_1v95   passes (run 20)      passes (run 20)
+shift   ss_100C_1v60   passes (run 20)      -0.106 ns (run 20)
+shift   tt_025C_1v80   passes (run 20)      -0.095 ns (run 20)
+shift   ff_n40C_1v95   passes (run 20)      -0.066 ns (run 20)
 ======  =============  ===================  ===================================
+
+The shift-mode hold misses lie on scan inputs of table registers
+(``u_core/u_txn_table/entry_join_pe[57]`` to
+``u_core/u_txn_table/g_entry[14].pe_q[1]/SCD`` at ss_100C_1v60), which no
+repair after the tree has seen on this probe. On rc36p (run 19, freeze 4,
+the same kind of stopped route with the flow's repair on its global routes)
+func setup was -2.716 ns at ss_100C_1v60 and every hold item passed.
 
 Sign-off writes the paths of each mode and corner under
 ``build/signoff/cgw/timing/MODE/CORNER/``, and its figures

@@ -73,6 +73,8 @@ Run       Commit    Stage reached  WNS (ns)    TNS (ns)   Hold      Overflow   D
 19h2      probe     global route   -0.591 (t)  -          +0.050    429        -            584,886    19_compare_hotspot.rst
 19g36a    probe     global route   -0.419 (t)  -          +0.050    981        -            583,859    19_compare_hotspot.rst
 19rc36p   066e434   GDS, signoff   -2.716 (s)  -614.7     +0.024    0          21,960 (r)   606,489    19_compare_hotspot.rst
+20rc37    cfacc39   global route   -0.380 (t)  -553.7     +0.050    110        -            584,448    20_link_reset_and_joins.rst
+20rc37p   9532eea   GDS, signoff   -5.182 (s)  -2,495     -0.066    110        33,108 (r)   603,485    20_link_reset_and_joins.rst
 ========  ========  =============  ==========  =========  ========  =========  ===========  =========  ===============================
 
 Run 15 changes only the flow after synthesis, on rc11's synthesis of freeze
@@ -126,6 +128,17 @@ leaves in four rounds). Row 18rc36 is the kept flow of ``066e434``
 ``make signoff`` builds; its DRC column is the router's count after its
 last finished iteration. Area is cells with taps on ``3_place``, which the
 tree probes share.
+
+Run 20 builds RTL freeze 5 (``cfacc39``) with rc36's flow. Row 20rc37 is
+``make synth floorplan place cts grt``: WNS and TNS are the tree step's (t),
+and its global route ended with the overflow given, which stops the flow.
+Row 20rc37p is rc37's tree with that global route kept by ``make grt-kept``
+(commit ``4d7db62``, in ``9532eea``), no repair on the global routes, the
+detailed route stopped after iteration 5 (DRC gives the router's count
+then), taken to GDS and through sign-off: WNS and TNS (func,
+ss_100C_1v60), hold (shift, ff_n40C_1v95) and area are sign-off's figures
+on a layout with shorts. Area of row 20rc37 is cells with taps on
+``3_place``.
 
 Run 19 reads where rc36's route stands and probes spreading the table's
 compare, on the flow of ``066e434`` with the settings its record names
