@@ -136,8 +136,9 @@ Row 20rc37p is rc37's tree with that global route kept by ``make grt-kept``
 (commit ``4d7db62``, in ``9532eea``), no repair on the global routes, the
 detailed route stopped after iteration 5 (DRC gives the router's count
 then), taken to GDS and through sign-off: WNS and TNS (func,
-ss_100C_1v60), hold (shift, ff_n40C_1v95) and area are sign-off's figures
-on a layout with shorts. Area of row 20rc37 is cells with taps on
+ss_100C_1v60) and hold (shift, ff_n40C_1v95) are sign-off's figures on a
+layout with shorts, and area is the standard-cell area of the own hold
+report on its final database. Area of row 20rc37 is cells with taps on
 ``3_place``.
 
 Run 19 reads where rc36's route stands and probes spreading the table's
