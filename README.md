@@ -314,6 +314,10 @@ seconds.
   route of rc36. In the tree step `flow/leaf_slew.tcl` can read a batch of
   splits with the slews from before it in its first rounds (run 18), so it
   runs six rounds and its own last count is not a figure.
+- `make eco` (`flow/eco.tcl`, `flow/dont_use_check.tcl`, unchanged since
+  commit b60100c) has not run on freeze 5: rc37 has no routed database, and
+  rc37p was taken to sign-off without it. Its last runs were on rc36p and
+  rc35p at commits b60100c and 59eb608 (run 19).
 - `make eco` has not ended on any database. On rc35p (run 18) its repair
   ran (setup -2.128 to -0.624 ns, 15 scan ports buffered), its incremental
   global route took about 50 minutes, and the detailed router then aborted
