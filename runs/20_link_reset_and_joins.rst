@@ -225,7 +225,10 @@ following table beside rc36p's (run 19, freeze 4).
        pclk 3.235 / 0.090 (ff: 1.472 / 0.345, 1.339 / 0.294, 1.203 / 0.032)
      - clk_core 3.759 / 0.743, clk_link 3.282 / 0.619, pclk 3.033 / 0.106
    * - hold buffers (own report)
-     - 228, 2,282.2 um2, 0.38% of cell area, all with a cause
+     - 228, 2,282.2 um2, 0.38% of cell area, all on paths within one domain
+       (54 needed at no mode and corner); the check first failed its log
+       count, because rc37p's log folder lacked the tree log of rc37 whose
+       databases it copied, and passed with that log copied in
      - 199, 1,991.9 um2, 0.33%
    * - crossings, equivalence, structure, size, placement, macros, grid,
        parasitics, corners, sdc, constrained, exceptions
