@@ -361,8 +361,8 @@ exception: a CASTOUT or FLUSH with data from the recorded owner of a line
 whose eviction or READ_TO_OWN_OWNER, READ_OWNER or IO_READ_OWNER recall is
 open joins that transaction. The join counts as the owner's answer to the
 recall, so the entry no longer waits for the owner, an intervention to the
-owner that has not yet been sent is not sent, and a later answer from the
-owner to the recall is dropped as stale (section 4.6). The castout's granule
+owner that the block has not yet queued for the port is not sent, and a later
+answer from the owner to the recall is dropped as stale (section 4.6). The castout's granule
 supplies the recall's data and is written to memory at once, after any granule
 that the owner returned to the recall before the join, so memory ends with the
 castout's data. Its DONE is sent after the recall's response (or, for an
