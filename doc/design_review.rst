@@ -335,7 +335,10 @@ table.
        responses in flight) replayed nothing. Proposed: the link side
        acknowledges the pointer reset, and the core resets its pointers only
        on that acknowledgement.
-     - No committed run. The overlap run spaces the resets by 0.1 ns only.
+     - Possibly the netlist simulation of rc37p's final netlist (run 20),
+       not traced: the resets run, seed 11, from the third random start
+       sends a response queued before a core and link reset of minimum
+       length. The overlap run spaces the resets by 0.1 ns only.
    * - RV-2
      - rst_link_n asserts during a core-side flush that waits for
        ``srio_tx_rsp_ready`` at beat 1 of a DATA_ONLY, after the core has

@@ -235,8 +235,37 @@ following table beside rc36p's (run 19, freeze 4).
      - pass (each reports only that its pending row, written for the release
        variant, has nothing under it)
      - pass
+   * - DRC markers / LVS shorts / router-check shorts
+     - 4,580 / 171 / 11,740
+     - not run in run 19 (rc35p, run 17: 3,209 / 207)
+   * - power / static IR drop (estimates)
+     - 119.3 mW / 0.520%
+     - 118.6 mW / 0.467%
+   * - netlist simulations
+     - 23 of 24 (the resets run fails on the final netlist from one random
+       start, below)
+     - not run
 
-DRC, LVS, power, IR drop, the RTL match and the netlist simulations ran in the same runs; their results follow where they finished.
+In the same runs the kit's DRC deck found 4,580 markers (m1.2 2,888,
+m2.2 1,000, m1.7 360) and LVS 171 shorts, the router check counted 11,740
+shorts, and the RTL match passed (431 of 32,473 compare points on random
+cycles, sign-off's note). Power on the workload run is 119.3 mW and the
+static IR drop 0.520% (9.37 mV), both estimates. Setup in shift is +13.476
+ns at ss_100C_1v60. The goals check found no bench figures, since the
+function groups were not in these runs.
+
+The netlist simulations passed 23 of 24 items. On the final netlist the
+resets run (seed 11) failed from the third random start::
+
+  BENCH FAIL 39562.420 ns: response DATA_ONLY src 6 dst 14 sec 0 tid 0c
+  addr 1b0a4e69 to a request issued before a core reset, after: note
+  31934.725 ns: minimum-length reset core 1 link 1 apb 0 at offset 4.30 ns
+
+After a core and a link reset together at their minimum length, a response
+queued before them was sent. The RTL runs of the same seed pass. The
+failure fits review fault RV-1 (section 5), a crossing pointer reset that
+the core side decides and the link side misses, but it was not traced in
+this run.
 
 5. Review of the change and what is open
 ========================================

@@ -40,7 +40,7 @@ down to -0.106 ns on scan inputs of table registers, clock transition 213.59
 ps at tt on 80 of 10,412 clock pins, clk_core insertion and skew 4.192 and
 1.063 ns on its SPEF, 892 antenna nets, and transition over the limit on
 2,717 pins at ss (`runs/20_link_reset_and_joins.rst` section 4).
-DRC, LVS, power, IR drop, the RTL match and the netlist simulations of rc37p are given in the run record where they finished. The paragraphs below give the history on freeze 4.
+DRC finds 4,580 markers and LVS 171 shorts, power is 119.3 mW and the IR drop 0.520% (estimates), and the netlist simulations pass 23 of 24 items: on the final netlist the resets run sends, from one random start, a response queued before a core and link reset of minimum length, which fits review fault RV-1 and was not traced. The paragraphs below give the history on freeze 4.
 
 There is still no routed database at RTL freeze
 4, so every layout, timing and power figure below that needs one is open or
@@ -198,7 +198,7 @@ Rows that still name run 11 were not measured again on freeze 4.
 | Target | Limit | Measured | Run (commit) | State |
 |---|---|---|---|---|
 | Testbench runs on the RTL | all pass | 17 of 17 bench items (the 12 runs and five structural items; the bound and two-gateway benches run under coverage and mutants), 11.5 s of simulation | `signoff --only bench` in CI on freeze 5 (run 20, commit 9532eea) | met |
-| Testbench runs on the netlists (gatesim) | all pass | pass on the synthesized and final netlists of rc35p, the stopped-route probe (24 of 25 items, the 25th its pending row); no final netlist of rc36_eco, the release variant since run 18 | sign-off on rc35p (run 17, commit 4e1e309's flow) | met on the probe; open for the release variant |
+| Testbench runs on the netlists (gatesim) | all pass | 23 of 24 items on rc37p (freeze 5): the resets run fails on the final netlist from one random start (a response queued before a core and link reset of minimum length is sent); pass on the synthesized and final netlists of rc35p, the stopped-route probe (24 of 25 items, the 25th its pending row); no final netlist of rc36_eco, the release variant since run 18 | sign-off on rc37p (run 20); sign-off on rc35p (run 17, commit 4e1e309's flow) | missed on rc37p (freeze 5); open for the release variant |
 | Core cycles per request | at most 2.0 | 2.000 over whole 48 ns periods; 2.005 at the link port, kept beside it | bench on freeze 5 (run 20) | met |
 | Link cycles per granule, in / out | at most 4.0 | 4.000 / 4.000 | bench on freeze 5 (run 20) | met |
 | Line and branch coverage | 90% | 98.37% of lines, 97.20% of branches with the extra benches, 98.0% / 96.6% by the design's own bench alone (freeze 5) | `signoff --only coverage` in CI on freeze 5 (run 20) | met; in CI |
@@ -207,19 +207,19 @@ Rows that still name run 11 were not measured again on freeze 4.
 | Link reset after a protocol error | STATUS.protocol only on an error | the `link_reset` run checks STATUS after one, two and three errors and link resets of 64 cycles and 320 ns; fails on freeze 2, passes on freeze 3 | bench on freeze 3 (run 11) | met |
 | Fixed latencies (allocate or RETRY in one cycle, directory write within six) | assertion | hold on freezes 2 to 4; each fires on its delayed RTL copy (`scripts/bench_faults.sh` passes on freeze 3 and 4) | runs 10d, 11, 12 | met |
 | Two-home deadlock | no hang | the two-gateway bench passes on freeze 2 and hangs on the RTL before it; the two-home model fails the old rule and passes the new | runs 10c, 10d | met |
-| Synthesized cells | at most 76,000 | 35,875 | rc9's synthesis (run 12) | met |
-| Equivalence, structure, rtl | pass | pass on rc35p (netlist against RTL with scan_en = 0; 431 of 32,563 compare points on random cycles, sign-off's note); no final database of rc36_eco | sign-off on rc35p (run 17) | met on the probe; open for the release variant |
+| Synthesized cells | at most 76,000 | 36,449 at freeze 5; 35,875 | sign-off on rc37p (run 20); rc9's synthesis (run 12) | met |
+| Equivalence, structure, rtl | pass | pass on rc37p (freeze 5; 431 of 32,473 compare points on random cycles); pass on rc35p (netlist against RTL with scan_en = 0; 431 of 32,563 compare points on random cycles, sign-off's note); no final database of rc36_eco | sign-off on rc37p (run 20); sign-off on rc35p (run 17) | met on the probe; open for the release variant |
 | Starting utilization | 48% (window 46 to 50%) | 44.94% on the CI variant's `3_3_place_gp` at freeze 5 (run 20); 45.04% on rc21's `3_3_place_gp` (the same on rc19; 45.11% on rc9, 45.59% on rc8); the synthesis buffers that the flow now removes no longer count (46.92% with them, run 10g); the outline is fixed at freeze | own floorplan check in CI on commit 9532eea (run 20) and on rc21 (run 15, commit 926e6ce) | open, in `signoff/pending` |
 | Floorplan and scan rules | pass | macros at the edges in the orientations of run 14, tops 0.2 um below a route cell boundary, pins on their sides, clk_core on the edge nearest its registers, 8 chains of 1,301 to 1,304 flops, lockups, no segment ending on a first stage | `scripts/check_floorplan.py` on rc21's `3_place` (run 15, commit 926e6ce) | met |
-| Routing on met1 to met4 | no overflow, no DRC | global route: no overflow on rc35 (met1/2/3/4 at 51.7/57.4/46.0/40.4% of tracks, 4.34 m of wire), rc21 and rc22, after 122 on rc20 and 7,880 on rc13; detailed route of rc21: 74,153, 54,139, 52,804, 32,455, 25,650, 21,833, 18,699, 16,953, 15,347 violations after iterations 0 to 8, stopped; rc35's: 68,534, 50,138, 48,688, 30,235, 22,593 after iterations 0 to 4 (run 16), and the same route stopped after iteration 5 at 19,414 (rc35p, run 17: sign-off counts 13,131 router markers and 6,076 shorted net pairs); rc36's (run 18, the kept flow): 72,293, 52,343, 50,825, 33,498, 25,475, 21,960, 19,783, 18,647 after iterations 0 to 7, stopped (5.7% fewer in the last); the RTL probes of run 17 (table read ports) each ended their global route with overflow (45 to 259); the placement probes of run 16 (padding, blockage, region reserve, density 0.56, routability-driven) routed worse or overflowed; run 19: 75% of rc36's markers after iteration 5 in four tiles (x 800 to 1,000, y 1,300 to 1,500 um) whose guides take 103/93/95% of the raw met2/met3/met4 tracks, and five spreads of those cells plus a route reserve over them each overflowed (82 to 981) | rc21 (run 15, commit 926e6ce), rc35 (run 16, commit 4e1e309), rc36 (runs 18 and 19, commit 066e434) | global route met; detailed route open; attempts in `runs/10_revised_netlist.rst` section 4, `runs/11_abc_buffers.rst` section 3, `runs/12_line_ports.rst`, `runs/13_clock_clusters.rst`, `runs/14_grid_and_strips.rst`, `runs/15_first_clean_global_route.rst`, `runs/16_routability_probes.rst`, `runs/17_table_ports_and_stopped_route.rst`, `runs/18_clock_slew_and_route.rst` and `runs/19_compare_hotspot.rst`; limited by the wire demand of the table's line compare and line read ports |
+| Routing on met1 to met4 | no overflow, no DRC | freeze 5 (run 20): global route of rc37 110 overflow (4.50 m of wire), so the flow stops; rc37p, that route kept without repair, 78,857, 60,318, 57,505, 41,786, 36,091 and 33,108 violations after iterations 0 to 5, 11,740 shorts in sign-off's router check; global route: no overflow on rc35 (met1/2/3/4 at 51.7/57.4/46.0/40.4% of tracks, 4.34 m of wire), rc21 and rc22, after 122 on rc20 and 7,880 on rc13; detailed route of rc21: 74,153, 54,139, 52,804, 32,455, 25,650, 21,833, 18,699, 16,953, 15,347 violations after iterations 0 to 8, stopped; rc35's: 68,534, 50,138, 48,688, 30,235, 22,593 after iterations 0 to 4 (run 16), and the same route stopped after iteration 5 at 19,414 (rc35p, run 17: sign-off counts 13,131 router markers and 6,076 shorted net pairs); rc36's (run 18, the kept flow): 72,293, 52,343, 50,825, 33,498, 25,475, 21,960, 19,783, 18,647 after iterations 0 to 7, stopped (5.7% fewer in the last); the RTL probes of run 17 (table read ports) each ended their global route with overflow (45 to 259); the placement probes of run 16 (padding, blockage, region reserve, density 0.56, routability-driven) routed worse or overflowed; run 19: 75% of rc36's markers after iteration 5 in four tiles (x 800 to 1,000, y 1,300 to 1,500 um) whose guides take 103/93/95% of the raw met2/met3/met4 tracks, and five spreads of those cells plus a route reserve over them each overflowed (82 to 981) | rc37 and rc37p (run 20, freeze 5); rc21 (run 15, commit 926e6ce), rc35 (run 16, commit 4e1e309), rc36 (runs 18 and 19, commit 066e434) | global route missed at freeze 5 (110 overflow), met at freeze 4; detailed route open; attempts in `runs/10_revised_netlist.rst` section 4, `runs/11_abc_buffers.rst` section 3, `runs/12_line_ports.rst`, `runs/13_clock_clusters.rst`, `runs/14_grid_and_strips.rst`, `runs/15_first_clean_global_route.rst`, `runs/16_routability_probes.rst`, `runs/17_table_ports_and_stopped_route.rst`, `runs/18_clock_slew_and_route.rst`, `runs/19_compare_hotspot.rst` and `runs/20_link_reset_and_joins.rst`; limited by the wire demand of the table's line compare and line read ports |
 | Insertion delay | at most 3.5 ns | on rc37p (freeze 5, run 20: global route kept with 110 overflow, detailed route stopped after iteration 5, no repair after the tree): clk_core 4.192, clk_link 3.588, pclk 3.235 ns at ss_100C_1v60 (1.472, 1.339, 1.203 at ff_n40C_1v95); on rc36p's extracted parasitics (rc36's route stopped after iteration 5, run 19): clk_core 3.759, clk_link 3.282, pclk 3.033 ns at ss_100C_1v60 (1.327, 1.211, 1.130 at ff_n40C_1v95); on rc35p's extracted parasitics (a route with shorts, run 17): clk_core 3.717, clk_link 3.350, pclk 3.252 ns at ss_100C_1v60 (1.349, 1.248, 1.206 at ff_n40C_1v95); by placement estimate on rc36's tree (run 18, the kept flow): clk_core 3.439, clk_link 3.246, pclk 3.066 ns at ss_100C_1v60, 1.366, 1.311, 1.153 ns at ff_n40C_1v95, in func and shift; by placement estimate: clk_core 3.480, clk_link 3.280, pclk 3.287 ns at ss_100C_1v60 with placement estimates on rc35's tree, in func and shift (rc22: 3.700, 3.501, 3.507; rc21 without `flow/clock_tune.tcl`: 3.910, 3.723, 3.710); 1.417, 1.367, 1.237 ns at ff_n40C_1v95 | own clock report on rc37p with sign-off's SPEF (run 20); own clock report on rc36p's `6_final` with sign-off's SPEF (run 19, commit 066e434's flow) and rc35p's (run 17); estimates on rc36's `4_cts` (run 18, commit 066e434) and rc35's (run 16, commit 4e1e309) | clk_core and clk_link missed on the stopped routes (4.192 and 3.588 ns on rc37p); pclk met; met as estimated on freeze 4 | |
 | Skew within a domain | at most 0.6 ns | on rc37p (freeze 5, run 20: global route kept with 110 overflow, detailed route stopped after iteration 5, no repair after the tree): clk_core 1.063, clk_link 0.809, pclk 0.090 ns at ss_100C_1v60; on rc36p's extracted parasitics (run 19): clk_core 0.743, clk_link 0.619, pclk 0.106 ns at ss_100C_1v60; on rc35p's extracted parasitics: clk_core 0.755, clk_link 0.472, pclk 0.113 ns at ss_100C_1v60; by placement estimate on rc36 (run 18): clk_core 0.515, clk_link 0.546, pclk 0.123 ns at ss_100C_1v60; by placement estimate: clk_core 0.487, clk_link 0.389, pclk 0.123 ns at ss_100C_1v60 with placement estimates on rc35 (rc22: 0.487, 0.440, 0.130; rc24 of run 15 with every clock's gates moved: clk_link 1.206) | own clock report on rc37p (run 20); own clock report on rc36p's `6_final` (run 19) and rc35p's (run 17) with sign-off's SPEF; estimates on rc36's `4_cts` (run 18) and rc35's (run 16) | clk_core and clk_link missed on the stopped routes (1.063, 0.809 ns on rc37p); met as estimated on freeze 4 | |
 | Trees within 0.3 ns of each other in shift | 0.3 ns | register medians after balancing clk_core 3.130, clk_link 2.937, pclk 2.932 ns on rc36 (run 18); 3.275, 3.064, 3.141 ns on rc35 (rc22: 3.420, 3.223, 3.348) | `flow/tree_balance.tcl` in rc36's tree step (run 18) | met as estimated |
 | Hold buffers | under 8% of cell area | 0.38% (228, 2,282.2 um2, each with a cause) on rc37p's final database with its extracted parasitics (run 20); 0.33% (199, 1,991.9 um2, all within one domain) on rc36p's final database with its extracted parasitics (run 19); 0.31% (186, 1,861.8 um2, all within one domain) on rc35p's final database with its extracted parasitics (run 17); 0.32% (190, 1,901.8 um2, all within one domain) on rc36's `4_cts` by placement estimate (run 18); 0.29% (170 buffers, 1,701.6 um2, all on paths within one domain) after rc35's tree; 0.25% (151, 1,511.4 um2) after rc22's | own hold report on rc37p (run 20; its log count read the tree log of rc37, whose databases rc37p copied); own hold report on rc36p's `6_final` (run 19) and rc35p's (run 17) with sign-off's SPEF; rc35's `4_cts` (run 16) | met on the probes |
 | Setup, ss_100C_1v60 | slack at least 0 | sign-off on rc37p (run 20, no repair after the tree): func -5.182 ns (TNS -2,495 ns, 2,351 endpoints), recovery -0.172 ns; sign-off on rc36p (run 19, no post-route repair, detoured wires): func -2.716 ns (TNS -614.7 ns), shift +14.210 ns; on rc35p (run 17): func -2.128 ns (TNS -557.3 ns), shift +14.321 ns; -0.420 ns on 16 endpoints (`u_core/occupancy[3]`) after repair on rc36's global routes (run 18; -0.019 ns there by placement estimate); -0.253 ns (TNS -549.0 ns, `u_core/occupancy[3]`) after repair on rc35's global routes, the flow's slow-corner view; -0.294 ns on rc22, -0.118 ns on rc21 | sign-off on rc37p (run 20); sign-off on rc36p (run 19) and rc35p (run 17); rc35 (run 16, commit 4e1e309) | open |
 | Hold, every corner | slack at least 0 | sign-off on rc37p (run 20, no hold repair after the tree): func passes at every corner; shift -0.106 ns at ss, -0.095 ns at tt, -0.066 ns at ff on 8, 26 and 33 scan inputs of table registers; sign-off on rc35p (run 17): every corner passes in both modes, worst func +0.038 ns and shift +0.039 ns at ff_n40C_1v95; +0.050 ns after repair on rc35's global routes (the flow's report, run 16); +0.044 ns after rc21's tree and +0.052 ns after repair on its global routes (the flow's reports, run 15); +0.045 ns after rc19's tree (run 14); func +0.047 ns, shift +0.052 ns at ff_n40C_1v95 after rc12's tree (placement estimates, run 13); the scan inputs are now timed against clk_core in the flow's constraints, which repairs run 11's -0.041 ns; shift mode's functional D-pin checks are cut under scan_en (commit 18470e8) | sign-off on rc37p (run 20); sign-off on rc35p (run 17); rc12's tree (run 13, `scripts/timing_paths.py`) | missed in shift on rc37p (no repair on its global routes); met on the freeze-4 probes; open for the release variant | |
-| DRC, LVS, antennas, electrical, clock slew, port skew | clean | on rc37p (run 20): 892 antenna nets, transition over the limit on 2,717 pins and capacitance on 653 at ss, clock transition 213.59 ps at tt on 80 of 10,412 clock pins, DRC and LVS in the run record; on rc35p, the route stopped with shorts (run 17): DRC 3,209, LVS 207 shorts, 919 antenna nets, transition over 1.5 ns on 1,270 pins, 472 pins over 27.56 fF (SRAM outputs the worst), 14 ports without a buffer (the scan ports; the ECO stage buffers them since run 18, not yet run on a routed database), clock transition 280.53 ps at tt (limit 150) on 1,914 clock pins, port skew passes (clk_link 0.276 ns); on rc36p (run 19, the kept tree with its leaves split): clock transition 278.04 ps on 101 of 10,441 clock pins, port skew passes (clk_link 0.363 ns), 12,322 router markers, 852 antenna nets, transition on 1,379 pins and capacitance on 485 at ss; clock pins over 150 ps at tt by placement estimate: 911 on rc35's tree, 60 on rc36's (run 18; the four buffer macros' far clk1 pins up to 0.562 ns); run 09 on rc5: DRC 77,246, 589 LVS shorts | sign-off on rc37p (run 20); sign-off on rc36p (run 19) and rc35p (run 17); rc36's tree (run 18) | open |
-| Power, static IR drop | IR at most 3% | 118.6 mW, drop 0.467% on VDD and 0.454% on VSS on rc36p (run 19, estimates); 114.2 mW, drop 0.37% on VDD and 0.47% on VSS on rc35p with run 14's thinner grid (estimates: a route with shorts, SRAMs at the locked macro powers); 129.7 mW and 0.19% on rc5 (run 09) | sign-off on rc36p (run 19) and rc35p (run 17) | met on the probes (estimates) |
+| DRC, LVS, antennas, electrical, clock slew, port skew | clean | on rc37p (run 20): 892 antenna nets, transition over the limit on 2,717 pins and capacitance on 653 at ss, clock transition 213.59 ps at tt on 80 of 10,412 clock pins, DRC 4,580 markers, LVS 171 shorts, 11,740 shorts in sign-off's router check; on rc35p, the route stopped with shorts (run 17): DRC 3,209, LVS 207 shorts, 919 antenna nets, transition over 1.5 ns on 1,270 pins, 472 pins over 27.56 fF (SRAM outputs the worst), 14 ports without a buffer (the scan ports; the ECO stage buffers them since run 18, not yet run on a routed database), clock transition 280.53 ps at tt (limit 150) on 1,914 clock pins, port skew passes (clk_link 0.276 ns); on rc36p (run 19, the kept tree with its leaves split): clock transition 278.04 ps on 101 of 10,441 clock pins, port skew passes (clk_link 0.363 ns), 12,322 router markers, 852 antenna nets, transition on 1,379 pins and capacitance on 485 at ss; clock pins over 150 ps at tt by placement estimate: 911 on rc35's tree, 60 on rc36's (run 18; the four buffer macros' far clk1 pins up to 0.562 ns); run 09 on rc5: DRC 77,246, 589 LVS shorts | sign-off on rc37p (run 20); sign-off on rc36p (run 19) and rc35p (run 17); rc36's tree (run 18) | open |
+| Power, static IR drop | IR at most 3% | 119.3 mW, drop 0.520% on rc37p (run 20, estimates); 118.6 mW, drop 0.467% on VDD and 0.454% on VSS on rc36p (run 19, estimates); 114.2 mW, drop 0.37% on VDD and 0.47% on VSS on rc35p with run 14's thinner grid (estimates: a route with shorts, SRAMs at the locked macro powers); 129.7 mW and 0.19% on rc5 (run 09) | sign-off on rc37p (run 20); sign-off on rc36p (run 19) and rc35p (run 17) | met on the probes (estimates) |
 | GDS and hand-off views | written, checked | `make handoff` writes and checks every view; tested on a placed CI database only (`doc/integration.rst`) | handoff scripts | open (no release database) |
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
