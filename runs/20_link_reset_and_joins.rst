@@ -296,8 +296,9 @@ The protocol models were brought to the rule of freeze 5 (section 17 of the
 specification): the frozen rule deadlocks both gateway models, and the
 IO_READ_HOME case needs a second request from the remote PE to show.
 
-CI's function checks on the freeze-5 commit (a clean clone of ``9532eea``,
-section 6) passed: 17 of 17 bench items, 11.5 s of simulation, 98.37% of
+CI on the freeze-5 commit (a clean clone of ``9532eea`` running
+``.ci/run`` with only PATH and HOME set, 88 min 51 s at a lowered priority
+beside rc37p's detailed route) passed. Its function checks gave 17 of 17 bench items, 11.5 s of simulation, 98.37% of
 lines and 97.20% of branches with the extra benches (98.0% and 96.6% by the
 design's own bench), and mutants 27 of 30 over all modules and 17 of 20 in
 control logic. The survivors are 10, 16 and 25, and 97, 98 and 108. Mutants
