@@ -305,8 +305,9 @@ seconds.
 - `make own-faults` has not run at freeze 5. Its three new fault cases for
   the alive-flag simulation (`tests/cases/alive_sync_wrong_clock.sed`,
   `status_link_reset_lost.sed`, `apb_pready_unreset.sed`) were each seen to
-  fail their rule on freeze 4's RTL through the faults mode's functions run
-  by hand, not through the target.
+  fail their own rule of `scripts/alive_sim.py` on freeze 4's RTL through
+  the faults mode's functions run by hand, and on freeze 5's RTL applied by
+  hand with sed (run 20), not through the target.
 - The four-state alive-flag simulation forces the split of
   `cgw_apb_regs` only; the splits of `cgw_core_regs` and
   `cgw_link_tx` are covered only by its check that every flag changes on
