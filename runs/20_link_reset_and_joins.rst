@@ -288,9 +288,12 @@ fails its larger size on purpose (``tests/cases/m7_stale_recall_reaches_new_owne
 A mend that keeps the line busy until the owner has answered a recall
 already pushed, and a conflicts-run case for it, are kept in
 ``runs/20_rv4_joined_recall.patch``. The mend passed scratch directed
-simulations of the case; the case fails on freeze 5 as it should. They were
-not run together, so the patch is not a tested change, and freeze 5 does
-not hold it.
+simulations of the case; the case fails on freeze 5 as it should. Applied
+together to a copy of freeze 5, ``signoff run --only design,bench`` passed
+eleven runs, and the conflicts run failed one older check: a FLUSH probe sent
+as soon as a joined castout's DONE arrives is answered RETRY, because under
+the patch's rule the line stays busy until the owner's answer arrives. The
+patch is therefore not yet a passing change, and freeze 5 does not hold it.
 
 The protocol models were brought to the rule of freeze 5 (section 17 of the
 specification): the frozen rule deadlocks both gateway models, and the

@@ -299,9 +299,11 @@ seconds.
   committed run. RV-4, a recall left in the block when a castout joins it,
   is opened by the joined-castout mend and is also found by the larger
   message model. Its proposed mend and test are kept in
-  `runs/20_rv4_joined_recall.patch`, outside the build: each was run alone
-  (the mend against scratch directed tests, the test against freeze 5,
-  where it fails as it should), never together.
+  `runs/20_rv4_joined_recall.patch`, outside the build. Applied together
+  to a copy of freeze 5, eleven bench runs pass and the conflicts run fails
+  one older check (a FLUSH probe sent before the owner's answer is answered
+  RETRY, as the patch's rule makes it), so the pair is not yet a passing
+  change.
 - `make own-faults` has not run at freeze 5. Its three new fault cases for
   the alive-flag simulation (`tests/cases/alive_sync_wrong_clock.sed`,
   `status_link_reset_lost.sed`, `apb_pready_unreset.sed`) were each seen to
