@@ -254,7 +254,8 @@ CI runs `.ci/run`, which runs `make ci`:
 Open items stand in `signoff/pending` with their figures; a check whose every
 failing item is listed there reports OPEN (the starting utilization is one). On
 this machine, a clean clone of commit 9532eea (run 20, RTL freeze 5 with its
-tests and `make grt-kept`; later commits change records and documents only)
+tests and `make grt-kept`; later commits change records, documents and the
+texts of `signoff/pending` rows, whose keys stay as they were)
 ran `.ci/run` with only PATH and
 HOME set and passed in 88 minutes 51 seconds, at a lowered priority beside
 rc37p's detailed route at fourteen threads, with the starting utilization
