@@ -90,7 +90,12 @@ export PLACE_DENSITY          = 0.58
 # (817), and rc17 with the band at 50% had 242 against rc16's 467 without it
 # (run 14). The blockage is removed before legalization
 # (post_global_place.tcl); CGW_PARTIAL_BLOCKAGE= turns it off.
-export CGW_PARTIAL_BLOCKAGE   ?= 930 650 1053 1350 50
+# The second box holds the mouth of the east channel (x 1053 to 1150, y 863
+# to 1142) at half density: at RTL freeze 5 all of rc37's 110 overflow lay
+# there on met3, in horizontal tiles of 11 to 22 tracks. With it, rc38b
+# (rc37's netlist and floorplan) routed without overflow in 4.41 m against
+# 4.50 m (run 21).
+export CGW_PARTIAL_BLOCKAGE   ?= 930 650 1053 1350 50 1053 863 1150 1142 50
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL   = $(CGW_ROOT)/flow/pre_global_place.tcl
