@@ -180,6 +180,8 @@ module cgw_txn_table #(
   logic [TABLE_DEPTH-1:0]                joined;
   logic [TABLE_DEPTH-1:0]                join_write;
   logic [TABLE_DEPTH-1:0]                join_done;
+  logic [TABLE_DEPTH-1:0]                recall_sent;
+  logic [TABLE_DEPTH-1:0]                recall_in_flight;
   logic [TABLE_DEPTH-1:0][1:0]           writes_out;
   logic [TABLE_DEPTH-1:0]                need_read;
   logic [TABLE_DEPTH-1:0]                read_issued;
@@ -273,6 +275,7 @@ module cgw_txn_table #(
   logic [TABLE_DEPTH-1:0] line_match;
   logic [TABLE_DEPTH-1:0] join_match;
   logic [TABLE_DEPTH-1:0] entry_free;
+  logic [TABLE_DEPTH-1:0] entry_finished;
   logic                   line_busy;
   logic                   request_home;
   logic                   request_castout;
@@ -287,7 +290,7 @@ module cgw_txn_table #(
   always_comb begin
     for (int e = 0; e < TABLE_DEPTH; e++) begin
       line_match[e] = entry_valid[e] & ~spare[e] & (entry_line[e] == request_line);
-      join_match[e] = line_match[e] & recall[e] & ~joined[e] & ~entry_free[e] & (recall_pe[e] == request_pe);
+      join_match[e] = line_match[e] & recall[e] & ~joined[e] & ~entry_finished[e] & (recall_pe[e] == request_pe);
     end
   end
 
@@ -365,14 +368,14 @@ module cgw_txn_table #(
 
   always_comb begin
     for (int e = 0; e < TABLE_DEPTH; e++) begin
-      response_hit[e]       = response_usable & (response_index == INDEX_WIDTH'(e)) & (response_gen == entry_gen[e]) & entry_valid[e] & pending[e][response_pe] & ~joined[e];
+      response_hit[e]       = response_usable & (response_index == INDEX_WIDTH'(e)) & (response_gen == entry_gen[e]) & entry_valid[e] & pending[e][response_pe] & (~joined[e] | recall_in_flight[e]);
       response_answer[e]    = response_hit[e] & (response_type != RSP_RETRY);
       response_resend[e]    = response_hit[e] & (response_type == RSP_RETRY);
-      response_data_take[e] = response_hit[e] & (response_type == RSP_DATA_ONLY) & (entry_int_type[e] != INT_DKILL_SHARER) & ~data_write[e];
+      response_data_take[e] = response_hit[e] & (response_type == RSP_DATA_ONLY) & (entry_int_type[e] != INT_DKILL_SHARER) & ~data_write[e] & ~joined[e];
     end
   end
 
-  assign response_data_refused = (|response_hit) & (response_type == RSP_DATA_ONLY) & ~(|response_data_take);
+  assign response_data_refused = (|(response_hit & ~joined)) & (response_type == RSP_DATA_ONLY) & ~(|response_data_take);
   assign response_stale        = response_valid & (response_type != RSP_ERROR) & ~(|response_hit);
   assign response_protocol     = (response_valid & (response_type == RSP_ERROR)) | response_data_refused;
   assign response_release      = response_valid & response_has_data & ~(|response_data_take);
@@ -388,8 +391,11 @@ module cgw_txn_table #(
 
   // A recall waits on its owner alone, so a joined castout answers the whole
   // of pending and entry_to_send. Both are masked by joined instead of being
-  // cleared, which keeps the join off their load enables. A later answer or
-  // resend from the owner is then dropped as stale.
+  // cleared, which keeps the join off their load enables. If the recall had
+  // already been pushed, the entry still sends its response and the joined
+  // DONE, but stays open until the owner answers that recall. Otherwise the
+  // recall could reach the owner after the line had been granted to it again
+  // in a new entry, and its answer would give the line up unrecorded.
   always_comb begin
     for (int e = 0; e < TABLE_DEPTH; e++) begin
       answered[e]        = (pending[e] == 16'd0) | joined[e];
@@ -398,7 +404,8 @@ module cgw_txn_table #(
       memory_ready[e]    = entry_valid[e] & ~spare[e] & work[e] & answered[e] & writes_clear[e] & ~castout_wait[e];
       complete[e]        = memory_ready[e] & (~need_read[e] | read_finished[e]) & (~need_inval[e] | inval_finished[e]);
       answer_finished[e] = answer_sent[e] | (answer[e] == ANSWER_NONE);
-      entry_free[e]      = complete[e] & answer_finished[e] & (~joined[e] | join_done[e]);
+      entry_finished[e]  = complete[e] & answer_finished[e] & (~joined[e] | join_done[e]);
+      entry_free[e]      = entry_finished[e] & ~recall_in_flight[e];
 
       read_request[e]  = memory_ready[e] & need_read[e] & ~read_issued[e];
       inval_request[e] = entry_valid[e] & work[e] & need_inval[e] & ~inval_issued[e] & (~need_read[e] | read_finished[e]);
@@ -406,7 +413,7 @@ module cgw_txn_table #(
       done_ready[e]    = complete[e] & (answer[e] == ANSWER_DONE) & ~answer_sent[e];
       data_ready[e]    = complete[e] & (answer[e] == ANSWER_DATA) & ~answer_sent[e];
       join_ready[e]    = complete[e] & answer_finished[e] & joined[e] & ~join_done[e];
-      int_request[e]   = entry_valid[e] & (entry_to_send[e] != 16'd0) & ~joined[e];
+      int_request[e]   = entry_valid[e] & (entry_to_send[e] != 16'd0) & (~joined[e] | recall_in_flight[e]);
     end
   end
 
@@ -460,7 +467,7 @@ module cgw_txn_table #(
       choice_pe   = choice_pe   | (choice_entry[e] ? (choice_join ? entry_join_pe[e] : entry_pe[e]) : 4'd0);
       choice_tid  = choice_tid  | (choice_entry[e] ? (choice_join ? entry_join_tid[e] : entry_tid[e]) : 8'd0);
       header_line = header_line | (header_line_pick[e] ? entry_line[e] : 29'd0);
-      int_mask    = int_mask    | ((int_entry[e] & ~joined[e]) ? entry_to_send[e] : 16'd0);
+      int_mask    = int_mask    | ((int_entry[e] & (~joined[e] | recall_in_flight[e])) ? entry_to_send[e] : 16'd0);
       int_type    = int_type    | (int_entry[e] ? entry_int_type[e] : 2'd0);
       int_sec_pe  = int_sec_pe  | (int_entry[e] ? entry_pe[e] : 4'd0);
       int_gen     = int_gen     | (int_entry[e] ? entry_gen[e] : GEN_WIDTH'(0));
@@ -650,19 +657,23 @@ module cgw_txn_table #(
     // Local memory writes
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        data_write[e]    <= 1'b0;
-        owner_gave_up[e] <= 1'b0;
-        joined[e]        <= 1'b0;
-        join_write[e]    <= 1'b0;
-        join_done[e]     <= 1'b0;
-        writes_out[e]    <= 2'd0;
+        data_write[e]       <= 1'b0;
+        owner_gave_up[e]    <= 1'b0;
+        joined[e]           <= 1'b0;
+        join_write[e]       <= 1'b0;
+        join_done[e]        <= 1'b0;
+        recall_sent[e]      <= 1'b0;
+        recall_in_flight[e] <= 1'b0;
+        writes_out[e]       <= 2'd0;
       end else if (load_entry[e] | load_spare[e]) begin
-        data_write[e]    <= 1'b0;
-        owner_gave_up[e] <= 1'b0;
-        joined[e]        <= 1'b0;
-        join_write[e]    <= 1'b0;
-        join_done[e]     <= 1'b0;
-        writes_out[e]    <= 2'd0;
+        data_write[e]       <= 1'b0;
+        owner_gave_up[e]    <= 1'b0;
+        joined[e]           <= 1'b0;
+        join_write[e]       <= 1'b0;
+        join_done[e]        <= 1'b0;
+        recall_sent[e]      <= 1'b0;
+        recall_in_flight[e] <= 1'b0;
+        writes_out[e]       <= 2'd0;
       end else begin
         // A recall answered DONE means the owner's castout is still on its
         // way in the request class. The entry then holds the line until that
@@ -687,6 +698,19 @@ module cgw_txn_table #(
         end
         if (join_sent[e]) begin
           join_done[e] <= 1'b1;
+        end
+        // Any push of the recall counts, including one in the join cycle.
+        // A resend queued at link_rise does not mean that the earlier copy is
+        // gone, because the builder's output stage keeps its headers through
+        // a link reset. The owner's answer is then taken without its data,
+        // which is older than the castout's.
+        if (int_sent[e]) begin
+          recall_sent[e] <= 1'b1;
+        end
+        if (response_answer[e]) begin
+          recall_in_flight[e] <= 1'b0;
+        end else if (join_entry[e]) begin
+          recall_in_flight[e] <= (|pending[e]) & (recall_sent[e] | int_sent[e]);
         end
         if (write_grant[e] & ~write_done[e]) begin
           writes_out[e] <= writes_out[e] + 2'd1;

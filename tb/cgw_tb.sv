@@ -2599,9 +2599,11 @@ module cgw_tb;
   endtask
 
   // Home 11, window 44: the owner holds the recall back while its CASTOUT is
-  // in flight. The castout joins and supplies the data, so the entry
-  // completes without the owner's answer. That answer, DONE once the
-  // castout's DONE has arrived, is then stale. A FLUSH shows the final state.
+  // in flight. The castout joins and supplies the data, so both responses
+  // leave without the owner's answer. The recall was sent, so the line stays
+  // busy until that answer (DONE) arrives, and the answer is consumed, not
+  // counted stale. The test holds the answer to see the line busy. A FLUSH
+  // shows the final state.
   task automatic held_recall_joined_castout(kind_t kind, int delay, bit [28:0] line);
     localparam int OWNER     = 12;
     localparam int REQUESTER = 5;
@@ -2626,10 +2628,11 @@ module cgw_tb;
     wait_recall(line, what);
     held = deferred_for(line);
     if (!held) note($sformatf("%s: the recall reached the owner before its CASTOUT was sent", what));
+    if (held) hold_pe[OWNER] = 1;
     finish_joined(request, castout, 20000.0, what, finished);
 
     // the owner stops waiting so that the run can go on, and its answer then
-    // completes the entry instead of being stale
+    // completes the entry
     if (!finished) begin
       held = 0;
       hold_pe[OWNER] = 1;
@@ -2650,17 +2653,26 @@ module cgw_tb;
       return;
     end
     close_joined(request);
+    do prober = random_remote_pe(); while (prober == OWNER || prober == REQUESTER);
 
-    // the held answer follows the castout's DONE
+    // line busy until the owner's answer
+    if (held) begin
+      deadline = $realtime + 2000.0;
+      while (deferred_for(line) && $realtime < deadline) @(posedge clk_link);
+      link_cycles(20);
+      expect_occupancy(1, {what, ", owner's answer held"});
+      expect_retry(prober, K_READ_HOME, line, {what, ", READ_HOME before the owner's answer"});
+    end
+    release_pe(OWNER);
+
     deadline = $realtime + 10000.0;
     while ((deferred_for(line) || answer_queue.size() != 0 || rx_response_queue.size() != 0 || rx_current != null) && $realtime < deadline)
       @(posedge clk_link);
     link_cycles(30);
     apb_read(REG_COUNT_STALE, stale_now);
-    if (held && stale_now - stale_base != 32'd1)
-      fail($sformatf("%s: COUNT_STALE rose by %0d, expected 1 for the owner's answer after the join", what, stale_now - stale_base));
+    if (stale_now != stale_base)
+      fail($sformatf("%s: COUNT_STALE rose by %0d, expected 0 for the owner's answer after the join", what, stale_now - stale_base));
 
-    do prober = random_remote_pe(); while (prober == OWNER || prober == REQUESTER);
     probe_line(prober, K_FLUSH, line, what, clean);
   endtask
 
@@ -2759,7 +2771,8 @@ module cgw_tb;
 
   // Home 3, window 1F: PE 10's CASTOUT (v2) reaches the port five link
   // cycles before its DATA_ONLY (v1) to the recall, which the endpoint held
-  // back. The castout joins and is written, and the DATA_ONLY is stale.
+  // back. The castout joins and is written. The DATA_ONLY answers the recall
+  // that was sent, so it is consumed without a write and is not stale.
   task automatic castout_before_recall_data();
     localparam int OWNER     = 10;
     localparam int REQUESTER = 4;
@@ -2813,14 +2826,131 @@ module cgw_tb;
       return;
     end
     close_joined(request);
+    link_cycles(30);
+    foreach (line_table[line].ops[i])
+      if (line_table[line].ops[i].kind == OP_WRITE_UNIQUE) fail($sformatf("%s: the DATA_ONLY behind the join was written", what));
     memory = slave_granule(line[26:0]);
     if (memory != second_data)
       fail($sformatf("%s: memory of %07h holds %h, expected the castout's %h", what, line, memory[63:0], second_data[63:0]));
-    link_cycles(30);
     apb_read(REG_COUNT_STALE, stale_now);
-    if (stale_now - stale_base != 32'd1)
-      fail($sformatf("%s: COUNT_STALE rose by %0d, expected 1 for the DATA_ONLY behind the join", what, stale_now - stale_base));
+    if (stale_now != stale_base)
+      fail($sformatf("%s: COUNT_STALE rose by %0d, expected 0 for the DATA_ONLY behind the join", what, stale_now - stale_base));
     probe_line(REQUESTER, K_FLUSH, line, what, clean);
+  endtask
+
+  // A FLUSH recalls the owner while srio_tx_ready is low, so the recall waits
+  // in the block, and the owner's CASTOUT joins it. Both responses leave, but
+  // the line stays busy until the owner has answered the recall. A second copy
+  // served to the owner before that answer would be given up to the recall,
+  // and its data lost.
+  task automatic queued_recall_joined_castout();
+    string      what;
+    bit [28:0]  line;
+    int         owner;
+    int         requester;
+    int         prober;
+    int         retries;
+    Txn         request;
+    Txn         castout;
+    Txn         again;
+    bit         finished;
+    bit         seen;
+    bit         arrived;
+    bit         served;
+    bit         clean;
+    bit [31:0]  stale_base;
+    bit [31:0]  stale_now;
+    bit [255:0] memory;
+    bit [255:0] expected;
+    realtime    deadline;
+
+    what = "FLUSH recall queued behind srio_tx_ready, joined by the owner's CASTOUT";
+    line = window_line(random_free_set());
+    owner = random_remote_pe();
+    requester = random_remote_pe_except(owner);
+    do prober = random_remote_pe(); while (prober == owner || prober == requester);
+    home_quiet(owner, K_READ_TO_OWN_HOME, line);
+    apb_read(REG_COUNT_STALE, stale_base);
+
+    // the recall waits at the port
+    tx_ready_percent = 0;
+    request = open_request(requester, K_FLUSH, line);
+    request.expected.intervention_targets = 0;
+    seen = 0;
+    deadline = $realtime + 20000.0;
+    while (!seen && $realtime < deadline) begin
+      @(negedge clk_link);
+      seen = srio_tx_valid === 1'b1 && kind_is_intervention(header_kind(srio_tx_header)) &&
+             header_destination(srio_tx_header) == owner && header_address(srio_tx_header) == line;
+    end
+    if (!seen) fail($sformatf("%s: no recall of %07h offered at srio_tx", what, line));
+
+    castout = castout_from(owner, line);
+    finish_joined(request, castout, 20000.0, what, finished);
+    if (!finished) begin
+      tx_ready_percent = 100;
+      line_table[line].uncertain = 1;
+      line_table[line].active = null;
+      open_requests--;
+      return;
+    end
+    if (line_table[line].interventions.size() != 0) fail($sformatf("%s: recall left srio_tx with srio_tx_ready low", what));
+    close_joined(request);
+
+    // the owner asks again before it has seen the recall
+    served = 0;
+    retries = 0;
+    while (!served && retries < 3) begin
+      again = open_request(owner, K_READ_TO_OWN_HOME, line);
+      wait_response(again, 20000.0, arrived);
+      if (!arrived) begin
+        fail($sformatf("%s: the owner's READ_TO_OWN_HOME not answered", what));
+        open_txns.delete(txn_key(owner, again.tid));
+        line_table[line].active = null;
+        open_requests--;
+        break;
+      end
+      if (again.response_kind != K_RETRY) begin
+        fail($sformatf("%s: the owner's READ_TO_OWN_HOME answered %s while the recall to it waited in the block", what, kind_name(again.response_kind)));
+        complete_txn(again);
+        served = 1;
+      end
+      line_table[line].active = null;
+      open_requests--;
+      if (retries == 0) expect_occupancy(served ? 0 : 1, {what, ", recall not answered"});
+      retries++;
+      link_cycles(20);
+    end
+
+    // the recall reaches the owner, which answers from what it holds
+    line_table[line].active = request;
+    tx_ready_percent = 100;
+    deadline = $realtime + 20000.0;
+    while (line_table[line].interventions.size() == 0 && $realtime < deadline) @(posedge clk_link);
+    if (line_table[line].interventions.size() == 0) fail($sformatf("%s: the queued recall never left", what));
+    else if (line_table[line].interventions.size() != 1 || header_kind(line_table[line].interventions[0]) != K_READ_TO_OWN_OWNER)
+      fail($sformatf("%s: recall sent as %s", what, header_text(line_table[line].interventions[0])));
+    line_table[line].active = null;
+    deadline = $realtime + 10000.0;
+    while ((deferred_for(line) || answer_queue.size() != 0 || rx_response_queue.size() != 0 || rx_current != null) && $realtime < deadline)
+      @(posedge clk_link);
+    link_cycles(30);
+    line_table[line].interventions.delete();
+    apb_read(REG_COUNT_STALE, stale_now);
+    if (stale_now != stale_base)
+      fail($sformatf("%s: COUNT_STALE rose by %0d, expected 0 for the owner's answer to the recall", what, stale_now - stale_base));
+    memory   = slave_granule(line[26:0]);
+    expected = expected_granule(line);
+    if (memory != expected)
+      fail($sformatf("%s: memory of %07h holds %h, the owner's data %h is lost", what, line, memory[63:0], expected[63:0]));
+
+    // the owner's request is served once the recall is answered
+    if (!served) home_quiet(owner, K_READ_TO_OWN_HOME, line);
+    probe_line(prober, K_FLUSH, line, what, clean);
+    memory   = slave_granule(line[26:0]);
+    expected = expected_granule(line);
+    if (clean && memory != expected)
+      fail($sformatf("%s: memory of %07h holds %h after the FLUSH, expected %h", what, line, memory[63:0], expected[63:0]));
   endtask
 
   // Each case runs under its own home number, window and line, and the run's
@@ -2839,6 +2969,7 @@ module cgw_tb;
     void'(line_record(29'h0739D39));
     void'(line_record(29'h7C364D1));
 
+    queued_recall_joined_castout();
     io_read_joined_castout();
 
     use_home(11, 7'h44);
@@ -2850,7 +2981,7 @@ module cgw_tb;
         held_recall_joined_castout(kinds[k], delay, window_line(random_free_set()));
       end
     end
-    check_status(4'b1000, 4'b1000, "owner's answers after joined castouts");
+    check_status(4'b0000, 4'b1000, "owner's answers after joined castouts");
 
     recall_data_before_castout();
     castout_before_recall_data();
@@ -2876,6 +3007,7 @@ module cgw_tb;
     int        victim_way;
     bit [255:0] data;
     bit        clean;
+    realtime   deadline;
 
     counter_baseline();
     ace_delay_max = 3;
@@ -2919,6 +3051,12 @@ module cgw_tb;
       hold_pe[owner] = 1;
       open_recall_with_castout(line, owner, first_pe, n == 1 ? K_READ_HOME : (n == 2 ? K_IO_READ_HOME : K_READ_TO_OWN_HOME));
       do second_pe = random_remote_pe(); while (second_pe == owner || second_pe == first_pe);
+
+      // the recall was sent, so the line is busy until the owner's answer
+      deadline = $realtime + 10000.0;
+      while ((answer_queue.size() != 0 || rx_response_queue.size() != 0 || rx_current != null) && $realtime < deadline)
+        @(posedge clk_link);
+      link_cycles(20);
       probe_line(second_pe, K_FLUSH, line, "FLUSH after a CASTOUT joined a recall", clean);
     end
 
@@ -3418,8 +3556,11 @@ module cgw_tb;
       while (!castout.packet.sent) @(posedge clk_link);
       link_cycles(60);
       if (castout.responded && castout.response_kind == K_RETRY) fail("DR-5: CASTOUT crossing an eviction answered RETRY at a full table");
-      // the joined castout's DONE leaves only once the eviction has closed
-      if (castout.responded) expect_occupancy(TABLE_ENTRIES - 1, "DR-5 joined CASTOUT answered before its owner");
+      // the recall was sent, so its DONE leaves without the owner's answer
+      // while the eviction stays open for that answer
+      wait_response(castout, 2000.0, arrived);
+      if (!arrived) fail("DR-5: joined CASTOUT not answered while its owner held the recall");
+      expect_occupancy(TABLE_ENTRIES, "DR-5 joined CASTOUT, owner's answer held");
       for (int i = 0; i < held_answers.size(); i++) begin
         if (held_answers[i].pe == victim_owner) begin
           held_answers.delete(i);
@@ -3435,7 +3576,9 @@ module cgw_tb;
       else if (castout.response_kind != K_DONE) fail($sformatf("DR-5: CASTOUT crossing an eviction answered %s", kind_name(castout.response_kind)));
       else begin
         count_accepted++;
-        expect_occupancy(TABLE_ENTRIES - 1, "DR-5 joined CASTOUT answered");
+        while (answer_queue.size() != 0 || rx_response_queue.size() != 0 || rx_current != null) @(posedge clk_link);
+        link_cycles(20);
+        expect_occupancy(TABLE_ENTRIES - 1, "DR-5 eviction closed by its owner's answer");
       end
     end else begin
       note("DR-5: the victim was shared; the castout crossing was not exercised");
