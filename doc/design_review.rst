@@ -367,11 +367,13 @@ table.
        is lost. The joined-castout mend of defect 2 opened this case; before
        it the entry deadlocked instead.
      - high
-     - Open in RTL freeze 5. Proposed: a joined entry sends its response and
-       the castout's DONE at once but keeps the line busy until the owner
-       answers a recall that was already pushed, and discards that answer's
-       data.
-     - No run of freeze 5.
+     - Mended after RTL freeze 5. A joined entry whose recall was pushed
+       at least once sends its response and the castout's DONE at once, but
+       keeps the line busy until the owner answers that recall, and discards
+       that answer's data (interface specification, section 4.4).
+     - queued_recall_joined_castout in the conflicts run, which fails on
+       freeze 5, and the message model at its larger size
+       (specification, section 17.3).
    * - RV-5
      - After a link reset the table sends an unanswered intervention again
        while the owner's answer is already whole in the inbound response

@@ -360,14 +360,23 @@ A new request or intervention for a busy line is answered RETRY, with one
 exception: a CASTOUT or FLUSH with data from the recorded owner of a line
 whose eviction or READ_TO_OWN_OWNER, READ_OWNER or IO_READ_OWNER recall is
 open joins that transaction. The join counts as the owner's answer to the
-recall, so the entry no longer waits for the owner, an intervention to the
-owner that the block has not yet queued for the port is not sent, and a later
-answer from the owner to the recall is dropped as stale (section 4.6). The castout's granule
-supplies the recall's data and is written to memory at once, after any granule
-that the owner returned to the recall before the join, so memory ends with the
-castout's data. Its DONE is sent after the recall's response (or, for an
-eviction, after the eviction closes). Responses for one line therefore leave
-in the order in which the block accepted their requests.
+recall, so the entry no longer waits for the owner, and an intervention to the
+owner that the block has not yet queued for the port is not sent. The
+castout's granule supplies the recall's data and is written to memory at once,
+after any granule that the owner returned to the recall before the join, so
+memory ends with the castout's data. Its DONE is sent after the recall's
+response (for an eviction, once the eviction's writes are done). Responses for
+one line therefore leave in the order in which the block accepted their
+requests.
+
+If the block queued the recall for the port before the join, the line stays
+busy after both responses until the owner answers that recall. The answer is
+consumed without counting as stale, and the granule of a DATA_ONLY answer is
+discarded, because it is older than the castout's. An answer of RETRY makes
+the block send the recall again, as does a link reset (section 6.1), and the
+line stays busy until the owner answers DONE or DATA_ONLY. Otherwise the
+recall could reach the owner after it had taken the line again, and the
+owner would give up its new copy with no record at the home.
 
 The line's final state after a joined castout is given in the following
 table. P is the owner that cast the line out and R the requester.
@@ -409,8 +418,7 @@ line is the victim of an eviction chosen in the previous two core cycles.
 
 An inbound DONE or DATA_ONLY is matched by its ``tid`` against the open
 entries. A response that matches no open entry and generation, or that comes
-from a PE from which the entry expects no answer (such as the owner of a
-recall that its castout has joined), is dropped: its granule is
+from a PE from which the entry expects no answer, is dropped: its granule is
 discarded, ``COUNT_STALE`` increments and ``STATUS.stale`` is set. An inbound
 RETRY answering one of the block's interventions makes the block send the same
 intervention again. An inbound RETRY that matches no open entry and

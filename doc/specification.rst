@@ -373,8 +373,13 @@ its response has been queued, and while an eviction of it is open. A new
 request for a busy line is answered RETRY, with one exception. A CASTOUT or
 FLUSH with data from the recorded owner of a line under recall joins the
 recall's entry and takes no entry of its own. The join clears the entry's wait
-for the owner, because the castout is the owner's answer, and the owner's own
-answer to the recall is later dropped as stale. The castout's granule supplies
+for the owner, because the castout is the owner's answer. If the recall has
+been pushed for sending before the join, the entry still sends both
+responses, but stays valid and keeps the line busy until the owner answers
+that recall (``recall_in_flight`` in ``cgw_txn_table``). A push counts even
+when a link reset or a RETRY has queued the recall again, so the entry then
+sends it again and waits. The answer is consumed and its granule discarded.
+The castout's granule supplies
 the recall's data and is written to memory at once, after any recall data of
 the same entry that is still waiting for its write, and then releases its
 inbound slot. Its DONE follows the recall's response. The castout also passes
@@ -455,7 +460,9 @@ Their rules are part of this specification.
   hold back a recall of the line while the castout is in flight. The join
   therefore counts as the owner's answer (section 9.1). Otherwise the joined
   castout's DONE waits for the recall's response, the response for the
-  owner's answer, and the owner for its castout's DONE.
+  owner's answer, and the owner for its castout's DONE. A recall already sent
+  keeps the line busy until the owner answers it, because it could otherwise
+  reach the owner after that PE had taken the line again (section 17.3).
 
 10. Throughput and latency
 ==========================
@@ -736,7 +743,8 @@ were checked before the table and directory RTL were written, and the
 two-home model after the first full pass. ``make model`` runs all three and
 then runs the message model at a larger size and each fault variant listed
 below, which must be caught with its expected error. The figures in the
-following table come from runs with four threads (run 20).
+following table come from runs with four threads (run 20), except where the
+thread count is given.
 
 .. list-table::
    :header-rows: 1
@@ -750,8 +758,8 @@ following table come from runs with four threads (run 20).
      - two gateways, each the home of one line and a cache of the other's,
        one remote PE, 2 table entries (1 reserved), lanes, endpoint queues and
        inbound buffer of depth 1, 2 home requests per PE
-     - 1,944,501
-     - 97 to 120 s
+     - 1,896,201
+     - 140 s (two threads)
    * - pipeline model
      - one set of 2 ways, 5 lines, 4 table entries, stages per core cycle
      - 3,404,082
@@ -761,8 +769,8 @@ following table come from runs with four threads (run 20).
        cache of the other's, one remote PE that sends IO_READ_HOME, FLUSH and
        castouts of other lines to either home, 2 table entries (1 reserved),
        lanes of depth 1, one inbound granule slot, 2 home requests per cache
-     - 2,142,201
-     - 73 to 78 s
+     - 2,106,093
+     - 100 s (two threads)
 
 The message model checks single writer, that every copy and every reader get
 the last written value, that memory is current when no PE owns a line, that
@@ -779,8 +787,8 @@ expect it, that every held granule slot belongs to a packet in a lane, that
 the home records the peer's copy whenever the line is not busy, and that the
 gateways can always return to idle. Its cover properties must be reached:
 both homes waiting to send a chosen RETRY, a retried castout behind an answer
-to the peer gateway, both inbound buffers full, and a castout joining a
-recall.
+to the peer gateway, both inbound buffers full, a castout joining a recall,
+and a line held after both responses for a recall sent before its join.
 
 17.2 What the models leave out
 ------------------------------
@@ -788,8 +796,10 @@ recall.
 In both gateway models a remote PE whose CASTOUT is in flight may hold back
 an intervention for that line until the castout's DONE, or answer it at once,
 and a joined castout counts as the owner's answer (section 9.1). A recall
-that was sent before the join is then stale, and a flag on the recall stands
-for the generation check of its ``tid``, which never wraps in the models.
+that was sent before the join keeps the line busy until the owner answers it.
+With that rule turned off (``JOIN_HOLDS``), the recall is stale, and a flag on
+it stands for the generation check of its ``tid``, which never wraps in the
+models.
 
 The message model leaves out IO_READ_HOME, DKILL_HOME and FLUSH, sharers that
 drop a line silently, eviction (the pipeline model covers it), resets and
@@ -867,17 +877,17 @@ its counterexample is a directed case under ``tests/cases``.
      - deadlock in the two-home model: the next recall goes to a PE that
        holds nothing and waits for a castout
      - m6_joined_io_read_keeps_owner
+   * - joined castout frees the line while a recall sent before the join is
+       unanswered (RTL freeze 5, RV-4), with a third request for PE 2
+     - a stale recall reaches a new owner, which gives up its new copy
+     - m7_stale_recall_reaches_new_owner
 
-The message model with a third home request for the remote PE, which
-``make model`` runs as a larger size that must find nothing, fails on the
-rule of RTL freeze 5 with "stale recall reached a new owner"
-(m7_stale_recall_reaches_new_owner, review case RV-4 of the design review
-record). A recall sent before a castout joined it can reach its old owner
-after that PE has taken the line again, and the PE then gives up its new
-copy. A rule that keeps the line busy until the old owner has answered the
-stale recall found no error at that size in a scratch run without the
-liveness check (12,589,705 states); with the liveness check that run did not
-finish within ten minutes. The rule is not yet settled.
+``make model`` also runs the message model with a third home request for the
+remote PE, as a larger size that must find nothing. At that size the proof
+that the gateways can always return to idle does not finish within the time
+limit, so it is turned off there (``IDLE_CHECK``), and deadlock detection and
+the invariants remain. With the rule of section 9.1 it finds no error in
+11,760,533 states (226 s with three threads).
 
 17.4 Decisions made while modelling
 -----------------------------------

@@ -23,6 +23,9 @@ CFLAGS      = -O2 -mcx16
 # An owner left recorded by a joined IO_READ_HOME shows only at the next
 # recall of the line, so that variant lets PE 2 send a second request to
 # each home.
+#
+# A recall left behind by a join reaches its owner only after that PE has
+# taken the line back, which needs a third request from PE 2.
 FAULTS = \
   pipeline:VICTIM_EXIT=false:missing.from.the.directory \
   pipeline:BYPASS=false:missing.from.the.directory \
@@ -36,16 +39,19 @@ FAULTS = \
   messages:JOIN_ANSWERS=false:deadlock \
   homes:RETRY_FREES_GRANULE=false:deadlock \
   homes:JOIN_ANSWERS=false:deadlock \
-  homes:JOIN_CLEARS_OWNER=false,REMOTE_BUDGET=2:deadlock
+  homes:JOIN_CLEARS_OWNER=false,REMOTE_BUDGET=2:deadlock \
+  messages:JOIN_HOLDS=false,REMOTE_BUDGET=3:stale.recall.reached.a.new.owner
 
 # ----------------------------------------------------------------------------
 # Larger sizes: model:switch=value, which must find nothing as well
 # ----------------------------------------------------------------------------
 
 # With a third request PE 2 can cast a line out and take it back while a
-# recall made stale by its castout is still on the way to it.
+# recall left behind by its castout is still on the way to it. The liveness
+# proof at this size does not finish within the limit, so only deadlock and
+# the invariants are checked.
 SIZES = \
-  messages:REMOTE_BUDGET=3
+  messages:REMOTE_BUDGET=3,IDLE_CHECK=false
 
 .PHONY: all models sizes faults clean
 

@@ -23,6 +23,9 @@ const
   JOIN_ANSWERS        : true;   -- the joined castout is the owner's answer to its recall
   JOIN_CLEARS_OWNER   : true;   -- the joined castout clears the owner that IO_READ_HOME left
 
+  -- On in the design; off is the rule of RTL freeze 5
+  JOIN_HOLDS          : true;   -- a recall sent before the join keeps the line busy until answered
+
 type
   Pe      : 0..GATEWAYS;       -- PE 2 is a remote node without a gateway
   Gateway : 0..GATEWAYS-1;
@@ -86,6 +89,8 @@ type
     recall       : boolean;    -- the peer's caches own the line
     castin       : boolean;    -- the owner's castout has joined
     castwait     : boolean;    -- owner answered DONE, castout due
+    recallout    : boolean;    -- recall sent before the join, answer due
+    responded    : boolean;    -- both responses queued, line held for recallout
     entry        : EntryId;    -- served intervention: the home's entry
     snooped      : boolean;    -- served intervention: answer known
     late         : boolean;    -- served intervention made stale by a join
@@ -648,7 +653,11 @@ ruleset g : Gateway do
             table[g][x].castwait := false;
             if JOIN_ANSWERS then
               if table[g][x].waiting & !table[g][x].unsent then
-                markLate(g, x);
+                if JOIN_HOLDS then
+                  table[g][x].recallout := true;
+                else
+                  markLate(g, x);
+                end;
               end;
               table[g][x].waiting := false;
               table[g][x].unsent := false;
@@ -682,6 +691,8 @@ ruleset g : Gateway do
         table[g][e].recall := false;
         table[g][e].castin := false;
         table[g][e].castwait := false;
+        table[g][e].recallout := false;
+        table[g][e].responded := false;
         table[g][e].answered := false;
 
         if m.line = GATEWAYS then
@@ -810,26 +821,45 @@ ruleset g : Gateway do
       m := inResponse[g].items[0];
       lanePop(inResponse[g]);
       e := m.entry;
-      if !(table[g][e].valid & table[g][e].role = HOME
-           & table[g][e].waiting & !table[g][e].unsent) then
-        error "response that matches no waiting intervention";
-      end;
-      switch m.kind
-      case DATA_ONLY:
-        if !table[g][e].recall then
-          error "DATA_ONLY from a PE that is not being recalled";
+      if table[g][e].valid & table[g][e].role = HOME & table[g][e].recallout
+         & !table[g][e].unsent then
+        -- answer to a recall sent before the join: its data is older than the castout's
+        switch m.kind
+        case DATA_ONLY:
+          release(g, m.slot);
+          table[g][e].recallout := false;
+        case DONE:
+          table[g][e].recallout := false;
+        case RETRY:
+          table[g][e].unsent := true;
+        else
+          error "request class message in the response lane";
         end;
-        release(g, m.slot);
-        table[g][e].waiting := false;
-      case DONE:
-        table[g][e].waiting := false;
-        if table[g][e].recall & !table[g][e].castin then
-          table[g][e].castwait := true;
+        if !table[g][e].recallout & table[g][e].responded then
+          clearEntry(table[g][e]);
         end;
-      case RETRY:
-        table[g][e].unsent := true;
       else
-        error "request class message in the response lane";
+        if !(table[g][e].valid & table[g][e].role = HOME
+             & table[g][e].waiting & !table[g][e].unsent) then
+          error "response that matches no waiting intervention";
+        end;
+        switch m.kind
+        case DATA_ONLY:
+          if !table[g][e].recall then
+            error "DATA_ONLY from a PE that is not being recalled";
+          end;
+          release(g, m.slot);
+          table[g][e].waiting := false;
+        case DONE:
+          table[g][e].waiting := false;
+          if table[g][e].recall & !table[g][e].castin then
+            table[g][e].castwait := true;
+          end;
+        case RETRY:
+          table[g][e].unsent := true;
+        else
+          error "request class message in the response lane";
+        end;
       end;
     end;
 
@@ -889,10 +919,15 @@ ruleset g : Gateway; e : EntryId do
     end;
 
   rule "joined castout gets its DONE"
-    table[g][e].valid & table[g][e].answered & outResponse[g].count < LANE
+    table[g][e].valid & table[g][e].answered & !table[g][e].responded
+    & outResponse[g].count < LANE
   ==>
     respond(g, makeMessage(DONE, g, peer(g), g));
-    clearEntry(table[g][e]);
+    if table[g][e].recallout then
+      table[g][e].responded := true;
+    else
+      clearEntry(table[g][e]);
+    end;
   end;
 
 end;
@@ -971,9 +1006,18 @@ cover "an owner holds a recall back behind its castout"
   endexists;
 
 cover "a stale answer reaches its home"
-  exists g : Gateway do
-    inResponse[g].count > 0 & inResponse[g].items[0].late
-  endexists;
+  JOIN_HOLDS
+  | exists g : Gateway do
+      inResponse[g].count > 0 & inResponse[g].items[0].late
+    endexists;
+
+cover "a line is held for a recall sent before its join"
+  !JOIN_HOLDS
+  | exists g : Gateway do
+      exists e : EntryId do
+        table[g][e].valid & table[g][e].responded
+      endexists
+    endexists;
 
 -- A retry loop that never ends is caught here, since it is not a stuck state
 liveness "the gateways can always return to idle"

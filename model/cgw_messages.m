@@ -21,9 +21,13 @@ const
   -- Every switch below is on in the design, and make model checks that turning it off is caught
   JOIN_CASTOUT  : true;  -- a castout from the owner joins an open recall
   JOIN_ANSWERS  : true;  -- the joined castout is the owner's answer to that recall
+  JOIN_HOLDS    : true;  -- a recall sent before the join keeps the line busy until answered
   WAIT_CASTOUT  : true;  -- a recall answered DONE by the owner waits for its castout
   STALL_PENDING : true;  -- a PE with a sent request defers interventions for that line
   RESERVED      : 1;     -- entries that only interventions may take
+
+  -- The larger size turns this off to finish within the time limit
+  IDLE_CHECK    : true;  -- prove that the gateways can always return to idle
 
 type
   Pe       : 0..PES-1;
@@ -85,6 +89,8 @@ type
     castin      : boolean;                 -- the owner's castout has joined
     castwait    : boolean;                 -- owner answered DONE, castout due
     castsequence: Sequence;
+    recallout   : boolean;                 -- recall sent before the join, answer due
+    responded   : boolean;                 -- both responses queued, line held for recallout
     entry       : EntryId;                 -- served intervention: the home's entry
     late        : boolean;                 -- served intervention made stale by a join
     finished    : boolean;
@@ -697,11 +703,16 @@ ruleset g : Gateway do
             memory[m.line] := m.data;
             joined := true;
 
-            -- The castout answers the recall. An intervention already sent is
-            -- stale, and so is its answer.
+            -- The castout answers the recall. A recall already sent can still
+            -- reach the owner after it has taken the line again, so the line
+            -- stays busy until that recall is answered.
             if JOIN_ANSWERS then
               if table[g][x].waiting[m.source] & !table[g][x].unsent[m.source] then
-                markLate(g, x, m.source);
+                if JOIN_HOLDS then
+                  table[g][x].recallout := true;
+                else
+                  markLate(g, x, m.source);
+                end;
               end;
               table[g][x].waiting[m.source] := false;
               table[g][x].unsent[m.source] := false;
@@ -734,6 +745,8 @@ ruleset g : Gateway do
         table[g][e].recall := false;
         table[g][e].castin := false;
         table[g][e].castwait := false;
+        table[g][e].recallout := false;
+        table[g][e].responded := false;
         table[g][e].finished := false;
         table[g][e].answered := false;
         for p : Pe do
@@ -880,28 +893,47 @@ ruleset g : Gateway do
       m := inResponse[g].items[0];
       lanePop(inResponse[g]);
       e := m.entry;
-      if !(table[g][e].valid & table[g][e].role = HOME
-           & table[g][e].waiting[m.source] & !table[g][e].unsent[m.source]) then
-        error "response that matches no waiting intervention";
-      end;
-      switch m.kind
-      case DATA_ONLY:
-        if !(table[g][e].recall & table[g][e].owner = m.source) then
-          error "DATA_ONLY from a PE that is not being recalled";
+      if table[g][e].valid & table[g][e].role = HOME & table[g][e].recallout
+         & table[g][e].owner = m.source & !table[g][e].unsent[m.source] then
+        -- answer to a recall sent before the join: its data is older than the castout's
+        switch m.kind
+        case DATA_ONLY:
+          release(g);
+          table[g][e].recallout := false;
+        case DONE:
+          table[g][e].recallout := false;
+        case RETRY:
+          table[g][e].unsent[m.source] := true;
+        else
+          error "request class message in the response lane";
         end;
-        memory[g] := m.data;
-        release(g);
-        table[g][e].waiting[m.source] := false;
-      case DONE:
-        table[g][e].waiting[m.source] := false;
-        if WAIT_CASTOUT & table[g][e].recall & table[g][e].owner = m.source
-           & !table[g][e].castin then
-          table[g][e].castwait := true;
+        if !table[g][e].recallout & table[g][e].responded then
+          clearEntry(table[g][e]);
         end;
-      case RETRY:
-        table[g][e].unsent[m.source] := true;
       else
-        error "request class message in the response lane";
+        if !(table[g][e].valid & table[g][e].role = HOME
+             & table[g][e].waiting[m.source] & !table[g][e].unsent[m.source]) then
+          error "response that matches no waiting intervention";
+        end;
+        switch m.kind
+        case DATA_ONLY:
+          if !(table[g][e].recall & table[g][e].owner = m.source) then
+            error "DATA_ONLY from a PE that is not being recalled";
+          end;
+          memory[g] := m.data;
+          release(g);
+          table[g][e].waiting[m.source] := false;
+        case DONE:
+          table[g][e].waiting[m.source] := false;
+          if WAIT_CASTOUT & table[g][e].recall & table[g][e].owner = m.source
+             & !table[g][e].castin then
+            table[g][e].castwait := true;
+          end;
+        case RETRY:
+          table[g][e].unsent[m.source] := true;
+        else
+          error "request class message in the response lane";
+        end;
       end;
     end;
 
@@ -963,12 +995,17 @@ ruleset g : Gateway; e : EntryId do
     end;
 
   rule "joined castout gets its DONE"
-    table[g][e].valid & table[g][e].answered & outResponse[g].count < LANE
+    table[g][e].valid & table[g][e].answered & !table[g][e].responded
+    & outResponse[g].count < LANE
   ==>
     assert table[g][e].castsequence = answeredUntil[g] "castout DONE out of order";
     answeredUntil[g] := (answeredUntil[g] + 1) % SEQUENCES;
     lanePush(outResponse[g], makeMessage(DONE, g, table[g][e].owner, g));
-    clearEntry(table[g][e]);
+    if table[g][e].recallout then
+      table[g][e].responded := true;
+    else
+      clearEntry(table[g][e]);
+    end;
   end;
 
 end;
@@ -1035,11 +1072,19 @@ cover "an owner holds a recall back behind its castout"
 
 -- Only a join makes an answer stale
 cover "a stale answer reaches its home"
-  !JOIN_CASTOUT
+  !JOIN_CASTOUT | JOIN_HOLDS
   | exists g : Gateway do
       inResponse[g].count > 0 & inResponse[g].items[0].late
     endexists;
 
+cover "a line is held for a recall sent before its join"
+  !JOIN_CASTOUT | !JOIN_HOLDS
+  | exists g : Gateway do
+      exists e : EntryId do
+        table[g][e].valid & table[g][e].responded
+      endexists
+    endexists;
+
 -- A retry loop that never ends is caught here, since it is not a stuck state
 liveness "the gateways can always return to idle"
-  quiet();
+  !IDLE_CHECK | quiet();
