@@ -374,19 +374,18 @@ request for a busy line is answered RETRY, with one exception. A CASTOUT or
 FLUSH with data from the recorded owner of a line under recall joins the
 recall's entry and takes no entry of its own. The join clears the entry's wait
 for the owner, because the castout is the owner's answer. If the recall has
-been pushed for sending before the join, the entry still sends both
-responses, but stays valid and keeps the line busy until the owner answers
-that recall (``recall_in_flight`` in ``cgw_txn_table``). A push counts even
-when a link reset or a RETRY has queued the recall again, so the entry then
-sends it again and waits. The answer is consumed and its granule discarded.
-The castout's granule supplies
-the recall's data and is written to memory at once, after any recall data of
-the same entry that is still waiting for its write, and then releases its
-inbound slot. Its DONE follows the recall's response. The castout also passes
-through the directory pipeline without an entry, and at stage C it writes the
-line to I if the directory still records its sender as the owner, which is
-the case only after IO_READ_HOME. Responses for one line therefore leave in
-allocation order.
+been pushed for sending before the join, the entry still sends both responses,
+but stays valid and keeps the line busy until the owner answers that recall
+(``recall_in_flight`` in ``cgw_txn_table``). A push counts even when a link
+reset or a RETRY has queued the recall again, so the entry then sends it again
+and waits. The answer is consumed and its granule discarded. The castout's
+granule supplies the recall's data and is written to memory at once, after any
+recall data of the same entry that is still waiting for its write, and then
+releases its inbound slot. Its DONE follows the recall's response. The castout
+also passes through the directory pipeline without an entry, and at stage C it
+writes the line to I if the directory still records its sender as the owner,
+which is the case only after IO_READ_HOME. Responses for one line therefore
+leave in allocation order.
 
 9.2 Rules decided after review
 ------------------------------
@@ -799,7 +798,9 @@ and a joined castout counts as the owner's answer (section 9.1). A recall
 that was sent before the join keeps the line busy until the owner answers it.
 With that rule turned off (``JOIN_HOLDS``), the recall is stale, and a flag on
 it stands for the generation check of its ``tid``, which never wraps in the
-models.
+models. The models hold the line only for a recall whose copy is still on its
+way, while the RTL counts any earlier push of the recall (section 9.1), which
+adds at most one more recall and its answer.
 
 The message model leaves out IO_READ_HOME, DKILL_HOME and FLUSH, sharers that
 drop a line silently, eviction (the pipeline model covers it), resets and
