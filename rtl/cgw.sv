@@ -226,7 +226,6 @@ module cgw #(
     .ev_parity           (ev_parity),
     .ev_protocol         (ev_protocol),
     .occupancy           (occupancy),
-    .link_up             (link_up),
     .in_req_valid        (in_req_valid),
     .in_req_header       (in_req_entry[63:0]),
     .in_req_has_data     (in_req_entry[70]),
@@ -550,10 +549,11 @@ module cgw #(
   logic        unused_out_rsp_issued;
   logic [5:0]  unused_out_write_slot;
 
-  // Both classes wait while the link side is not open. Responses already in
-  // their lane stay there through a link reset, and the link side sends
-  // again from its commit pointer. Interventions are discarded and the
-  // table sends them again when the link comes up.
+  // Both classes wait while the link side is not open. Both lanes keep their
+  // headers through a link reset, and the link side starts again from its
+  // commit pointer, so a packet is sent again only if its eop never
+  // transferred. The table does not send interventions again, because a
+  // second copy could reach an owner that has since taken the line again.
   assign out_rsp_ready = link_up && (out_rsp_free != 4'd0);
   assign out_int_ready = link_up && (out_int_free != 5'd0);
 
@@ -586,7 +586,7 @@ module cgw #(
   ) u_out_int_lane (
     .write_clk         (clk_core),
     .write_cross_rst_n (cross_core_rst_n),
-    .write_flush       (!link_alive),
+    .write_flush       (1'b0),
     .write_push        (out_int_push && out_int_ready),
     .write_data        (out_int_header),
     .write_free        (out_int_free),

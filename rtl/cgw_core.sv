@@ -21,8 +21,6 @@ module cgw_core #(
   output logic        ev_protocol,
   output logic [5:0]  occupancy,
 
-  input  logic        link_up,
-
   // inbound request lane
   input  logic        in_req_valid,
   input  logic [63:0] in_req_header,
@@ -99,15 +97,12 @@ module cgw_core #(
   localparam int RETRY_DEPTH = 4;
 
   // --------------------------------------------------------------------------
-  // Configuration copy and link state
+  // Configuration copy
   // --------------------------------------------------------------------------
   logic [3:0]  home_pe;
   logic [6:0]  window_base;
   logic [15:0] resp_timeout;
   logic        inject_parity;
-  logic        link_up_q;
-  logic        link_up_seen;
-  logic        link_rise;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,17 +110,11 @@ module cgw_core #(
       window_base   <= '0;
       resp_timeout  <= 16'h0400;
       inject_parity <= 1'b0;
-      link_up_q     <= 1'b0;
-      link_up_seen  <= 1'b0;
-      link_rise     <= 1'b0;
     end else begin
       home_pe       <= cfg_home_pe;
       window_base   <= cfg_window_base;
       resp_timeout  <= cfg_resp_timeout;
       inject_parity <= cfg_inject_parity;
-      link_up_q     <= link_up;
-      link_up_seen  <= link_up_q;
-      link_rise     <= link_up_q & ~link_up_seen;
     end
   end
 
@@ -360,7 +349,6 @@ module cgw_core #(
     .cfg_window_base    (window_base),
     .core_ready         (core_ready),
     .slot_read          (slot_read),
-    .link_rise          (link_rise),
     .request_valid      (request_valid),
     .request_op         (request_op),
     .request_error      (request_error),

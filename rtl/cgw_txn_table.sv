@@ -15,7 +15,6 @@ module cgw_txn_table #(
   input  logic [6:0]                             cfg_window_base,
   input  logic                                   core_ready,
   input  logic                                   slot_read,
-  input  logic                                   link_rise,
 
   // decode register
   input  logic                                   request_valid,
@@ -612,9 +611,6 @@ module cgw_txn_table #(
 
     always_comb begin
       to_send_next = entry_to_send[e];
-      if (link_rise) begin
-        to_send_next = pending[e];
-      end
       if (int_sent[e]) begin
         to_send_next = to_send_next & ~int_sent_pe;
       end

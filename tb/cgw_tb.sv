@@ -3941,8 +3941,8 @@ module cgw_tb;
   // ===========================================================================
 
   // R2-4: the owner's answer to an eviction recall is held across a link
-  // reset. The recall is sent again, the held DATA_ONLY completes it, and the
-  // owner's DONE to the second copy is dropped as stale.
+  // reset. The recall left whole, so it is not sent again, and the held
+  // DATA_ONLY completes the eviction.
   task automatic eviction_across_link_reset();
     bit [8:0]  set;
     bit [28:0] ways[4];
@@ -3950,7 +3950,6 @@ module cgw_tb;
     int        requester;
     int        owner;
     bit [28:0] victim;
-    bit [63:0] recall;
     SetRecord  set_entry;
     realtime   deadline;
     bit [31:0] stale_base;
@@ -3976,20 +3975,14 @@ module cgw_tb;
     end
     victim = set_entry.eviction.victim;
     owner  = owner_of(set_entry.eviction.targets);
-    recall = make_header(set_entry.eviction.kind, home_pe, owner, home_pe, set_entry.eviction.tid, victim);
     if (set_entry.eviction.kind != K_READ_TO_OWN_OWNER)
       fail($sformatf("R2-4: eviction of %07h sent %s, expected a recall", victim, kind_name(set_entry.eviction.kind)));
     link_cycles(random_range(20, 60));
 
-    expected_resends.push_back(recall);
     #(real'($urandom % 1600) / 100.0);
     assert_resets(0, 1, 0, RESET_LENGTH_NS + real'($urandom % 20000) / 100.0);
     wait_link_ready("link reset with an eviction recall open");
     link_cycles(400);
-    if (expected_resends.size() != 0) begin
-      fail($sformatf("R2-4: eviction recall %s not sent again after the link reset", header_text(recall)));
-      expected_resends.delete();
-    end
     apb_read(REG_OCCUPANCY, occupancy);
     if (occupancy[5:0] == 0) fail("R2-4: the eviction entry closed before its owner answered");
     for (int w = 0; w < 4; w++) release_pe(owners[w]);
@@ -3998,8 +3991,8 @@ module cgw_tb;
 
     // the victim is in I with the owner's data in memory
     apb_read(REG_COUNT_STALE, stale_now);
-    if (stale_now - stale_base != 32'd1)
-      fail($sformatf("R2-4: COUNT_STALE rose by %0d, expected 1 for the owner's second answer", stale_now - stale_base));
+    if (stale_now != stale_base)
+      fail($sformatf("R2-4: COUNT_STALE rose by %0d, expected no stale answer", stale_now - stale_base));
     if (line_table[victim].state != ST_I) fail($sformatf("R2-4: model holds victim %07h in %s", victim, state_name(line_table[victim].state)));
     home_in_set(random_remote_pe_except(owner), K_READ_HOME, victim);
     home_in_set(owner, K_READ_TO_OWN_HOME, victim);
@@ -4676,7 +4669,7 @@ module cgw_tb;
     apb_read(REG_COUNT_STALE, stale_base);
     stale_sent = 0;
 
-    // DR-8: an intervention open across a link reset is sent again
+    // DR-8: an intervention that left whole before a link reset is not sent again
     line = window_line(random_free_set());
     holder = random_remote_pe();
     requester = random_remote_pe_except(holder);
@@ -4686,17 +4679,13 @@ module cgw_tb;
     old_intervention = line_table[line].interventions[0];
     old_tid = header_tid(old_intervention);
     link_cycles(random_range(0, 20));
-    expected_resends.push_back(old_intervention);
     #(real'($urandom % 1600) / 100.0);
     assert_resets(0, 1, 0, RESET_LENGTH_NS + real'($urandom % 20000) / 100.0);
     wait_link_ready("link reset with an open intervention");
     link_cycles(400);
-    if (expected_resends.size() != 0) begin
-      fail($sformatf("intervention %s not sent again after the link reset", header_text(old_intervention)));
-      expected_resends.delete();
-    end else begin
-      stale_sent++;
-    end
+    if (line_table[line].interventions.size() != 1)
+      fail($sformatf("intervention %s sent %0d times across the link reset", header_text(old_intervention),
+                     line_table[line].interventions.size()));
     release_pe(holder);
     close_held(held);
     check_status(4'b0001, 4'b0001, "link reset");
