@@ -353,11 +353,16 @@ table.
        The entry sends the recall again, the owner (now in I) answers DONE,
        and the entry waits for a castout that never comes.
      - high
-     - Open. Proposed: ``cgw_link_rx`` keeps a packet in progress across a
-       link reset alone and completes it from the beats that follow, which
-       the endpoint still owes under the interface specification, section
-       3.3.
-     - No committed run.
+     - Open. The interface specification, section 6.1, drops an inbound
+       packet cut by the reset, and no PE sends an answer again. Proposed:
+       ``cgw_link_rx`` keeps a packet in progress across a link reset alone
+       and completes it from the beats that follow, which the endpoint still
+       owes (integration notes, section 8.1). That changes sections 6.1 and
+       6.2 of the interface specification and the cut CASTOUT case of run
+       link_reset. Since the RV-5 fix the entry waits for the lost answer
+       instead of a castout.
+     - Run link_reset (an owner's DATA_ONLY cut after two beats), a listed
+       miss. It fails on RTL freeze 5 and after the RV-5 fix.
    * - RV-4
      - A castout joins a recall whose intervention still waits in the
        outbound intervention lane (``srio_tx_ready`` low). The entry closes,
@@ -378,10 +383,15 @@ table.
        lane or still in the endpoint. The duplicate can reach the owner
        after it has taken the line again, with the same loss as RV-4.
      - high
-     - Open. The resend predates the change; the change only keeps more
-       answers in the lane. Proposed: keep the intervention lane through a
-       link reset, commit after ``eop`` and drop the table's resend.
-     - No committed run.
+     - The intervention lane keeps its headers through a link reset, as the
+       response lane does. ``cgw_link_tx`` commits an intervention only
+       after its ``eop`` has transferred and starts again from the commit
+       pointer, so only an intervention that never left whole is sent
+       again. The table no longer sends interventions again when
+       ``link_up`` rises.
+     - Run link_reset (a recall answered from the endpoint after a link
+       reset, with srio_tx_ready held low until the owner has taken the
+       line again). It fails on RTL freeze 5 and passes after the fix.
    * - RV-6
      - The ``eop`` of a response transfers on the edge just before
        rst_link_n falls, its commit is lost and the response is sent twice.

@@ -180,8 +180,8 @@ Reset         Effect at the ports
 ============  ====================================================================
 rst_link_n    ``srio_rx_ready``, ``srio_rx_rsp_ready`` and ``srio_tx_valid`` fall at once,
               and a packet under way on ``srio_tx`` is cut. Open transactions stay
-              open and their unanswered interventions are sent again. Responses
-              that the block owes are sent whole after the release, and inbound
+              open. Responses and interventions that the block owes are sent whole
+              after the release, and those that left whole are not sent again. Inbound
               packets taken whole before the reset are served. The readies rise
               within 16 link cycles of the release if the core is out of reset.
 rst_core_n    The ACE-Lite valids fall, and the SRIO readies fall within four link
@@ -327,8 +327,11 @@ specification gives in section 3.3. Their rules at the top are the following.
   ``eop`` from the data held in the outbound buffer. A link reset cuts a
   packet under way on ``srio_tx``, because ``srio_tx_valid`` is low while the
   link domain is in reset. The endpoint must discard a packet cut in this
-  way, and the block sends a cut response again whole once the link side is
-  ready. An interrupted inbound packet is dropped through ``eop``, and the
+  way, and the block sends a cut packet again whole once the link side is
+  ready. A packet whose ``eop`` transferred before the reset is not sent
+  again, so the endpoint must still deliver it, and also the answer that an
+  intervention of this kind receives.
+  An interrupted inbound packet is dropped through ``eop``, and the
   endpoint must itself end a packet that it has started.
 
 8.2 ACE-Lite interconnect

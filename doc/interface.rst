@@ -497,9 +497,10 @@ rst_link_n   Link receive and transmit return to idle. The reset cuts a packet
              owes, whether queued or cut in this way, is sent whole once the link
              side is ready. A packet in progress on ``srio_rx`` is dropped through
              ``eop``, and every inbound packet whose last beat was taken before
-             the reset is served. Open table entries stay open; every
-             intervention that has not been answered is sent again once the link
-             side is ready. ``STATUS.link_reset`` is set.
+             the reset is served. Open table entries stay open. An
+             intervention cut by the reset or still queued is sent whole once the
+             link side is ready, and one whose last beat transferred before the
+             reset is not sent again. ``STATUS.link_reset`` is set.
 rst_core_n   The table, the directory pipeline and the ACE-Lite master return to
              idle. The same reset is applied to the coherent interconnect, so
              ACE-Lite transactions open at the reset are abandoned by both sides
