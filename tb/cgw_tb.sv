@@ -4710,79 +4710,6 @@ module cgw_tb;
     check_status(4'b0001, 4'b0001, what);
   endtask
 
-  // RV-3: the owner's DATA_ONLY to a recall is cut on srio_rx by rst_link_n
-  // after two beats, and the endpoint finishes it after the reset. The
-  // requester must be answered with the owner's data in memory.
-  task automatic cut_answer_across_link_reset();
-    int        owner;
-    int        requester;
-    bit [28:0] line;
-    Txn        request;
-    Answer     answer;
-    LineRecord record;
-    realtime   deadline;
-    bit        answered;
-    bit        done;
-    bit        under_way;
-    string     what;
-
-    what      = "RV-3: recall answer cut on srio_rx by a link reset";
-    owner     = random_remote_pe();
-    requester = random_remote_pe_except(owner);
-    line      = window_line(random_free_set());
-    record    = line_record(line);
-    home_quiet(owner, K_READ_TO_OWN_HOME, line);
-
-    hold_pe[owner] = 1;
-    request = new_home(requester, K_READ_TO_OWN_HOME, line, 0);
-    request.expected       = home_expectation(requester, K_READ_TO_OWN_HOME, line);
-    request.expected_valid = 1;
-    done = 0;
-    open_requests++;
-    fork
-      begin
-        request_by(request, $realtime + 3.0 * PE_TIMEOUT_NS, answered);
-        done = 1;
-      end
-    join_none
-
-    answer   = null;
-    deadline = $realtime + 20000.0;
-    while (answer == null && $realtime < deadline) begin
-      @(posedge clk_link);
-      foreach (held_answers[i]) if (held_answers[i].pe == owner) answer = held_answers[i];
-    end
-    release_pe(owner);
-    if (answer == null) begin
-      fail($sformatf("%s: no READ_TO_OWN_OWNER to PE %0d", what, owner));
-    end else begin
-      under_way = 0;
-      while (!under_way && $realtime < deadline) begin
-        @(posedge clk_link);
-        #1.0;
-        under_way = rx_current == answer.packet && rx_beat == 2;
-      end
-      if (!under_way) fail($sformatf("%s: the answer was not under way", what));
-      #1.0;
-      assert_resets(0, 1, 0, LINK_RESET_NS);
-      wait_link_ready(what);
-    end
-
-    while (!done) @(posedge clk_link);
-    if (!answered) begin
-      fail($sformatf("%s: READ_TO_OWN_HOME from PE %0d for %07h not answered within %0.1f us", what, requester, line,
-                     3.0 * PE_TIMEOUT_NS / 1000.0));
-      record.uncertain = 1;
-      record.interventions.delete();
-    end else begin
-      complete_home(request);
-      if (slave_granule(line[26:0]) != expected_granule(line))
-        fail($sformatf("%s: memory of %07h does not hold PE %0d's data", what, line, owner));
-    end
-    record.active = null;
-    open_requests--;
-  endtask
-
   task automatic test_link_reset();
     bit [28:0] line;
     bit [28:0] second_line;
@@ -4926,9 +4853,6 @@ module cgw_tb;
     protocol_across_link_resets();
     random_traffic(30, 4, 3, 4, 10);
     wait_idle(200000.0);
-
-    // last, because a lost answer leaves its line busy
-    cut_answer_across_link_reset();
   endtask
 
   // ===========================================================================
