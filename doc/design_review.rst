@@ -335,10 +335,15 @@ table.
        responses in flight) replayed nothing. Proposed: the link side
        acknowledges the pointer reset, and the core resets its pointers only
        on that acknowledgement.
-     - Possibly the netlist simulation of rc37p's final netlist (run 20),
-       not traced: the resets run, seed 11, from the third random start
-       sends a response queued before a core and link reset of minimum
-       length. The overlap run spaces the resets by 0.1 ns only.
+     - No committed run. The failure of the resets run (seed 11, third
+       random start) in the netlist simulation of rc37p's final netlist
+       (run 20) is not this case. Its READ_HOME was queued at the port
+       before a core and link reset, first offered in the reset and taken
+       after the release, and every crossing pointer had been reset with
+       both domains. The block answered it correctly, and the testbench had
+       counted it as issued before the reset. The resets run now holds such
+       a request at the port across both resets. The overlap run spaces the
+       resets by 0.1 ns only.
    * - RV-2
      - rst_link_n asserts during a core-side flush that waits for
        ``srio_tx_rsp_ready`` at beat 1 of a DATA_ONLY, after the core has

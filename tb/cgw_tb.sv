@@ -682,6 +682,7 @@ module cgw_tb;
         if (rx_beat == 0) begin
           if (trace) $display("trace %0.1f rx %h %s", $realtime, rx_current.header, header_text(rx_current.header));
           rx_current.first_beat_time = $realtime;
+          taken_near_core_reset(rx_current);
           if (rx_record_times && !rx_current.response_class) rx_first_beat_times.push_back($realtime);
         end
         rx_beat++;
@@ -3915,14 +3916,32 @@ module cgw_tb;
     wait (safe_in_flight == 0);
   endtask
 
-  // A core reset ends every transaction; late answers must have started before the flush
+  // A core reset ends every transaction taken at the port; late answers must
+  // have started before the flush. A request whose first beat has not
+  // transferred yet is still owed an answer if the port takes it after the
+  // reset, so it is judged when its first beat transfers.
+  function automatic void abandon_txn(Txn txn, realtime reset_time);
+    if (!txn.abandoned || txn.late_limit > reset_time) begin
+      txn.abandoned  = 1;
+      txn.late_limit = reset_time + 12.0 * link_period_ns;
+    end
+  endfunction
+
   function automatic void mark_core_reset();
     foreach (open_txns[key]) begin
-      if (!open_txns[key].abandoned || open_txns[key].late_limit > $realtime) begin
-        open_txns[key].abandoned  = 1;
-        open_txns[key].late_limit = $realtime + 12.0 * link_period_ns;
-      end
+      if (open_txns[key].packet == null || open_txns[key].packet.first_beat_time > 0.0)
+        abandon_txn(open_txns[key], $realtime);
     end
+  endfunction
+
+  // The readies fall within four link cycles of a core reset, and a request
+  // taken meanwhile is discarded without an answer
+  function automatic void taken_near_core_reset(Packet packet);
+    bit [11:0] key;
+    if (packet.response_class || core_reset_fall_time == 0.0) return;
+    if (packet.first_beat_time > core_reset_fall_time + 4.0 * link_period_ns + 1.0) return;
+    key = txn_key(header_source(packet.header), header_tid(packet.header));
+    if (open_txns.exists(key) && open_txns[key].packet == packet) abandon_txn(open_txns[key], core_reset_fall_time);
   endfunction
 
   task automatic wait_link_ready(string what);
@@ -5003,6 +5022,49 @@ module cgw_tb;
     wait (safe_in_flight == 0);
     safe_stop = 0;
     wait_idle(200000.0);
+
+    // request offered across a core reset, alone and with the link reset
+    for (int with_link = 0; with_link < 2; with_link++) begin
+      Txn      offered;
+      bit      arrived;
+      realtime earliest;
+
+      offered = new_home(random_remote_pe(), K_READ_HOME, window_line(random_free_set()), 0);
+      line_table[offered.line].active = offered;
+      rx_hold_requests = 1;
+      issue(offered);
+      link_cycles(random_range(1, 4));
+      #(real'($urandom % 1600) / 100.0);
+      rst_core_n = 0;
+      if (with_link) rst_link_n = 0;
+      mark_core_reset();
+
+      // valid stays high from the fifth link cycle of the reset on
+      link_cycles(5);
+      rx_hold_requests = 0;
+      #(RESET_LENGTH_NS - 5.0 * link_period_ns);
+      rst_core_n = 1;
+      rst_link_n = 1;
+      earliest = $realtime + core_period_ns * (resp_timeout_cycles > 512 ? resp_timeout_cycles : 512);
+      if (with_link) wait_link_ready("request offered across a core and link reset");
+      forget_coherence();
+      line_table[offered.line].active = offered;
+
+      wait_response(offered, 100000.0, arrived);
+      while (arrived && offered.response_kind == K_RETRY) begin
+        issue(offered);
+        wait_response(offered, 100000.0, arrived);
+      end
+      if (!arrived) fail($sformatf("request offered across a core reset (link reset %0d) never answered", with_link));
+      else if (offered.packet.first_beat_time < core_reset_rise_time)
+        fail("request offered across a core reset taken before the release");
+      else if (offered.response_time < earliest)
+        fail("request offered across a core reset served before RESP_TIMEOUT and the walk");
+      else if (offered.response_data != expected_granule(offered.line))
+        fail("request offered across a core reset got wrong data");
+      line_table[offered.line].active = null;
+      wait_idle(100000.0);
+    end
 
     // exact traffic from a clean directory
     rst_core_n = 0;
