@@ -696,10 +696,8 @@ module cgw_txn_table #(
           join_done[e] <= 1'b1;
         end
         // Any push of the recall counts, including one in the join cycle.
-        // A resend queued at link_rise does not mean that the earlier copy is
-        // gone, because the builder's output stage keeps its headers through
-        // a link reset. The owner's answer is then taken without its data,
-        // which is older than the castout's.
+        // The owner's answer is then taken without its data, which is older
+        // than the castout's.
         if (int_sent[e]) begin
           recall_sent[e] <= 1'b1;
         end
