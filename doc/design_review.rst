@@ -186,11 +186,12 @@ in the following table.
      - A link reset during an eviction closes the entry and loses the only
        copy of the recalled line.
      - high
-     - Entries stay open and send unanswered interventions again when the
-       link is ready. Duplicate answers are dropped by the pending-PE mask.
-     - Run link_reset (an open intervention is sent again after the reset,
-       and an eviction recall whose owner's answer is held across a link
-       reset is sent again and completed by that answer).
+     - Entries stay open across a link reset. Since RTL freeze 6 the
+       intervention lane keeps its headers through the reset, so an
+       intervention is sent again only if it never left whole (RV-5).
+     - Run link_reset (an intervention that left whole before the reset is
+       sent once, and an eviction recall whose owner's answer is held across
+       a link reset is completed by that answer with no stale answer).
    * - R2-5
      - After a core reset, a late response matches a new transaction with the
        same entry and generation.
@@ -311,8 +312,8 @@ joined castout answer its recall was reviewed in the same way, from the
 requirements and the documents alone. The faults below were shown by cases
 worked on the documents, not by simulation. Where the RTL already covers a
 case, the evidence named is a directed simulation made during the change,
-which the repository does not keep. The faults are listed in the following
-table.
+which the repository does not keep. RTL freeze 6 mends RV-4 and RV-5. The
+faults are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -366,8 +367,11 @@ table.
        6.2 of the interface specification and the cut CASTOUT case of run
        link_reset. Since the RV-5 fix the entry waits for the lost answer
        instead of a castout.
-     - Run link_reset (an owner's DATA_ONLY cut after two beats), a listed
-       miss. It fails on RTL freeze 5 and after the RV-5 fix.
+     - A case at the end of run link_reset (an owner's DATA_ONLY cut after
+       two beats, the endpoint finishing it after the release), kept in
+       ``runs/21_rv3_cut_answer.patch`` and listed as a miss. It fails on RTL
+       freezes 5 and 6. It checks the proposed rule, not the interface
+       specification as it stands, so the committed bench leaves it out.
    * - RV-4
      - A castout joins a recall whose intervention still waits in the
        outbound intervention lane (``srio_tx_ready`` low). The entry closes,
@@ -377,12 +381,12 @@ table.
        is lost. The joined-castout mend of defect 2 opened this case; before
        it the entry deadlocked instead.
      - high
-     - Mended after RTL freeze 5. A joined entry whose recall was pushed
+     - Mended in RTL freeze 6. A joined entry whose recall was pushed
        at least once sends its response and the castout's DONE at once, but
        keeps the line busy until the owner answers that recall, and discards
        that answer's data (interface specification, section 4.4).
      - queued_recall_joined_castout in the conflicts run, which fails on
-       freeze 5, and the message model at its larger size
+       freeze 5 and passes on freeze 6, and the message model at its larger size
        (specification, section 17.3).
    * - RV-5
      - After a link reset the table sends an unanswered intervention again
@@ -390,15 +394,15 @@ table.
        lane or still in the endpoint. The duplicate can reach the owner
        after it has taken the line again, with the same loss as RV-4.
      - high
-     - The intervention lane keeps its headers through a link reset, as the
-       response lane does. ``cgw_link_tx`` commits an intervention only
+     - Mended in RTL freeze 6. The intervention lane keeps its headers
+       through a link reset, as the response lane does. ``cgw_link_tx`` commits an intervention only
        after its ``eop`` has transferred and starts again from the commit
        pointer, so only an intervention that never left whole is sent
        again. The table no longer sends interventions again when
        ``link_up`` rises.
      - Run link_reset (a recall answered from the endpoint after a link
        reset, with srio_tx_ready held low until the owner has taken the
-       line again). It fails on RTL freeze 5 and passes after the fix.
+       line again). It fails on RTL freeze 5 and passes on freeze 6.
    * - RV-6
      - The ``eop`` of a response transfers on the edge just before
        rst_link_n falls, its commit is lost and the response is sent twice.

@@ -289,8 +289,11 @@ table entry. ``cgw_link_tx`` commits a response's lane entry and releases its
 granule only after the packet's ``eop`` has transferred. After the reset it
 starts again from the lane's commit pointer and the buffer's release pointer,
 so a response cut by the reset is sent again whole. The intervention lane is
-flushed, and the table sends every unanswered intervention again once
-``link_up`` rises.
+kept in the same way, so an intervention cut by the reset or still queued is
+sent whole once the link side is ready, and one whose ``eop`` transferred
+before the reset is not sent again. The table sends no intervention a second
+time, because a second copy of a recall could reach its owner after the owner
+had taken the line again in a new entry.
 
 A core reset alone starts a flush on the link side. ``cgw_link_tx`` first
 finishes a packet in progress through ``eop``, the link side then sets its
@@ -327,9 +330,8 @@ given in the following table.
        inbound packet through ``eop``. Whole headers and granules stay in the
        crossings (section 7.2), so a response cut or still queued is sent
        again whole and an inbound packet taken whole is served. The
-       intervention lane is flushed. Open table entries stay open. When
-       ``link_up`` rises again, every entry still waiting on intervention
-       answers sends its unanswered interventions again.
+       intervention lane is kept in the same way, and no intervention whose
+       ``eop`` transferred is sent again. Open table entries stay open.
        ``STATUS.link_reset`` is set on every fall of ``link_alive``.
    * - rst_core_n
      - The table, the directory pipeline, the decoder, the response builder
@@ -410,10 +412,10 @@ R2-6 of the design review record).
   replaced by one of the other class only before its first beat transfers.
 * Intervention share. At most four responses are sent before a waiting
   intervention.
-* Link reset during an eviction. Open entries stay open across a link reset
-  and send every unanswered intervention again once the link side is ready.
-  Duplicate answers are harmless, because each entry tracks the PEs from which
-  it still expects an answer and drops any other.
+* Link reset during an eviction. Open entries stay open across a link reset.
+  An eviction recall that left whole is not sent again, and the owner's answer,
+  which the endpoint delivers after the release, completes the entry. A recall
+  cut by the reset or still queued is sent whole after the release.
 * Core reset and late answers. No request is accepted until ``RESP_TIMEOUT``
   core cycles after a core reset and the 512-cycle walk. Responses that arrive
   meanwhile are dropped as stale.
