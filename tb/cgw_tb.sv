@@ -2397,7 +2397,107 @@ module cgw_tb;
     check_status(4'b1000, 4'b1000, "stale responses");
 
     random_traffic(200, 8, 5, 12, 40);
+    recall_data_and_castout_on_entry(5);
+    recall_data_and_castout_on_entry(11);
     finish_checks("interventions");
+  endtask
+
+  // Home 9, window 2A: as the conflicts run's case of recall data ahead of
+  // a joined castout, but with castouts held behind AW and W in entries 0 to
+  // held - 1, so that the request takes entry held. The table picks the
+  // lowest free entry, and the entry's two writes are then both outstanding
+  // at ACE-Lite.
+  task automatic recall_data_and_castout_on_entry(int held);
+    localparam int OWNER     = 7;
+    localparam int REQUESTER = 2;
+    string      what;
+    int         run_home;
+    bit [6:0]   run_window;
+    bit [28:0]  line;
+    bit [28:0]  others[$];
+    int         other_owners[$];
+    int         others_done;
+    int         entries[$];
+    Txn         request;
+    Txn         castout;
+    Answer      answer;
+    bit [255:0] second_data;
+    bit [255:0] memory;
+    bit         finished;
+    bit         clean;
+    realtime    deadline;
+
+    what = $sformatf("recall data and a joined CASTOUT on entry %0d", held);
+    run_home   = home_pe;
+    run_window = window_base;
+    wait_idle(100000.0);
+    use_home(9, 7'h2A);
+    line = window_line(random_free_set());
+    home_quiet(OWNER, K_READ_TO_OWN_HOME, line);
+    for (int n = 0; n < held; n++) begin
+      int owner;
+      others.push_back(window_line(random_free_set()));
+      do owner = random_remote_pe(); while (owner == OWNER || owner == REQUESTER);
+      other_owners.push_back(owner);
+      home_quiet(owner, K_READ_TO_OWN_HOME, others[n]);
+    end
+    wait_idle(100000.0);
+
+    // held castouts take the entries below
+    ace_aw_stall = 1;
+    ace_w_stall  = 1;
+    others_done  = 0;
+    for (int n = 0; n < held; n++) begin
+      fork
+        automatic int k = n;
+        begin
+          home_quiet(other_owners[k], K_CASTOUT, others[k]);
+          others_done++;
+        end
+      join_none
+    end
+    link_cycles(150);
+
+    // recall answered with data, then the owner's castout joins
+    hold_pe[OWNER] = 1;
+    request = open_request(REQUESTER, K_IO_READ_HOME, line);
+    wait_recall(line, what);
+    answer = take_held_answer(OWNER, line);
+    hold_pe[OWNER] = 0;
+    if (answer != null) begin
+      answer.due = $realtime;
+      answer_queue.push_back(answer);
+      while (!answer.packet.sent) @(posedge clk_link);
+    end
+    link_cycles(45);
+    second_data = random_granule();
+    cache_set(OWNER, line, ST_M, second_data);
+    castout = castout_from(OWNER, line);
+    while (!castout.packet.sent) @(posedge clk_link);
+    link_cycles(40);
+    ace_aw_stall = 0;
+    ace_w_stall  = 0;
+
+    // the ReadOnce for the requester must wait for both B responses
+    finish_joined(request, castout, 30000.0, what, finished);
+    if (finished) begin
+      foreach (line_table[line].ops[i]) if (line_table[line].ops[i].kind == OP_WRITE_UNIQUE) entries.push_back(line_table[line].ops[i].id);
+      if (entries.size() != 2 || entries[0] != held || entries[1] != held)
+        fail($sformatf("%s: writes of %07h used AWIDs %p, expected two on entry %0d", what, line, entries, held));
+      close_joined(request);
+      memory = slave_granule(line[26:0]);
+      if (memory != second_data)
+        fail($sformatf("%s: memory of %07h holds %h, expected the castout's %h", what, line, memory[63:0], second_data[63:0]));
+    end else begin
+      line_table[line].uncertain = 1;
+      line_table[line].active = null;
+      open_requests--;
+    end
+    deadline = $realtime + 50000.0;
+    while (others_done < held && $realtime < deadline) @(posedge clk_link);
+    if (others_done < held) fail($sformatf("%s: the held castouts did not finish", what));
+    if (finished) probe_line(REQUESTER, K_FLUSH, line, what, clean);
+    use_home(run_home, run_window);
   endtask
 
   // ===========================================================================
