@@ -5185,6 +5185,101 @@ module cgw_tb;
   // Run: resets (minimum length, alone and together, at each phase)
   // ===========================================================================
 
+  // Waits for the edge that takes the last beat of a response on srio_tx
+  task automatic wait_response_eop();
+    forever begin
+      @(negedge clk_link);
+      if (srio_tx_valid === 1'b1 && srio_tx_eop === 1'b1 && srio_tx_rsp_ready &&
+          (tx_in_packet ? tx_class_response : srio_tx_header[63:60] == 4'd13))
+        break;
+    end
+    @(posedge clk_link);
+  endtask
+
+  // RV-6: rst_link_n falls 0.5 to 32.5 ns after the eop of a response. Every
+  // request was taken whole before the reset, so each must be answered
+  // exactly once, and a second copy matches no open request.
+  task automatic response_eop_across_link_reset();
+    note("link resets stepped after response eops");
+    for (int step = 0; step < 33; step++) begin
+      realtime delay;
+      delay = 0.5 + real'(step);
+
+      for (int n = 0; n < 4; n++) begin
+        automatic bit [28:0] line = window_line(random_free_set());
+        automatic kind_t     kind = n % 2 == 0 ? K_READ_HOME : K_DKILL_HOME;
+        automatic int        requester = random_remote_pe();
+        in_flight++;
+        fork
+          begin
+            home_quiet(requester, kind, line);
+            in_flight--;
+          end
+        join_none
+      end
+      while (open_requests < 4 || rx_request_queue.size() != 0 || rx_current != null) @(posedge clk_link);
+
+      wait_response_eop();
+      #(delay);
+      rst_link_n = 0;
+      #(LINK_RESET_NS);
+      rst_link_n = 1;
+      if (trace) note($sformatf("link reset %0.1f ns after a response eop", delay));
+      wait_link_ready($sformatf("link reset %0.1f ns after a response eop", delay));
+      while (in_flight != 0) @(posedge clk_link);
+    end
+  endtask
+
+  // RV-8: rst_core_n falls 6 ns before to 64 ns after the edge that takes
+  // the eop of an owner's CASTOUT. The castout's first beat was taken before
+  // the reset, so it is discarded: no write of its line and no DONE may
+  // follow the reset. Its header must never be served without its granule.
+  task automatic castout_eop_across_core_reset();
+    note("core resets stepped around castout eops");
+    for (int step = 0; step < 21; step++) begin
+      realtime   offset;
+      realtime   eop_edge;
+      realtime   fall;
+      bit [28:0] line;
+      int        owner;
+      int        writes;
+      Txn        castout;
+      string     what;
+
+      offset = -6.0 + 3.5 * real'(step);
+      owner  = random_remote_pe();
+      line   = window_line(random_free_set());
+      home_quiet(owner, K_READ_TO_OWN_HOME, line);
+
+      castout = new_home(owner, K_CASTOUT, line, cache_data(owner, line));
+      line_table[line].active = castout;
+      issue(castout);
+      while (castout.packet.first_beat_time == 0.0) @(posedge clk_link);
+      eop_edge = castout.packet.first_beat_time - 0.5 + 3.0 * link_period_ns;
+      #(eop_edge + offset - $realtime);
+      rst_core_n = 0;
+      mark_core_reset();
+      fall = $realtime;
+      #(RESET_LENGTH_NS);
+      rst_core_n = 1;
+      forget_coherence();
+      what = $sformatf("core reset %0.1f ns from the castout eop (planned %0.1f)", fall - (castout.packet.last_beat_time - 0.5), offset);
+      if (trace) note(what);
+
+      // served after the walk and RESP_TIMEOUT, as a kept castout would be
+      home_quiet(random_remote_pe(), K_READ_HOME, window_line(random_free_set()));
+      link_cycles(100);
+      writes = 0;
+      foreach (line_table[line].ops[i]) if (line_table[line].ops[i].kind == OP_WRITE_UNIQUE) writes++;
+      if (writes != 0) fail($sformatf("%s: %0d WriteUnique of the discarded castout's line after the reset", what, writes));
+      if (castout.responded && castout.response_time > fall)
+        note($sformatf("%s: castout answered %0.1f ns after the fall", what, castout.response_time - fall));
+      line_table[line].ops.delete();
+      line_table[line].active = null;
+      open_txns.delete(txn_key(owner, castout.tid));
+    end
+  endtask
+
   task automatic test_resets();
     bit        core;
     bit        link;
@@ -5282,6 +5377,14 @@ module cgw_tb;
       wait_idle(100000.0);
     end
 
+    // eops stepped against a link reset and a core reset
+    resp_timeout_cycles = 40;
+    configure();
+    response_eop_across_link_reset();
+    castout_eop_across_core_reset();
+    resp_timeout_cycles = TIMEOUT_CYCLES;
+    configure();
+
     // exact traffic from a clean directory
     rst_core_n = 0;
     mark_core_reset();
@@ -5353,6 +5456,60 @@ module cgw_tb;
     if (occupancy[5:0] != 0) fail($sformatf("%s: OCCUPANCY %0d when idle", what, occupancy[5:0]));
   endtask
 
+  // RV-1: rst_core_n asserted 0 to 98 ns after rst_link_n is released, and
+  // the mirror order, while reads and interventions to the local caches are
+  // in flight in both directions. No response may be replayed or answer a
+  // request issued before the core reset, and an exact request and
+  // intervention are served after each event.
+  task automatic crossing_reset_sweep();
+    bit [28:0] line;
+
+    note("core and link resets in turn, in traffic");
+    fork
+      safe_traffic(6);
+    join_none
+
+    for (int order = 0; order < 2; order++) begin
+      for (int step = 0; step < 15; step++) begin
+        int      first;
+        int      second;
+        realtime offset;
+        string   what;
+
+        first  = order == 0 ? 1 : 0;
+        second = order == 0 ? 0 : 1;
+        offset = 7.0 * real'(step);
+        what   = $sformatf("%s asserted %0.1f ns after %s released, in traffic", reset_name(second), offset, reset_name(first));
+
+        link_cycles(random_range(10, 40));
+        drive_reset(first, 0);
+        if (first == 0) mark_core_reset();
+        #(RESET_LENGTH_NS);
+        drive_reset(first, 1);
+        #(offset);
+        drive_reset(second, 0);
+        if (second == 0) mark_core_reset();
+        #(RESET_LENGTH_NS);
+        drive_reset(second, 1);
+        if (trace) note(what);
+
+        wait_link_ready(what);
+        forget_coherence();
+        home_quiet(random_remote_pe(), K_READ_HOME, window_line(random_free_set()));
+        local_in_set(HOME_SECOND, K_DKILL_SHARER, outside_line());
+      end
+    end
+
+    safe_stop = 1;
+    wait (safe_in_flight == 0);
+    safe_stop = 0;
+    wait_idle(200000.0);
+    counter_baseline();
+    line = window_line(random_free_set());
+    home_quiet(random_remote_pe(), K_READ_TO_OWN_HOME, line);
+    home_quiet(random_remote_pe(), K_READ_HOME, line);
+  endtask
+
   task automatic test_overlap();
     int      released;
     int      asserted;
@@ -5411,6 +5568,7 @@ module cgw_tb;
         end
       end
     end
+    crossing_reset_sweep();
     finish_checks("overlap");
   endtask
 
