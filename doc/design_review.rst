@@ -336,15 +336,19 @@ faults are listed in the following table.
        responses in flight) replayed nothing. Proposed: the link side
        acknowledges the pointer reset, and the core resets its pointers only
        on that acknowledgement.
-     - No committed run. The failure of the resets run (seed 11, third
+     - Run overlap asserts rst_core_n 0 to 98 ns after rst_link_n is
+       released, and the mirror order, in steps of 7 ns (30 events), while
+       reads and interventions to the local caches are in flight, and
+       serves an exact request and intervention after each event. It passes
+       on RTL freeze 6. It fails, with responses replayed in the mirror
+       order, when the link side resets its crossing pointers on its own
+       reset alone. No intervention of the block and no inbound answer is in
+       flight in the sweep. The failure of the resets run (seed 11, third
        random start) in the netlist simulation of rc37p's final netlist
        (run 20) is not this case. Its READ_HOME was queued at the port
-       before a core and link reset, first offered in the reset and taken
-       after the release, and every crossing pointer had been reset with
-       both domains. The block answered it correctly, and the testbench had
-       counted it as issued before the reset. The resets run now holds such
-       a request at the port across both resets. The overlap run spaces the
-       resets by 0.1 ns only.
+       before a core and link reset, taken after the release and answered
+       correctly, and the resets run now holds such a request at the port
+       across both resets.
    * - RV-2
      - rst_link_n asserts during a core-side flush that waits for
        ``srio_tx_rsp_ready`` at beat 1 of a DATA_ONLY, after the core has
@@ -411,7 +415,11 @@ faults are listed in the following table.
        the outbound buffer's release marks are reset only with both domains.
        A directed sweep of 0.5 to 33 ns after an ``eop`` sent each response
        once.
-     - No committed run steps the reset after an outbound ``eop``.
+     - Run resets steps rst_link_n 0.5 to 32.5 ns after the edge that
+       takes a response's ``eop`` (33 steps of 1 ns, DONE and DATA_ONLY).
+       Each response arrives exactly once on RTL freeze 6. With the
+       end-of-packet record cleared by the link reset, 16 of the 33 steps
+       send a DONE twice.
    * - RV-7
      - The readies and ``srio_tx_valid`` fall asynchronously with
        rst_link_n, so a beat near the falling edge can be counted as
@@ -426,7 +434,13 @@ faults are listed in the following table.
        granule or a packet served that should be discarded.
      - medium
      - Open.
-     - No committed run steps rst_core_n around an inbound ``eop``.
+     - Run resets asserts rst_core_n 6 ns before to 64 ns after the edge
+       that takes the ``eop`` of an owner's CASTOUT (21 steps of 3.5 ns).
+       On RTL freeze 6 no write of the line and no DONE follows the reset,
+       and a READ_HOME after each reset is served. With the inbound request
+       lane kept through a core reset, the castout's header waits without
+       its granule and blocks the lane, so the requests behind it are never
+       answered.
 
 The review also listed places where the documents were silent or disagreed.
 The integration notes' reset table, ``link_up``, the outbound class choice
