@@ -271,7 +271,8 @@ After a core and a link reset together at their minimum length, a response
 queued before them was sent. The RTL runs of the same seed pass. The
 failure fits review fault RV-1 (section 5), a crossing pointer reset that
 the core side decides and the link side misses, but it was not traced in
-this run.
+this run. Run 21 traced it to the bench, not the block
+(``runs/21_join_hold_and_lanes.rst`` section 1).
 
 5. Review of the change and what is open
 ========================================

@@ -1,0 +1,158 @@
+.. ============================================================================
+.. 21_join_hold_and_lanes.rst : run 21, RTL freeze 6 and its layout
+.. ============================================================================
+
+=================================================================
+Run 21: joined recalls held, intervention lane kept, layout rc38
+=================================================================
+
+Commits: RTL freeze 6 (``a937972``, ``rtl/`` unchanged since) with the flow
+of ``96c7876``, built as rc38 by ``make synth floorplan place cts grt
+VARIANT=rc38 ORFS_ARGS="NUM_CORES=8"``. The flow change was judged first on
+freeze 5 as rc38b. Bench changes after the freeze touch ``tb/`` only.
+
+1. Faults of freeze 5 and their mends
+=====================================
+
+Two faults that the document review of run 20 had listed (RV-4 and RV-5,
+``doc/design_review.rst`` section 4) are mended in freeze 6.
+
+RV-4 was opened by freeze 5's joined-castout mend. A castout that joined a
+recall still waiting in the outbound intervention lane closed the entry, the
+owner took the line again in a new entry, and the stale recall then took its
+new copy, whose answer was dropped. A joined entry now records whether its
+recall was ever pushed (``recall_sent``). If it was and the owner has not
+answered, the entry still sends its response and the castout's DONE, but
+keeps the line busy (``recall_in_flight``) until the owner's answer arrives,
+and takes that answer without its data. A recall that was never pushed is
+not sent at all. The protocol models carry the same rule (switch
+``JOIN_HOLDS``), and the message model's larger size, which failed on
+purpose in run 20, now passes.
+
+RV-5 predates freeze 5. After a link reset the table sent every unanswered
+intervention again, although the owner's answer could already be whole in
+the inbound lane or in the endpoint, and a recall in the response builder's
+output stage went out as well. A second copy could reach the owner after it
+had taken the line again. The intervention lane now keeps its headers
+through a link reset, as the response lane did in freeze 5, and
+``cgw_link_tx`` commits an intervention only after its ``eop``, so an
+intervention is sent again only if it never left whole. The resend on the
+rise of ``link_up`` is removed from ``cgw_txn_table`` and ``cgw_core``.
+The interface specification (section 6.1), the specification (sections 7.2,
+8.1 and 9.2) and the integration notes (sections 5 and 8.1) state the rule,
+and the integration notes require the endpoint to deliver a packet that left
+whole before the reset. Freeze 5 already relied on that for responses.
+
+The netlist failure of run 20 (resets run, seed 11, third random start) was
+traced on rc37p's final netlist and is a fault of the bench, not of the
+block. PE 14's READ_HOME was queued at the port before a core and a link
+reset, offered during them and taken only after the release, and every
+crossing pointer had been reset with both domains in reset. The block served
+it after the walk and ``RESP_TIMEOUT``, and the bench had marked it as issued
+before the reset. The bench now abandons a request at a core reset only if
+its first beat was taken, and the resets run holds a request at the port
+across a core reset, alone and with a link reset, and expects it to be
+answered once. RV-1 itself has no committed run.
+
+2. Tests
+========
+
+The following table gives the tests added or changed for freeze 6 and what
+they gave on freeze 5 and on freeze 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 32 28
+
+   * - Test
+     - Freeze 5 (``cfacc39``)
+     - Freeze 6 (``a937972``)
+   * - conflicts run: FLUSH recall held by a low srio_tx_ready, joined by the
+       owner's castout, then READ_TO_OWN_HOME from the owner
+     - the owner served while the recall waited, COUNT_STALE +1, the owner's
+       data lost
+     - passes
+   * - conflicts run: the 48 held-recall cases and the castout ahead of the
+       owner's DATA_ONLY, checks brought to the rule (the answer taken
+       without a write and not counted stale, the FLUSH probe sent after it)
+     - fail under the new checks
+     - pass
+   * - link_reset run: the owner's DATA_ONLY held in the endpoint across a
+       link reset, srio_tx_ready low until the owner has the line again
+     - a second recall after the answer was used, the owner's new copy lost
+     - passes
+   * - link_reset run: DR-8 and R2-4 checks brought to the rule (an
+       intervention that left whole sent once, no stale answer)
+     - intervention sent twice, COUNT_STALE +1
+     - pass
+   * - resets run: a READ_HOME held at the port across a core reset, alone
+       and with a link reset
+     - passes the block; the old bench bookkeeping failed it (4 checks)
+     - passes
+   * - interventions run: recall data and a joined castout on table entries
+       5 and 11, writes held
+     - passes (no fault); fails on a scratch copy with bit 1 of entry 11's
+       write count held at 0
+     - passes
+   * - ``runs/21_rv3_cut_answer.patch``: an owner's DATA_ONLY cut on srio_rx
+       after two beats (RV-3)
+     - requester not answered in 36 us
+     - same, a listed miss
+
+The RV-3 case checks a proposed rule, since the interface specification
+(section 6.1) drops an inbound packet cut by a link reset, so the committed
+bench leaves it out. RV-3 stays open.
+
+Three review cases that no committed run exercised now have directed sweeps
+that pass on freeze 6. Each sweep was seen to fail on a scratch copy of the
+RTL with a fault switched on from the start of the sweep (not kept):
+
+* RV-1, overlap run: rst_core_n asserted 0 to 98 ns after rst_link_n is
+  released, and the mirror order, in 7 ns steps (30 events), with reads and
+  interventions to the local caches in flight, and an exact READ_HOME and
+  DKILL_SHARER served after each event. With the link side resetting its
+  crossing pointers on its own reset alone, the mirror order replayed
+  responses (52 failures).
+* RV-6, resets run: rst_link_n falling 0.5 to 32.5 ns after the edge that
+  takes a response's ``eop`` (33 steps), each response received exactly
+  once. With the end-of-packet record cleared by a link reset alone, 16 of
+  the 33 steps sent a DONE twice.
+* RV-8, resets run: rst_core_n falling from 6 ns before to 64 ns after the
+  edge that takes the ``eop`` of an owner's CASTOUT (21 steps), with no write
+  of the line and no late DONE afterwards and a READ_HOME served after each
+  reset. With the inbound request lane kept through a core reset, the
+  castout's header waited without its granule and blocked the lane. That
+  failure came through the bench's time-out, and the sweep's own check of a
+  write or DONE after the reset has not been seen to fail.
+
+RV-1's sweep keeps no intervention from the block or inbound answer in
+flight, so it covers one direction of intervention traffic only.
+
+The full bench on freeze 6 (``signoff run --only design,bench -j 3`` before
+the review sweeps and the entry 5 and 11 case were merged) passed 17 of 17
+items, and the bound and two-gateway benches (``tb/cgw_latency_bind.sv``,
+``tb/cgw_reset_bind.sv``, ``tb/cgw_pair_tb.sv``) passed workload, conflicts,
+overlap and the pair run on the merged bench of ``e347b11``. The protocol
+models were run in parts on freeze 6's rule: the message and two-home models
+pass (1,896,201 and 2,106,093 states), the message model at its larger size
+passes (11,760,533 states, now without the liveness check, which exceeded
+the time limit), the freeze-5 rule (``JOIN_HOLDS=false``) is caught with
+"stale recall reached a new owner", and the other eight message and
+two-home fault variants are still caught. The pipeline model and its fault
+variants were not run again.
+
+Mutant 108 of run 20 is bit 1 of entry 5's outstanding-write count, not
+entry 11's as runs 10 and 20 give it: the 11 is the bit's place in the
+flattened count vector. The interventions run now holds recall data and a
+joined castout on entries 5 and 11 with the writes held. The case failed on
+a scratch copy with bit 1 of entry 11's count held at 0 (the requester's
+ReadOnce issued before both writes completed); sign-off's own mutant was
+not built against the entry-5 case in this run. Mutant 10 (``pkt_beat !=
+2'd3`` stuck at 1 in ``cgw_link_rx``) differs only for a data packet of
+four beats that is dropped while ``link_open`` is low, which only a core
+reset brings about. After a sop the ready stays high and the sender must
+keep valid high (interface specification, section 3.3), so the ``eop``
+comes within four link cycles, inside the minimum core reset, while the
+core side ignores the event toggle until four cycles after its reset ends.
+No input that the interface allows shows it at the ports, so it has no
+test.

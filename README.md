@@ -291,21 +291,36 @@ seconds.
   from failed global routes came from scripts outside the repository.
 - `runs/signoff.csv` holds the figures of run 09's whole run, written by
   `signoff run --record`, on rc5.
-- `make signoff` has not run to its end at freeze 4 or 5. At freeze 5 its
-  variant rc37 stops at the global route with 110 overflow (run 20), and
-  rc37p, the probe taken on with `make grt-kept`, has no repair on its
-  global routes. No detailed route of either freeze has finished.
+- `make signoff` has not run to its end at freeze 4, 5 or 6. At freeze 6
+  its variant rc38 passes the global route and its repair (run 21), and its
+  detailed route was stopped after iteration 5 for sign-off, as on the
+  probes before it. At freeze 5 the variant rc37 stopped at the global
+  route with 110 overflow (run 20). No detailed route of any freeze has
+  finished.
 - The review of the freeze-5 change (`doc/design_review.rst` section 4)
-  shows eight faults from the documents (RV-1 to RV-8), none driven by a
-  committed run. RV-4, a recall left in the block when a castout joins it,
-  is opened by the joined-castout mend and is also found by the larger
-  message model. Its proposed mend and test are kept in
-  `runs/20_rv4_joined_recall.patch`, outside the build. Applied together
-  to a copy of freeze 5, eleven bench runs pass and the conflicts run fails
-  one older check (a FLUSH probe sent before the owner's answer is answered
-  RETRY, as the patch's rule makes it), so the pair is not yet a passing
-  change.
-- `make own-faults` has not run at freeze 5. Its three new fault cases for
+  showed eight faults from the documents (RV-1 to RV-8). Freeze 6 mends
+  RV-4 and RV-5 with tests that fail on freeze 5. RV-1, RV-6 and RV-8 have
+  directed sweeps that pass on freeze 6 (run 21); the RV-8 sweep's own
+  check of a write or DONE after the reset has not been seen to fail, and
+  the RV-1 sweep has no intervention from the block in flight. RV-2 and
+  RV-7 have no committed run. RV-3, an owner's answer cut on `srio_rx` by
+  a link reset, is open: the interface specification drops a cut inbound
+  packet, and the case that checks the proposed rule is kept in
+  `runs/21_rv3_cut_answer.patch`, where it fails on freezes 5 and 6, as a
+  listed miss outside the committed bench.
+- Freeze 6 keeps a joined entry open while any earlier push of its recall
+  is unanswered (`recall_sent`). No directed test separates that from the
+  narrower rule of `runs/20_rv4_joined_recall.patch`. Since freeze 6 the
+  block relies on the endpoint delivering every packet that left whole
+  before a link reset, interventions as well as responses (integration
+  notes, section 8.1).
+- Mutant 10 (`pkt_beat != 2'd3` stuck at 1 in `cgw_link_rx`) has no test:
+  no input that the interface allows shows it at the ports
+  (`runs/21_join_hold_and_lanes.rst` section 2). The case written for
+  mutant 108 (bit 1 of entry 5's write count, not entry 11's as runs 10
+  and 20 name it) failed on a scratch copy of the entry-11 fault; the
+  mutants check of CI gives its result on sign-off's own mutant.
+- `make own-faults` has not run at freeze 5 or 6. Its three new fault cases for
   the alive-flag simulation (`tests/cases/alive_sync_wrong_clock.sed`,
   `status_link_reset_lost.sed`, `apb_pready_unreset.sed`) were each seen to
   fail their own rule of `scripts/alive_sim.py` on freeze 4's RTL through
@@ -324,8 +339,8 @@ seconds.
   splits with the slews from before it in its first rounds (run 18), so it
   runs six rounds and its own last count is not a figure.
 - `make eco` (`flow/eco.tcl`, `flow/dont_use_check.tcl`, unchanged since
-  commit b60100c) has not run on freeze 5: rc37 has no routed database, and
-  rc37p was taken to sign-off without it. Its last runs were on rc36p and
+  commit b60100c) has not run on freeze 5 or 6: rc37 has no routed
+  database, and rc37p and rc38p were taken to sign-off without it. Its last runs were on rc36p and
   rc35p at commits b60100c and 59eb608 (run 19).
 - `make eco` has not ended on any database. On rc35p (run 18) its repair
   ran (setup -2.128 to -0.624 ns, 15 scan ports buffered), its incremental
@@ -351,13 +366,13 @@ seconds.
 | `make grt` | the flow's own global route of a tree database, which stops on overflow |
 | `make grt-kept` | a global route of a tree database kept with its overflow and without repair (`flow/route_congested.tcl`), for a stopped-route probe; run on rc37p in run 20 |
 | `make ci` | the CI test command above |
-| `make drt` | detailed route, fill cells and the routed database from a global route that passed (`5_1_grt.odb`); run on rc21 in run 15, on rc30 and rc35 in run 16 and on rc35 and rc36 in run 18, none finished |
+| `make drt` | detailed route, fill cells and the routed database from a global route that passed (`5_1_grt.odb`); run on rc21 in run 15, on rc30 and rc35 in run 16 on rc35 and rc36 in run 18 and on rc38 in run 21 (stopped after iteration 5), none finished |
 | `make judge` | global route of a placed database (`VARIANT=`, `CGW_STAGE=` for another saved stage) against the wire budget, with `scripts/route_demand.py` |
 | `make eco` | repair on a routed database (`ECO_FROM=`) with sign-off's SPEF, with the platform's dont-use cells kept out and checked (`flow/dont_use_check.tcl`), then the flow's final report and GDS in the variant `ECO_FROM_eco` |
-| `make signoff` | the flow of rc37 (rc36's flow on RTL freeze 5) from a clean checkout, sign-off's extraction, `make eco`, `signoff run` on rc37_eco, and every own check on sign-off's parasitics; fails if either fails (at freeze 5 it stops at the global route, 110 overflow) |
+| `make signoff` | the flow of rc38 (RTL freeze 6 with the flow of commit 96c7876) from a clean checkout, sign-off's extraction, `make eco`, `signoff run` on rc38_eco, and every own check on sign-off's parasitics; fails if either fails (its global route passes; its detailed route has not been run to the end, run 21) |
 | `make handoff` | GDS, abstract LEF, a Liberty view per mode and corner (each in its own session), netlists with and without fill, taps and power pins, sign-off's SPEF per corner, the SDC of both modes, the scan description and a manifest under `build/handoff`, each checked (`doc/integration.rst`) |
 | `make own-signoff`, `make own-faults` | own checks on the final database (since run 19 with no cell of the platform's dont-use list in it), and each own check on its bad input |
-| `make model` | the Murphi protocol models (two of them with two homes), the message model at a larger size, and their fault variants; at freeze 5 the larger size fails on purpose (review case RV-4, `doc/specification.rst` section 17.3) |
+| `make model` | the Murphi protocol models (two of them with two homes), the message model at a larger size, and their fault variants, among them the freeze-5 join rule (`JOIN_HOLDS=false`), which must show review case RV-4 (`doc/specification.rst` section 17.3) |
 | `python3 scripts/alive_sim.py` | four-state simulation of the alive flags against their readers' clocks (`tb/cgw_alive_tb.sv`), run by the own checks in CI |
 | `scripts/bench_faults.sh` | the bound bench checks on their delayed RTL copies |
 
