@@ -366,7 +366,7 @@ seconds.
 | `make grt` | the flow's own global route of a tree database, which stops on overflow |
 | `make grt-kept` | a global route of a tree database kept with its overflow and without repair (`flow/route_congested.tcl`), for a stopped-route probe; run on rc37p in run 20 |
 | `make ci` | the CI test command above |
-| `make drt` | detailed route, fill cells and the routed database from a global route that passed (`5_1_grt.odb`); run on rc21 in run 15, on rc30 and rc35 in run 16 on rc35 and rc36 in run 18 and on rc38 in run 21 (stopped after iteration 5), none finished |
+| `make drt` | detailed route, fill cells and the routed database from a global route that passed (`5_1_grt.odb`); run on rc21 in run 15, on rc30 and rc35 in run 16, on rc35 and rc36 in run 18 and on rc38 in run 21 (stopped after iteration 5), none finished |
 | `make judge` | global route of a placed database (`VARIANT=`, `CGW_STAGE=` for another saved stage) against the wire budget, with `scripts/route_demand.py` |
 | `make eco` | repair on a routed database (`ECO_FROM=`) with sign-off's SPEF, with the platform's dont-use cells kept out and checked (`flow/dont_use_check.tcl`), then the flow's final report and GDS in the variant `ECO_FROM_eco` |
 | `make signoff` | the flow of rc38 (RTL freeze 6 with the flow of commit 96c7876) from a clean checkout, sign-off's extraction, `make eco`, `signoff run` on rc38_eco, and every own check on sign-off's parasitics; fails if either fails (its global route passes; its detailed route has not been run to the end, run 21) |
