@@ -132,14 +132,13 @@ The full bench on freeze 6 (``signoff run --only design,bench -j 3`` before
 the review sweeps and the entry 5 and 11 case were merged) passed 17 of 17
 items, and the bound and two-gateway benches (``tb/cgw_latency_bind.sv``,
 ``tb/cgw_reset_bind.sv``, ``tb/cgw_pair_tb.sv``) passed workload, conflicts,
-overlap and the pair run on the merged bench of ``e347b11``. The protocol
-models were run in parts on freeze 6's rule: the message and two-home models
-pass (1,896,201 and 2,106,093 states), the message model at its larger size
-passes (11,760,533 states, now without the liveness check, which exceeded
-the time limit), the freeze-5 rule (``JOIN_HOLDS=false``) is caught with
-"stale recall reached a new owner", and the other eight message and
-two-home fault variants are still caught. The pipeline model and its fault
-variants were not run again.
+overlap and the pair run on the merged bench of ``e347b11``. ``make model``
+on freeze 6's rule passed as a whole at four threads: the message, pipeline
+and two-home models (1,896,201, 3,404,082 and 2,106,093 states), the message
+model at its larger size (11,760,533 states, now without the liveness check,
+which had exceeded the time limit there), and all fourteen fault variants
+caught, among them the freeze-5 join rule (``JOIN_HOLDS=false``) with "stale
+recall reached a new owner".
 
 Mutant 108 of run 20 is bit 1 of entry 5's outstanding-write count, not
 entry 11's as runs 10 and 20 give it: the 11 is the bit's place in the

@@ -10,7 +10,7 @@ sky130hd with OpenROAD-flow-scripts: 24 transaction-table entries, eight SRAM
 macros, clk_core 83.3 MHz, clk_link 62.5 MHz, pclk 25 MHz, functional and
 scan-shift modes, slow and fast corners.
 
-![rc37p, freeze 5 with its detailed route stopped after iteration 5 and filled (run 20, commit cfacc39's RTL with rc36's flow; cells grey, macros red, pins green; `flow/picture.tcl`, scaled to half size)](runs/fp_rc37p.png)
+![rc38, RTL freeze 6 with its detailed route stopped after iteration 5 and filled (run 21, commit a937972's RTL with the flow of 96c7876; cells grey, macros red, pins green; `flow/picture.tcl`, scaled to half size)](runs/fp_rc38.png)
 
 **Status: not signed off.** RTL freeze 5 (commit cfacc39, run 20,
 `runs/20_link_reset_and_joins.rst`) mends six coherence and reset defects of
