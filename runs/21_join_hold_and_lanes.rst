@@ -155,3 +155,117 @@ comes within four link cycles, inside the minimum core reset, while the
 core side ignores the event toggle until four cycles after its reset ends.
 No input that the interface allows shows it at the ports, so it has no
 test.
+
+3. Layout of freeze 6
+=====================
+
+All of rc37's 110 overflow at freeze 5 lay on horizontal tiles of 11 to 22
+tracks at the mouth of the east channel (x 1,055 to 1,097 um, y 855 to 1,118
+um), just east of the outbound buffers' halo, where cells packed beside the
+band that run 14's partial blockage holds at half density. A second box at
+half density over that mouth (x 1,053 to 1,150 um, y 863 to 1,142 um) was
+judged first on freeze 5 as rc38b, from rc37's saved floorplan at four
+threads: its global route had no overflow and 4.41 m of wire against 4.50
+m, and the flow keeps it (``flow/config.mk``, commit ``96c7876``).
+
+rc38 built freeze 6 with that flow at eight threads through the global
+route (35 minutes on a loaded machine), then ``make drt`` with
+``DETAILED_ROUTE_END_ITERATION=5`` and no antenna rounds, and ``make final``
+at twelve threads (2 h 8 min). Its figures are given in the following table
+beside rc37p's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - rc38 (freeze 6)
+     - rc37 / rc37p (freeze 5, run 20)
+   * - synthesized area (Yosys), of it the table
+     - 2,377,237 / 170,607 um2
+     - 2,378,620 / 172,136 um2
+   * - setup after the tree, ss_100C_1v60 (estimate)
+     - -0.674 ns, 469 endpoints (a table payload clock gate)
+     - -0.380 ns, 447 endpoints
+   * - hold buffers after the tree / after global-route repair
+     - 221 / 67
+     - 228 / no repair
+   * - global route overflow, wire
+     - 0, 4,428,461 um (met1 to met4 51.8, 58.9, 48.6, 39.6%)
+     - 110, 4,501,994 um
+   * - setup after repair on the global routes (estimate)
+     - -0.538 ns (``u_core/occupancy[3]``)
+     - no repair
+   * - detailed-route violations after iterations 0 to 5
+     - 76,191, 58,665, 56,410, 38,241, 31,022, 27,652
+     - 78,857, 60,318, 57,505, 41,786, 36,091, 33,108
+
+The detailed route was stopped, as in runs 17, 19 and 20, and its layout
+has shorts. ``make signoff`` builds the same variant and runs the router to
+its end, which no run has done.
+
+4. Sign-off on rc38
+===================
+
+``signoff run signoff/cgw.toml --only lock,timing,layout,decks,logic,goals
+-j 9 -D results=build/flow/results/sky130hd/cgw/rc38 --out
+build/signoff/p21`` and ``--only gatesim -j 5`` in a run of its own took
+rc38's final database, and the project's own checks ran on its extracted
+parasitics (``VARIANT=rc38 SPEF_MAX=... SPEF_MIN=...
+scripts/run_own_checks.sh signoff``). The function checks ran in CI
+(section 5). The figures are those of a route with shorts and no repair
+after the route, and are given in the following table beside rc37p's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - rc38 (freeze 6)
+     - rc37p (freeze 5, run 20)
+   * - setup, func, ss_100C_1v60
+     - -1.741 ns, 1,448 of 16,811 endpoints, TNS -733.4 ns
+       (``u_core/u_decoder/request_line[1]`` to
+       ``u_core/u_txn_table/entry_join_tid[23]``)
+     - -5.182 ns, TNS -2,495 ns
+   * - recovery, hold
+     - pass (recovery +0.284 ns at ss; hold +0.048 ns func, +0.051 ns
+       shift at ff_n40C_1v95)
+     - recovery -0.172 ns; hold in shift -0.106 ns at ss
+   * - clock transition at tt_025C_1v80
+     - 385.74 ps on 1,013 of 10,457 clock pins
+     - 213.59 ps on 80 of 10,412
+   * - transition / capacitance at ss
+     - 1,178 pins (worst 2.282 ns) / 431 pins
+     - 2,717 / 653 pins
+   * - antenna
+     - 892 nets
+     - 892 nets
+   * - router-check shorts / DRC markers / LVS shorts
+     - 9,289 / 4,237 / 213
+     - 11,740 / 4,580 / 171
+   * - netlist simulations
+     - 24 of 24 netlist items pass
+     - 23 of 24
+   * - crossings, equivalence, rtl, structure, size, placement, macros,
+       grid, parasitics, corners, sdc, constrained, exceptions
+     - pass (each reports only that its pending row, written for the release
+       variant, has nothing under it)
+     - pass
+   * - power / static IR drop (estimates)
+     - 119.0 mW / 0.416% (7.48 mV)
+     - 119.3 mW / 0.520%
+   * - synthesized cells, wire, cell area
+     - 36,045, 3.52 m, 607,829 um2
+     - 36,449, 3.53 m, 603,485 um2
+
+The kit's DRC deck found 4,237 markers (m1.2 2,627, m2.2 1,012, m1.7 264,
+m3.2 137, ct.2 87, m2.7 79 and 31 of eight other rules), and the RTL match
+passed with 431 of 32,608 compare points on 20,000 random cycles (sign-off's
+note). Setup in shift is +13.724 ns at ss_100C_1v60. The clock transition
+miss grew from 80 to 1,013 pins, with the worst on a table line register;
+the shorts on the clock nets of the table's payload gates (sign-off's router
+check lists them) were not traced to it in this run. The 15 scan ports still
+meet logic without a buffer, because the ECO stage that buffers them did
+not run. The goals check found no bench figures, since the function groups
+were not in these runs.

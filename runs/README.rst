@@ -75,6 +75,8 @@ Run       Commit    Stage reached  WNS (ns)    TNS (ns)   Hold      Overflow   D
 19rc36p   066e434   GDS, signoff   -2.716 (s)  -614.7     +0.024    0          21,960 (r)   606,489    19_compare_hotspot.rst
 20rc37    cfacc39   global route   -0.380 (t)  -553.7     +0.050    110        -            584,448    20_link_reset_and_joins.rst
 20rc37p   9532eea   GDS, signoff   -5.182 (s)  -2,495     -0.066    110        33,108 (r)   603,485    20_link_reset_and_joins.rst
+21rc38b   probe     global route   -0.608 (g)  -          +0.050    0          -            -          21_join_hold_and_lanes.rst
+21rc38    a937972   GDS, signoff   -1.741 (s)  -733.4     +0.048    0          27,652 (r)   607,829    21_join_hold_and_lanes.rst
 ========  ========  =============  ==========  =========  ========  =========  ===========  =========  ===============================
 
 Run 15 changes only the flow after synthesis, on rc11's synthesis of freeze
@@ -128,6 +130,16 @@ leaves in four rounds). Row 18rc36 is the kept flow of ``066e434``
 ``make signoff`` builds; its DRC column is the router's count after its
 last finished iteration. Area is cells with taps on ``3_place``, which the
 tree probes share.
+
+Run 21 builds RTL freeze 6 (``a937972``) with the flow of ``96c7876``, which
+adds a second partial blockage at the east channel's mouth. Row 21rc38b is
+that blockage on rc37's saved floorplan (freeze 5) through global routing at
+four threads: WNS is the repair's own figure on the global routes (g), and
+no area was read. Row 21rc38 is ``make synth floorplan place cts grt``, then
+``make drt`` stopped after iteration 5 (DRC gives the router's count then)
+and ``make final``, taken through sign-off: WNS and TNS (func,
+ss_100C_1v60) and hold (func, ff_n40C_1v95) are sign-off's figures on a
+layout with shorts, and area is sign-off's cell area.
 
 Run 20 builds RTL freeze 5 (``cfacc39``) with rc36's flow. Row 20rc37 is
 ``make synth floorplan place cts grt``: WNS and TNS are the tree step's (t),
