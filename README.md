@@ -12,35 +12,39 @@ scan-shift modes, slow and fast corners.
 
 ![rc38, RTL freeze 6 with its detailed route stopped after iteration 5 and filled (run 21, commit a937972's RTL with the flow of 96c7876; cells grey, macros red, pins green; `flow/picture.tcl`, scaled to half size)](runs/fp_rc38.png)
 
-**Status: not signed off.** RTL freeze 5 (commit cfacc39, run 20,
-`runs/20_link_reset_and_joins.rst`) mends six coherence and reset defects of
-freeze 4: an owner that held back a recall behind its own castout
-deadlocked the line, a castout joined to IO_READ_HOME left its sender
-recorded as owner, older recall data could be written over a joined
-castout, responses and answers were lost in a link reset, and the alive
-flags fell between their readers' clock edges. Each has a test that fails on
-freeze 4 and passes on freeze 5 (the conflicts, link_reset and core_reset
-runs and the four-state `scripts/alive_sim.py`). A review of the change from
-the documents found eight more faults (RV-1 to RV-8, `doc/design_review.rst`
-section 4), all open. RV-4, a recall left in the block when a castout joins
-it, is opened by the joined-castout mend and is also found by the larger
-protocol model; its proposed mend and test are kept in
-`runs/20_rv4_joined_recall.patch`, outside the build. Freeze 5 on rc36's
-flow (rc37) ended its global route with 110 overflow where freeze 4 had
-none (4.50 m of wire against 4.38), so `make signoff` stops there. rc37p,
-rc37's tree with that global route kept by `make grt-kept` (no repair on
-the global routes) and its detailed route stopped after iteration 5
-(33,108 violations), was taken to GDS and through sign-off:
-the function checks on freeze 5 pass (bench 17 of 17, coverage 98.37% of
-lines and 97.20% of branches, mutants 27 of 30 and 17 of 20), and on rc37p
-crossings, equivalence, structure, placement, macros and the grid pass. What
-fails is what the shorts and the missing repair bring: setup -5.182 ns in
-func at ss_100C_1v60 (TNS -2,495 ns) and recovery -0.172 ns, hold in shift
-down to -0.106 ns on scan inputs of table registers, clock transition 213.59
-ps at tt on 80 of 10,412 clock pins, clk_core insertion and skew 4.192 and
-1.063 ns on its SPEF, 892 antenna nets, and transition over the limit on
-2,717 pins at ss (`runs/20_link_reset_and_joins.rst` section 4).
-DRC finds 4,580 markers and LVS 171 shorts, power is 119.3 mW and the IR drop 0.520% (estimates), and the netlist simulations pass 23 of 24 items: on the final netlist the resets run sends, from one random start, a response queued before a core and link reset of minimum length, which fits review fault RV-1 and was not traced. The paragraphs below give the history on freeze 4.
+**Status: not signed off.** RTL freeze 6 (commit a937972, run 21,
+`runs/21_join_hold_and_lanes.rst`) mends two faults that the document review
+of freeze 5 had listed (`doc/design_review.rst` section 4): a castout that
+joined a recall still waiting in the block closed its entry, so the stale
+recall later took the owner's new copy (RV-4, opened by freeze 5's
+joined-castout mend), and after a link reset the table sent interventions
+again that had already left whole (RV-5). A joined entry now keeps the line
+busy until the owner answers a recall that was pushed, and the intervention
+lane keeps its headers through a link reset as the response lane does, with
+no resend from the table. Each has a test that fails on freeze 5 and passes
+on freeze 6, and `make model` passes on the new rule with the freeze-5 rule
+caught as a fault. Freeze 5 (commit cfacc39, run 20) mended the six
+coherence and reset defects of freeze 4 (a held recall behind the owner's
+castout, a castout joined to IO_READ_HOME, older recall data written last,
+responses and answers lost in a link reset, the alive flags), each with a
+test. The netlist failure of run 20 was traced to the bench's bookkeeping,
+not the block. RV-1, RV-6 and RV-8 now have directed sweeps that pass; RV-2,
+RV-3 and RV-7 stay open (known limits below). A second partial blockage at
+the east channel's mouth took the global route from 110 overflow to none.
+rc38, freeze 6 on that flow, passed its global route and the repair on it,
+and its detailed route was stopped after iteration 5 (27,652 violations,
+against 33,108 for rc37p) and taken to GDS and through sign-off. The
+function checks on freeze 6 pass in CI (bench 17 of 17, coverage 98.37% of
+lines and 97.21% of branches, mutants 26 of 30 and 18 of 20), and on rc38
+the netlist simulations (24 of 24), hold at every corner in both modes,
+recovery, crossings, equivalence, structure, placement, macros and the grid
+pass. What fails is what the shorts and the missing repair after the route
+bring: setup -1.741 ns in func at ss_100C_1v60 (TNS -733.4 ns), clock
+transition 385.74 ps at tt on 1,013 of 10,457 clock pins, 892 antenna nets,
+transition over the limit on 1,178 pins at ss, 9,289 shorts in the router
+check, 4,237 DRC markers and 213 LVS shorts. Power is 119.0 mW and the IR
+drop 0.416% (estimates). The ECO stage has not run on it. The paragraphs
+below give the history on freeze 4.
 
 There is still no routed database at RTL freeze
 4, so every layout, timing and power figure below that needs one is open or
@@ -128,10 +132,10 @@ remains; on rc36p the fixed stage's router passed its guide processing. The same
 removes the wires of some 9,700 nets besides the 3,359 that the repair
 changes; the stage has still not ended on a database.
 
-RTL freeze 5 is at commit cfacc39 (`rtl/` unchanged since). Its changes since
+RTL freeze 6 is at commit a937972 (`rtl/` unchanged since). Its changes since
 run 09, each with its reason and record, are listed in the following table;
 freeze 2 (commit 1c26cca) held the first four, freeze 3 (bb5ecf7) the fifth,
-freeze 4 (cf9a5a1) the sixth.
+freeze 4 (cf9a5a1) the sixth, freeze 5 (cfacc39) the next three.
 
 | Change | Reason | Record |
 |---|---|---|
@@ -144,6 +148,8 @@ freeze 4 (cf9a5a1) the sixth.
 | A joined castout answers its recall, clears an owner that IO_READ_HOME left, and is written after older recall data of its entry (freeze 5) | a held recall deadlocked the line, the next recall after a joined IO_READ_HOME hung, and older data could be written last | `runs/20_link_reset_and_joins.rst` |
 | A link reset keeps whole packets in the crossings, holds owed responses and sends a cut one again; the crossing pointer reset is decided on the core side (freeze 5) | responses and answers lost in a link reset left owners that never received the line | `runs/20_link_reset_and_joins.rst` |
 | Each alive flag samples the other domain's reset as data; the APB side never leaves ST_ISSUE with its request set (freeze 5) | the flags fell between their readers' edges and could split their readers' state | `runs/20_link_reset_and_joins.rst` |
+| A joined entry whose recall was pushed keeps its line busy until the owner answers, and takes that answer without its data (freeze 6) | a recall left in the block took the owner's new copy after the entry closed (review case RV-4) | `runs/21_join_hold_and_lanes.rst` |
+| The intervention lane keeps its headers through a link reset, and the table no longer sends interventions again when the link comes up (freeze 6) | a second copy of an answered recall could reach the owner after it took the line again (review case RV-5) | `runs/21_join_hold_and_lanes.rst` |
 
 The floorplan is the cross arrangement of run 10e: directory rows at the
 north and south edges, each buffer pair split into a column at a side edge
@@ -159,7 +165,9 @@ met3 and met4 keep no global-route reserve, the antennas are left to the
 detailed router's repair, and `flow/clock_tune.tcl` shortens the trees after
 they are built (`runs/15_first_clean_global_route.rst`). Since run 16
 clk_core's clock gates move to the centroid of their registers before the
-tree is built (`runs/16_routability_probes.rst` section 5).
+tree is built (`runs/16_routability_probes.rst` section 5). Since run 21 a
+second box at half density holds the mouth of the east channel in global
+placement (`runs/21_join_hold_and_lanes.rst` section 3).
 The die is 1,550 x 2,010 um, the core 1,546.3 x 2,004.6 um. Synthesis uses the
 stock ABC settings (35,875 cells, rc9), and the flow removes ABC's fanout
 buffers at the floorplan, so that placement repair buffers every net from its
@@ -192,34 +200,39 @@ route of commit 066e434 at four threads and a detailed route at ten that
 was stopped; its record is `runs/18_clock_slew_and_route.rst`. rc36p (run
 19) is rc36's route stopped after iteration 5, taken to GDS and through
 sign-off's timing and layout groups; its record is
-`runs/19_compare_hotspot.rst`.
+`runs/19_compare_hotspot.rst`. rc37 and rc37p (run 20) are RTL freeze 5 on
+rc36's flow, rc37p its global route kept with overflow and its detailed
+route stopped after iteration 5. rc38 (run 21) is RTL freeze 6 with the
+flow of commit 96c7876 through global routing and repair, its detailed
+route stopped after iteration 5, filled and taken through sign-off; its
+record is `runs/21_join_hold_and_lanes.rst`.
 Rows that still name run 11 were not measured again on freeze 4.
 
 | Target | Limit | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| Testbench runs on the RTL | all pass | 17 of 17 bench items (the 12 runs and five structural items; the bound and two-gateway benches run under coverage and mutants), 11.5 s of simulation | `signoff --only bench` in CI on freeze 5 (run 20, commit 9532eea) | met |
-| Testbench runs on the netlists (gatesim) | all pass | 23 of 24 items on rc37p (freeze 5): the resets run fails on the final netlist from one random start (a response queued before a core and link reset of minimum length is sent); pass on the synthesized and final netlists of rc35p, the stopped-route probe (24 of 25 items, the 25th its pending row); no final netlist of rc36_eco, the release variant since run 18 | sign-off on rc37p (run 20); sign-off on rc35p (run 17, commit 4e1e309's flow) | missed on rc37p (freeze 5); open for the release variant |
+| Testbench runs on the RTL | all pass | 17 of 17 bench items (the 12 runs and five structural items; the bound and two-gateway benches run under coverage and mutants), 14.2 s of simulation on freeze 6 | `signoff --only bench` in CI on freeze 6 (run 21, commit 3370b8e) | met |
+| Testbench runs on the netlists (gatesim) | all pass | 24 of 24 netlist items on rc38 (freeze 6, run 21: the stopped route); 23 of 24 on rc37p (freeze 5), whose resets-run failure run 21 traced to the bench; 23 of 24 items on rc37p (freeze 5): the resets run fails on the final netlist from one random start (a response queued before a core and link reset of minimum length is sent); pass on the synthesized and final netlists of rc35p, the stopped-route probe (24 of 25 items, the 25th its pending row); no final netlist of rc36_eco, the release variant since run 18 | sign-off on rc38 (run 21); sign-off on rc37p (run 20); sign-off on rc35p (run 17, commit 4e1e309's flow) | met on rc38, the stopped route; open for the release variant |
 | Core cycles per request | at most 2.0 | 2.000 over whole 48 ns periods; 2.005 at the link port, kept beside it | bench on freeze 5 (run 20) | met |
 | Link cycles per granule, in / out | at most 4.0 | 4.000 / 4.000 | bench on freeze 5 (run 20) | met |
-| Line and branch coverage | 90% | 98.37% of lines, 97.20% of branches with the extra benches, 98.0% / 96.6% by the design's own bench alone (freeze 5) | `signoff --only coverage` in CI on freeze 5 (run 20) | met; in CI |
-| Mutants | 26 of 30, 17 of 20 in control | 27 of 30 and 17 of 20 on freeze 5; survivors 10, 16, 25, 97, 98, 108, of which 10, 97 and 108 have no test yet (`runs/20_link_reset_and_joins.rst` section 5); the answers for the others in `runs/10_bench_revision.rst` section 8 | `signoff --only mutants` in CI on freeze 5 (run 20) | met; three survivors without a test |
-| Coherence and reset defects of freeze 4 (joined castouts, responses and answers in a link reset, alive flags) | each test fails on freeze 4 and passes on freeze 5 | conflicts, link_reset and core_reset runs and `scripts/alive_sim.py` (`runs/20_link_reset_and_joins.rst` section 2) | run 20 (freeze 5, commit cfacc39) | met; review cases RV-1 to RV-8 open (`doc/design_review.rst` section 4) |
+| Line and branch coverage | 90% | 98.37% of lines (1,690 of 1,718), 97.21% of branches (696 of 716) with the extra benches on freeze 6; 98.37% of lines, 97.20% of branches with the extra benches, 98.0% / 96.6% by the design's own bench alone (freeze 5) | `signoff --only coverage` in CI on freeze 6 (run 21, commit 3370b8e); `signoff --only coverage` in CI on freeze 5 (run 20) | met; in CI |
+| Mutants | 26 of 30, 17 of 20 in control | 26 of 30 and 18 of 20 on freeze 6 (run 21); survivors 0, 10, 16, 26, 98, 109: 0 (entry 10's `recall_sent` load condition inverted) is new and has no test yet, 10 has none possible (`runs/21_join_hold_and_lanes.rst` section 2), 16, 26, 98 and 109 have the answers of `runs/10_bench_revision.rst` section 8; 108 (entry 5's write count) is now caught by the interventions run; 27 of 30 and 17 of 20 on freeze 5; survivors 10, 16, 25, 97, 98, 108, of which 10, 97 and 108 have no test yet (`runs/20_link_reset_and_joins.rst` section 5); the answers for the others in `runs/10_bench_revision.rst` section 8 | `signoff --only mutants` in CI on freeze 6 (run 21, commit 3370b8e); `signoff --only mutants` in CI on freeze 5 (run 20) | met; mutant 0 without a test |
+| Coherence and reset defects of freeze 4 (joined castouts, responses and answers in a link reset, alive flags) | each test fails on freeze 4 and passes on freeze 5 | review cases RV-4 and RV-5 of freeze 5 mended in freeze 6, each with a test that fails on freeze 5 (conflicts and link_reset runs); RV-1, RV-6 and RV-8 swept by the overlap and resets runs (`runs/21_join_hold_and_lanes.rst` section 2); conflicts, link_reset and core_reset runs and `scripts/alive_sim.py` (`runs/20_link_reset_and_joins.rst` section 2) | run 21 (freeze 6, commit a937972); run 20 (freeze 5, commit cfacc39) | met; review cases RV-2, RV-3 and RV-7 open (`doc/design_review.rst` section 4) |
 | Link reset after a protocol error | STATUS.protocol only on an error | the `link_reset` run checks STATUS after one, two and three errors and link resets of 64 cycles and 320 ns; fails on freeze 2, passes on freeze 3 | bench on freeze 3 (run 11) | met |
 | Fixed latencies (allocate or RETRY in one cycle, directory write within six) | assertion | hold on freezes 2 to 4; each fires on its delayed RTL copy (`scripts/bench_faults.sh` passes on freeze 3 and 4) | runs 10d, 11, 12 | met |
 | Two-home deadlock | no hang | the two-gateway bench passes on freeze 2 and hangs on the RTL before it; the two-home model fails the old rule and passes the new | runs 10c, 10d | met |
-| Synthesized cells | at most 76,000 | 36,449 at freeze 5; 35,875 | sign-off on rc37p (run 20); rc9's synthesis (run 12) | met |
-| Equivalence, structure, rtl | pass | pass on rc37p (freeze 5; 431 of 32,473 compare points on random cycles); pass on rc35p (netlist against RTL with scan_en = 0; 431 of 32,563 compare points on random cycles, sign-off's note); no final database of rc36_eco | sign-off on rc37p (run 20); sign-off on rc35p (run 17) | met on the probe; open for the release variant |
-| Starting utilization | 48% (window 46 to 50%) | 44.94% on the CI variant's `3_3_place_gp` at freeze 5 (run 20); 45.04% on rc21's `3_3_place_gp` (the same on rc19; 45.11% on rc9, 45.59% on rc8); the synthesis buffers that the flow now removes no longer count (46.92% with them, run 10g); the outline is fixed at freeze | own floorplan check in CI on commit 9532eea (run 20) and on rc21 (run 15, commit 926e6ce) | open, in `signoff/pending` |
+| Synthesized cells | at most 76,000 | 36,045 at freeze 6; 36,449 at freeze 5; 35,875 | sign-off on rc38 (run 21); sign-off on rc37p (run 20); rc9's synthesis (run 12) | met |
+| Equivalence, structure, rtl | pass | pass on rc38 (freeze 6; 431 of 32,608 compare points on random cycles); pass on rc37p (freeze 5; 431 of 32,473 compare points on random cycles); pass on rc35p (netlist against RTL with scan_en = 0; 431 of 32,563 compare points on random cycles, sign-off's note); no final database of rc36_eco | sign-off on rc38 (run 21); sign-off on rc37p (run 20); sign-off on rc35p (run 17) | met on the probe; open for the release variant |
+| Starting utilization | 48% (window 46 to 50%) | 44.90% on rc38's `3_3_place_gp` at freeze 6 (run 21); 44.94% on the CI variant's `3_3_place_gp` at freeze 5 (run 20); 45.04% on rc21's `3_3_place_gp` (the same on rc19; 45.11% on rc9, 45.59% on rc8); the synthesis buffers that the flow now removes no longer count (46.92% with them, run 10g); the outline is fixed at freeze | own floorplan check on rc38 (run 21); own floorplan check in CI on commit 9532eea (run 20) and on rc21 (run 15, commit 926e6ce) | open, in `signoff/pending` |
 | Floorplan and scan rules | pass | macros at the edges in the orientations of run 14, tops 0.2 um below a route cell boundary, pins on their sides, clk_core on the edge nearest its registers, 8 chains of 1,301 to 1,304 flops, lockups, no segment ending on a first stage | `scripts/check_floorplan.py` on rc21's `3_place` (run 15, commit 926e6ce) | met |
-| Routing on met1 to met4 | no overflow, no DRC | freeze 5 (run 20): global route of rc37 110 overflow (4.50 m of wire), so the flow stops; rc37p, that route kept without repair, 78,857, 60,318, 57,505, 41,786, 36,091 and 33,108 violations after iterations 0 to 5, 11,740 shorts in sign-off's router check; global route: no overflow on rc35 (met1/2/3/4 at 51.7/57.4/46.0/40.4% of tracks, 4.34 m of wire), rc21 and rc22, after 122 on rc20 and 7,880 on rc13; detailed route of rc21: 74,153, 54,139, 52,804, 32,455, 25,650, 21,833, 18,699, 16,953, 15,347 violations after iterations 0 to 8, stopped; rc35's: 68,534, 50,138, 48,688, 30,235, 22,593 after iterations 0 to 4 (run 16), and the same route stopped after iteration 5 at 19,414 (rc35p, run 17: sign-off counts 13,131 router markers and 6,076 shorted net pairs); rc36's (run 18, the kept flow): 72,293, 52,343, 50,825, 33,498, 25,475, 21,960, 19,783, 18,647 after iterations 0 to 7, stopped (5.7% fewer in the last); the RTL probes of run 17 (table read ports) each ended their global route with overflow (45 to 259); the placement probes of run 16 (padding, blockage, region reserve, density 0.56, routability-driven) routed worse or overflowed; run 19: 75% of rc36's markers after iteration 5 in four tiles (x 800 to 1,000, y 1,300 to 1,500 um) whose guides take 103/93/95% of the raw met2/met3/met4 tracks, and five spreads of those cells plus a route reserve over them each overflowed (82 to 981) | rc37 and rc37p (run 20, freeze 5); rc21 (run 15, commit 926e6ce), rc35 (run 16, commit 4e1e309), rc36 (runs 18 and 19, commit 066e434) | global route missed at freeze 5 (110 overflow), met at freeze 4; detailed route open; attempts in `runs/10_revised_netlist.rst` section 4, `runs/11_abc_buffers.rst` section 3, `runs/12_line_ports.rst`, `runs/13_clock_clusters.rst`, `runs/14_grid_and_strips.rst`, `runs/15_first_clean_global_route.rst`, `runs/16_routability_probes.rst`, `runs/17_table_ports_and_stopped_route.rst`, `runs/18_clock_slew_and_route.rst`, `runs/19_compare_hotspot.rst` and `runs/20_link_reset_and_joins.rst`; limited by the wire demand of the table's line compare and line read ports |
-| Insertion delay | at most 3.5 ns | on rc37p (freeze 5, run 20: global route kept with 110 overflow, detailed route stopped after iteration 5, no repair after the tree): clk_core 4.192, clk_link 3.588, pclk 3.235 ns at ss_100C_1v60 (1.472, 1.339, 1.203 at ff_n40C_1v95); on rc36p's extracted parasitics (rc36's route stopped after iteration 5, run 19): clk_core 3.759, clk_link 3.282, pclk 3.033 ns at ss_100C_1v60 (1.327, 1.211, 1.130 at ff_n40C_1v95); on rc35p's extracted parasitics (a route with shorts, run 17): clk_core 3.717, clk_link 3.350, pclk 3.252 ns at ss_100C_1v60 (1.349, 1.248, 1.206 at ff_n40C_1v95); by placement estimate on rc36's tree (run 18, the kept flow): clk_core 3.439, clk_link 3.246, pclk 3.066 ns at ss_100C_1v60, 1.366, 1.311, 1.153 ns at ff_n40C_1v95, in func and shift; by placement estimate: clk_core 3.480, clk_link 3.280, pclk 3.287 ns at ss_100C_1v60 with placement estimates on rc35's tree, in func and shift (rc22: 3.700, 3.501, 3.507; rc21 without `flow/clock_tune.tcl`: 3.910, 3.723, 3.710); 1.417, 1.367, 1.237 ns at ff_n40C_1v95 | own clock report on rc37p with sign-off's SPEF (run 20); own clock report on rc36p's `6_final` with sign-off's SPEF (run 19, commit 066e434's flow) and rc35p's (run 17); estimates on rc36's `4_cts` (run 18, commit 066e434) and rc35's (run 16, commit 4e1e309) | clk_core and clk_link missed on the stopped routes (4.192 and 3.588 ns on rc37p); pclk met; met as estimated on freeze 4 | |
-| Skew within a domain | at most 0.6 ns | on rc37p (freeze 5, run 20: global route kept with 110 overflow, detailed route stopped after iteration 5, no repair after the tree): clk_core 1.063, clk_link 0.809, pclk 0.090 ns at ss_100C_1v60; on rc36p's extracted parasitics (run 19): clk_core 0.743, clk_link 0.619, pclk 0.106 ns at ss_100C_1v60; on rc35p's extracted parasitics: clk_core 0.755, clk_link 0.472, pclk 0.113 ns at ss_100C_1v60; by placement estimate on rc36 (run 18): clk_core 0.515, clk_link 0.546, pclk 0.123 ns at ss_100C_1v60; by placement estimate: clk_core 0.487, clk_link 0.389, pclk 0.123 ns at ss_100C_1v60 with placement estimates on rc35 (rc22: 0.487, 0.440, 0.130; rc24 of run 15 with every clock's gates moved: clk_link 1.206) | own clock report on rc37p (run 20); own clock report on rc36p's `6_final` (run 19) and rc35p's (run 17) with sign-off's SPEF; estimates on rc36's `4_cts` (run 18) and rc35's (run 16) | clk_core and clk_link missed on the stopped routes (1.063, 0.809 ns on rc37p); met as estimated on freeze 4 | |
+| Routing on met1 to met4 | no overflow, no DRC | freeze 6 (run 21): global route of rc38 without overflow (4.43 m of wire, met1/2/3/4 at 51.8/58.9/48.6/39.6% of tracks) after a second partial blockage at the east channel's mouth; its detailed route 76,191, 58,665, 56,410, 38,241, 31,022 and 27,652 violations after iterations 0 to 5, stopped, 9,289 shorts in sign-off's router check; freeze 5 (run 20): global route of rc37 110 overflow (4.50 m of wire), so the flow stops; rc37p, that route kept without repair, 78,857, 60,318, 57,505, 41,786, 36,091 and 33,108 violations after iterations 0 to 5, 11,740 shorts in sign-off's router check; global route: no overflow on rc35 (met1/2/3/4 at 51.7/57.4/46.0/40.4% of tracks, 4.34 m of wire), rc21 and rc22, after 122 on rc20 and 7,880 on rc13; detailed route of rc21: 74,153, 54,139, 52,804, 32,455, 25,650, 21,833, 18,699, 16,953, 15,347 violations after iterations 0 to 8, stopped; rc35's: 68,534, 50,138, 48,688, 30,235, 22,593 after iterations 0 to 4 (run 16), and the same route stopped after iteration 5 at 19,414 (rc35p, run 17: sign-off counts 13,131 router markers and 6,076 shorted net pairs); rc36's (run 18, the kept flow): 72,293, 52,343, 50,825, 33,498, 25,475, 21,960, 19,783, 18,647 after iterations 0 to 7, stopped (5.7% fewer in the last); the RTL probes of run 17 (table read ports) each ended their global route with overflow (45 to 259); the placement probes of run 16 (padding, blockage, region reserve, density 0.56, routability-driven) routed worse or overflowed; run 19: 75% of rc36's markers after iteration 5 in four tiles (x 800 to 1,000, y 1,300 to 1,500 um) whose guides take 103/93/95% of the raw met2/met3/met4 tracks, and five spreads of those cells plus a route reserve over them each overflowed (82 to 981) | rc38 (run 21, commit a937972 with the flow of 96c7876); rc37 and rc37p (run 20, freeze 5); rc21 (run 15, commit 926e6ce), rc35 (run 16, commit 4e1e309), rc36 (runs 18 and 19, commit 066e434) | global route met at freeze 6; detailed route open; also `runs/21_join_hold_and_lanes.rst`; limited by the wire demand of the table's line compare and line read ports |
+| Insertion delay | at most 3.5 ns | on rc38 (freeze 6, run 21: detailed route stopped after iteration 5, no repair after it): clk_core 3.854, clk_link 3.311, pclk 3.064 ns at ss_100C_1v60 (1.411, 1.231, 1.133 at ff_n40C_1v95); on rc37p (freeze 5, run 20: global route kept with 110 overflow, detailed route stopped after iteration 5, no repair after the tree): clk_core 4.192, clk_link 3.588, pclk 3.235 ns at ss_100C_1v60 (1.472, 1.339, 1.203 at ff_n40C_1v95); on rc36p's extracted parasitics (rc36's route stopped after iteration 5, run 19): clk_core 3.759, clk_link 3.282, pclk 3.033 ns at ss_100C_1v60 (1.327, 1.211, 1.130 at ff_n40C_1v95); on rc35p's extracted parasitics (a route with shorts, run 17): clk_core 3.717, clk_link 3.350, pclk 3.252 ns at ss_100C_1v60 (1.349, 1.248, 1.206 at ff_n40C_1v95); by placement estimate on rc36's tree (run 18, the kept flow): clk_core 3.439, clk_link 3.246, pclk 3.066 ns at ss_100C_1v60, 1.366, 1.311, 1.153 ns at ff_n40C_1v95, in func and shift; by placement estimate: clk_core 3.480, clk_link 3.280, pclk 3.287 ns at ss_100C_1v60 with placement estimates on rc35's tree, in func and shift (rc22: 3.700, 3.501, 3.507; rc21 without `flow/clock_tune.tcl`: 3.910, 3.723, 3.710); 1.417, 1.367, 1.237 ns at ff_n40C_1v95 | own clock report on rc38 with sign-off's SPEF (run 21); own clock report on rc37p with sign-off's SPEF (run 20); own clock report on rc36p's `6_final` with sign-off's SPEF (run 19, commit 066e434's flow) and rc35p's (run 17); estimates on rc36's `4_cts` (run 18, commit 066e434) and rc35's (run 16, commit 4e1e309) | clk_core missed on the stopped route (3.854 ns on rc38); clk_link and pclk met |
+| Skew within a domain | at most 0.6 ns | on rc38 (freeze 6, run 21): clk_core 0.778, clk_link 0.643, pclk 0.128 ns at ss_100C_1v60 (0.311, 0.234, 0.035 at ff_n40C_1v95); on rc37p (freeze 5, run 20: global route kept with 110 overflow, detailed route stopped after iteration 5, no repair after the tree): clk_core 1.063, clk_link 0.809, pclk 0.090 ns at ss_100C_1v60; on rc36p's extracted parasitics (run 19): clk_core 0.743, clk_link 0.619, pclk 0.106 ns at ss_100C_1v60; on rc35p's extracted parasitics: clk_core 0.755, clk_link 0.472, pclk 0.113 ns at ss_100C_1v60; by placement estimate on rc36 (run 18): clk_core 0.515, clk_link 0.546, pclk 0.123 ns at ss_100C_1v60; by placement estimate: clk_core 0.487, clk_link 0.389, pclk 0.123 ns at ss_100C_1v60 with placement estimates on rc35 (rc22: 0.487, 0.440, 0.130; rc24 of run 15 with every clock's gates moved: clk_link 1.206) | own clock report on rc38 (run 21); own clock report on rc37p (run 20); own clock report on rc36p's `6_final` (run 19) and rc35p's (run 17) with sign-off's SPEF; estimates on rc36's `4_cts` (run 18) and rc35's (run 16) | clk_core and clk_link missed on the stopped route (0.778, 0.643 ns on rc38); met as estimated on freeze 4 |
 | Trees within 0.3 ns of each other in shift | 0.3 ns | register medians after balancing clk_core 3.130, clk_link 2.937, pclk 2.932 ns on rc36 (run 18); 3.275, 3.064, 3.141 ns on rc35 (rc22: 3.420, 3.223, 3.348) | `flow/tree_balance.tcl` in rc36's tree step (run 18) | met as estimated |
 | Hold buffers | under 8% of cell area | 0.38% (228, 2,282.2 um2, each with a cause) on rc37p's final database with its extracted parasitics (run 20); 0.33% (199, 1,991.9 um2, all within one domain) on rc36p's final database with its extracted parasitics (run 19); 0.31% (186, 1,861.8 um2, all within one domain) on rc35p's final database with its extracted parasitics (run 17); 0.32% (190, 1,901.8 um2, all within one domain) on rc36's `4_cts` by placement estimate (run 18); 0.29% (170 buffers, 1,701.6 um2, all on paths within one domain) after rc35's tree; 0.25% (151, 1,511.4 um2) after rc22's | own hold report on rc37p (run 20; its log count read the tree log of rc37, whose databases rc37p copied); own hold report on rc36p's `6_final` (run 19) and rc35p's (run 17) with sign-off's SPEF; rc35's `4_cts` (run 16) | met on the probes |
-| Setup, ss_100C_1v60 | slack at least 0 | sign-off on rc37p (run 20, no repair after the tree): func -5.182 ns (TNS -2,495 ns, 2,351 endpoints), recovery -0.172 ns; sign-off on rc36p (run 19, no post-route repair, detoured wires): func -2.716 ns (TNS -614.7 ns), shift +14.210 ns; on rc35p (run 17): func -2.128 ns (TNS -557.3 ns), shift +14.321 ns; -0.420 ns on 16 endpoints (`u_core/occupancy[3]`) after repair on rc36's global routes (run 18; -0.019 ns there by placement estimate); -0.253 ns (TNS -549.0 ns, `u_core/occupancy[3]`) after repair on rc35's global routes, the flow's slow-corner view; -0.294 ns on rc22, -0.118 ns on rc21 | sign-off on rc37p (run 20); sign-off on rc36p (run 19) and rc35p (run 17); rc35 (run 16, commit 4e1e309) | open |
-| Hold, every corner | slack at least 0 | sign-off on rc37p (run 20, no hold repair after the tree): func passes at every corner; shift -0.106 ns at ss, -0.095 ns at tt, -0.066 ns at ff on 8, 26 and 33 scan inputs of table registers; sign-off on rc35p (run 17): every corner passes in both modes, worst func +0.038 ns and shift +0.039 ns at ff_n40C_1v95; +0.050 ns after repair on rc35's global routes (the flow's report, run 16); +0.044 ns after rc21's tree and +0.052 ns after repair on its global routes (the flow's reports, run 15); +0.045 ns after rc19's tree (run 14); func +0.047 ns, shift +0.052 ns at ff_n40C_1v95 after rc12's tree (placement estimates, run 13); the scan inputs are now timed against clk_core in the flow's constraints, which repairs run 11's -0.041 ns; shift mode's functional D-pin checks are cut under scan_en (commit 18470e8) | sign-off on rc37p (run 20); sign-off on rc35p (run 17); rc12's tree (run 13, `scripts/timing_paths.py`) | missed in shift on rc37p (no repair on its global routes); met on the freeze-4 probes; open for the release variant | |
-| DRC, LVS, antennas, electrical, clock slew, port skew | clean | on rc37p (run 20): 892 antenna nets, transition over the limit on 2,717 pins and capacitance on 653 at ss, clock transition 213.59 ps at tt on 80 of 10,412 clock pins, DRC 4,580 markers, LVS 171 shorts, 11,740 shorts in sign-off's router check; on rc35p, the route stopped with shorts (run 17): DRC 3,209, LVS 207 shorts, 919 antenna nets, transition over 1.5 ns on 1,270 pins, 472 pins over 27.56 fF (SRAM outputs the worst), 14 ports without a buffer (the scan ports; the ECO stage buffers them since run 18, not yet run on a routed database), clock transition 280.53 ps at tt (limit 150) on 1,914 clock pins, port skew passes (clk_link 0.276 ns); on rc36p (run 19, the kept tree with its leaves split): clock transition 278.04 ps on 101 of 10,441 clock pins, port skew passes (clk_link 0.363 ns), 12,322 router markers, 852 antenna nets, transition on 1,379 pins and capacitance on 485 at ss; clock pins over 150 ps at tt by placement estimate: 911 on rc35's tree, 60 on rc36's (run 18; the four buffer macros' far clk1 pins up to 0.562 ns); run 09 on rc5: DRC 77,246, 589 LVS shorts | sign-off on rc37p (run 20); sign-off on rc36p (run 19) and rc35p (run 17); rc36's tree (run 18) | open |
-| Power, static IR drop | IR at most 3% | 119.3 mW, drop 0.520% on rc37p (run 20, estimates); 118.6 mW, drop 0.467% on VDD and 0.454% on VSS on rc36p (run 19, estimates); 114.2 mW, drop 0.37% on VDD and 0.47% on VSS on rc35p with run 14's thinner grid (estimates: a route with shorts, SRAMs at the locked macro powers); 129.7 mW and 0.19% on rc5 (run 09) | sign-off on rc37p (run 20); sign-off on rc36p (run 19) and rc35p (run 17) | met on the probes (estimates) |
+| Setup, ss_100C_1v60 | slack at least 0 | sign-off on rc38 (run 21, repair on the global routes, none after the route): func -1.741 ns (TNS -733.4 ns, 1,448 of 16,811 endpoints), recovery +0.284 ns, shift +13.724 ns; sign-off on rc37p (run 20, no repair after the tree): func -5.182 ns (TNS -2,495 ns, 2,351 endpoints), recovery -0.172 ns; sign-off on rc36p (run 19, no post-route repair, detoured wires): func -2.716 ns (TNS -614.7 ns), shift +14.210 ns; on rc35p (run 17): func -2.128 ns (TNS -557.3 ns), shift +14.321 ns; -0.420 ns on 16 endpoints (`u_core/occupancy[3]`) after repair on rc36's global routes (run 18; -0.019 ns there by placement estimate); -0.253 ns (TNS -549.0 ns, `u_core/occupancy[3]`) after repair on rc35's global routes, the flow's slow-corner view; -0.294 ns on rc22, -0.118 ns on rc21 | sign-off on rc38 (run 21); sign-off on rc37p (run 20); sign-off on rc36p (run 19) and rc35p (run 17); rc35 (run 16, commit 4e1e309) | open |
+| Hold, every corner | slack at least 0 | sign-off on rc38 (run 21): every corner passes in both modes (worst func +0.048 ns, shift +0.051 ns at ff_n40C_1v95); sign-off on rc37p (run 20, no hold repair after the tree): func passes at every corner; shift -0.106 ns at ss, -0.095 ns at tt, -0.066 ns at ff on 8, 26 and 33 scan inputs of table registers; sign-off on rc35p (run 17): every corner passes in both modes, worst func +0.038 ns and shift +0.039 ns at ff_n40C_1v95; +0.050 ns after repair on rc35's global routes (the flow's report, run 16); +0.044 ns after rc21's tree and +0.052 ns after repair on its global routes (the flow's reports, run 15); +0.045 ns after rc19's tree (run 14); func +0.047 ns, shift +0.052 ns at ff_n40C_1v95 after rc12's tree (placement estimates, run 13); the scan inputs are now timed against clk_core in the flow's constraints, which repairs run 11's -0.041 ns; shift mode's functional D-pin checks are cut under scan_en (commit 18470e8) | sign-off on rc38 (run 21); sign-off on rc37p (run 20); sign-off on rc35p (run 17); rc12's tree (run 13, `scripts/timing_paths.py`) | met on rc38, the stopped route; open for the release variant |
+| DRC, LVS, antennas, electrical, clock slew, port skew | clean | on rc38 (run 21): 892 antenna nets, transition over the limit on 1,178 pins and capacitance on 431 at ss, clock transition 385.74 ps at tt on 1,013 of 10,457 clock pins, DRC 4,237 markers, LVS 213 shorts, 9,289 shorts in sign-off's router check, 15 scan ports without a buffer; on rc37p (run 20): 892 antenna nets, transition over the limit on 2,717 pins and capacitance on 653 at ss, clock transition 213.59 ps at tt on 80 of 10,412 clock pins, DRC 4,580 markers, LVS 171 shorts, 11,740 shorts in sign-off's router check; on rc35p, the route stopped with shorts (run 17): DRC 3,209, LVS 207 shorts, 919 antenna nets, transition over 1.5 ns on 1,270 pins, 472 pins over 27.56 fF (SRAM outputs the worst), 14 ports without a buffer (the scan ports; the ECO stage buffers them since run 18, not yet run on a routed database), clock transition 280.53 ps at tt (limit 150) on 1,914 clock pins, port skew passes (clk_link 0.276 ns); on rc36p (run 19, the kept tree with its leaves split): clock transition 278.04 ps on 101 of 10,441 clock pins, port skew passes (clk_link 0.363 ns), 12,322 router markers, 852 antenna nets, transition on 1,379 pins and capacitance on 485 at ss; clock pins over 150 ps at tt by placement estimate: 911 on rc35's tree, 60 on rc36's (run 18; the four buffer macros' far clk1 pins up to 0.562 ns); run 09 on rc5: DRC 77,246, 589 LVS shorts | sign-off on rc38 (run 21); sign-off on rc37p (run 20); sign-off on rc36p (run 19) and rc35p (run 17); rc36's tree (run 18) | open |
+| Power, static IR drop | IR at most 3% | 119.0 mW, drop 0.416% on rc38 (run 21, estimates); 119.3 mW, drop 0.520% on rc37p (run 20, estimates); 118.6 mW, drop 0.467% on VDD and 0.454% on VSS on rc36p (run 19, estimates); 114.2 mW, drop 0.37% on VDD and 0.47% on VSS on rc35p with run 14's thinner grid (estimates: a route with shorts, SRAMs at the locked macro powers); 129.7 mW and 0.19% on rc5 (run 09) | sign-off on rc38 (run 21); sign-off on rc37p (run 20); sign-off on rc36p (run 19) and rc35p (run 17) | met on the probes (estimates) |
 | GDS and hand-off views | written, checked | `make handoff` writes and checks every view; tested on a placed CI database only (`doc/integration.rst`) | handoff scripts | open (no release database) |
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
@@ -253,13 +266,12 @@ CI runs `.ci/run`, which runs `make ci`:
 
 Open items stand in `signoff/pending` with their figures; a check whose every
 failing item is listed there reports OPEN (the starting utilization is one). On
-this machine, a clean clone of commit 9532eea (run 20, RTL freeze 5 with its
-tests and `make grt-kept`; later commits change records, documents and the
-texts of `signoff/pending` rows, whose keys stay as they were)
-ran `.ci/run` with only PATH and
-HOME set and passed in 88 minutes 51 seconds, at a lowered priority beside
-rc37p's detailed route at fourteen threads, with the starting utilization
-OPEN as listed (44.94%). Unloaded, b60100c (run 19) took 36 minutes 40
+this machine, a clean clone of commit 3370b8e (run 21, RTL freeze 6 with its
+tests and the flow of 96c7876; later commits change records, documents and
+the texts of `signoff/pending` rows, whose keys stay as they were) ran
+`.ci/run` with only PATH and HOME set and passed in 105 minutes 18 seconds,
+at a lowered priority beside rc38's detailed route and sign-off, with the
+starting utilization OPEN as listed (44.90%). Unloaded, b60100c (run 19) took 36 minutes 40
 seconds.
 
 ## Known limits of the checks
