@@ -38,31 +38,29 @@ SEAFARER-CGW integration notes give them per mode.
 ==============
 
 The following table gives the worst setup and hold slack of each mode and
-corner. Its figures are those of run 20 on rc37p, RTL freeze 5 with its
-global route kept with 110 overflow, no repair after the tree and a detailed
-route stopped after five iterations, and are to be replaced by the release
-run's. Where the run record gives only the verdict of an item, the table
-gives the verdict. Functional mode also misses recovery by -0.172 ns at
-ss_100C_1v60, from the core reset synchronizer to the ACE-Lite master's
-resets.
+corner. Its figures are those of run 21 on rc38, RTL freeze 6 with repair on
+its global routes and a detailed route stopped after five iterations, and
+are to be replaced by the release run's. Recovery and removal pass at every
+corner (+0.284 ns recovery at ss_100C_1v60).
 
 ======  =============  ===================  ===================================
 Mode    Corner         Setup slack          Hold slack
 ======  =============  ===================  ===================================
-func    ss_100C_1v60   -5.182 ns (run 20)   passes (run 20)
-func    tt_025C_1v80   passes (run 20)      passes (run 20)
-func    ff_n40C_1v95   passes (run 20)      passes (run 20)
-shift   ss_100C_1v60   passes (run 20)      -0.106 ns (run 20)
-shift   tt_025C_1v80   passes (run 20)      -0.095 ns (run 20)
-shift   ff_n40C_1v95   passes (run 20)      -0.066 ns (run 20)
+func    ss_100C_1v60   -1.741 ns (run 21)   +0.348 ns (run 21)
+func    tt_025C_1v80   +2.259 ns (run 21)   +0.127 ns (run 21)
+func    ff_n40C_1v95   +3.376 ns (run 21)   +0.048 ns (run 21)
+shift   ss_100C_1v60   +13.724 ns (run 21)  +0.367 ns (run 21)
+shift   tt_025C_1v80   +15.151 ns (run 21)  +0.121 ns (run 21)
+shift   ff_n40C_1v95   +15.772 ns (run 21)  +0.051 ns (run 21)
 ======  =============  ===================  ===================================
 
-The shift-mode hold misses lie on scan inputs of table registers
-(``u_core/u_txn_table/entry_join_pe[57]`` to
-``u_core/u_txn_table/g_entry[14].pe_q[1]/SCD`` at ss_100C_1v60), which no
-repair after the tree has seen on this probe. On rc36p (run 19, freeze 4,
-the same kind of stopped route with the flow's repair on its global routes)
-func setup was -2.716 ns at ss_100C_1v60 and every hold item passed.
+The functional setup miss runs from the decoder's request line
+(``u_core/u_decoder/request_line[1]``) to a table entry's join enable
+(``u_core/u_txn_table/entry_join_tid[23]``) on a route with shorts and no
+repair after it, and 1,448 of 16,811 endpoints miss. On rc37p (run 20,
+freeze 5, global route kept with overflow and no repair) func setup was
+-5.182 ns at ss_100C_1v60 and shift hold missed by -0.106 ns on scan inputs
+of table registers, which the repair on rc38's global routes took out.
 
 Sign-off writes the paths of each mode and corner under
 ``build/signoff/cgw/timing/MODE/CORNER/``, and its figures
