@@ -228,7 +228,7 @@ Rows that still name run 11 were not measured again on freeze 4.
 | Insertion delay | at most 3.5 ns | on rc38 (freeze 6, run 21: detailed route stopped after iteration 5, no repair after it): clk_core 3.854, clk_link 3.311, pclk 3.064 ns at ss_100C_1v60 (1.411, 1.231, 1.133 at ff_n40C_1v95); on rc37p (freeze 5, run 20: global route kept with 110 overflow, detailed route stopped after iteration 5, no repair after the tree): clk_core 4.192, clk_link 3.588, pclk 3.235 ns at ss_100C_1v60 (1.472, 1.339, 1.203 at ff_n40C_1v95); on rc36p's extracted parasitics (rc36's route stopped after iteration 5, run 19): clk_core 3.759, clk_link 3.282, pclk 3.033 ns at ss_100C_1v60 (1.327, 1.211, 1.130 at ff_n40C_1v95); on rc35p's extracted parasitics (a route with shorts, run 17): clk_core 3.717, clk_link 3.350, pclk 3.252 ns at ss_100C_1v60 (1.349, 1.248, 1.206 at ff_n40C_1v95); by placement estimate on rc36's tree (run 18, the kept flow): clk_core 3.439, clk_link 3.246, pclk 3.066 ns at ss_100C_1v60, 1.366, 1.311, 1.153 ns at ff_n40C_1v95, in func and shift; by placement estimate: clk_core 3.480, clk_link 3.280, pclk 3.287 ns at ss_100C_1v60 with placement estimates on rc35's tree, in func and shift (rc22: 3.700, 3.501, 3.507; rc21 without `flow/clock_tune.tcl`: 3.910, 3.723, 3.710); 1.417, 1.367, 1.237 ns at ff_n40C_1v95 | own clock report on rc38 with sign-off's SPEF (run 21); own clock report on rc37p with sign-off's SPEF (run 20); own clock report on rc36p's `6_final` with sign-off's SPEF (run 19, commit 066e434's flow) and rc35p's (run 17); estimates on rc36's `4_cts` (run 18, commit 066e434) and rc35's (run 16, commit 4e1e309) | clk_core missed on the stopped route (3.854 ns on rc38); clk_link and pclk met |
 | Skew within a domain | at most 0.6 ns | on rc38 (freeze 6, run 21): clk_core 0.778, clk_link 0.643, pclk 0.128 ns at ss_100C_1v60 (0.311, 0.234, 0.035 at ff_n40C_1v95); on rc37p (freeze 5, run 20: global route kept with 110 overflow, detailed route stopped after iteration 5, no repair after the tree): clk_core 1.063, clk_link 0.809, pclk 0.090 ns at ss_100C_1v60; on rc36p's extracted parasitics (run 19): clk_core 0.743, clk_link 0.619, pclk 0.106 ns at ss_100C_1v60; on rc35p's extracted parasitics: clk_core 0.755, clk_link 0.472, pclk 0.113 ns at ss_100C_1v60; by placement estimate on rc36 (run 18): clk_core 0.515, clk_link 0.546, pclk 0.123 ns at ss_100C_1v60; by placement estimate: clk_core 0.487, clk_link 0.389, pclk 0.123 ns at ss_100C_1v60 with placement estimates on rc35 (rc22: 0.487, 0.440, 0.130; rc24 of run 15 with every clock's gates moved: clk_link 1.206) | own clock report on rc38 (run 21); own clock report on rc37p (run 20); own clock report on rc36p's `6_final` (run 19) and rc35p's (run 17) with sign-off's SPEF; estimates on rc36's `4_cts` (run 18) and rc35's (run 16) | clk_core and clk_link missed on the stopped route (0.778, 0.643 ns on rc38); met as estimated on freeze 4 |
 | Trees within 0.3 ns of each other in shift | 0.3 ns | register medians after balancing clk_core 3.130, clk_link 2.937, pclk 2.932 ns on rc36 (run 18); 3.275, 3.064, 3.141 ns on rc35 (rc22: 3.420, 3.223, 3.348) | `flow/tree_balance.tcl` in rc36's tree step (run 18) | met as estimated |
-| Hold buffers | under 8% of cell area | 0.38% (228, 2,282.2 um2, each with a cause) on rc37p's final database with its extracted parasitics (run 20); 0.33% (199, 1,991.9 um2, all within one domain) on rc36p's final database with its extracted parasitics (run 19); 0.31% (186, 1,861.8 um2, all within one domain) on rc35p's final database with its extracted parasitics (run 17); 0.32% (190, 1,901.8 um2, all within one domain) on rc36's `4_cts` by placement estimate (run 18); 0.29% (170 buffers, 1,701.6 um2, all on paths within one domain) after rc35's tree; 0.25% (151, 1,511.4 um2) after rc22's | own hold report on rc37p (run 20; its log count read the tree log of rc37, whose databases rc37p copied); own hold report on rc36p's `6_final` (run 19) and rc35p's (run 17) with sign-off's SPEF; rc35's `4_cts` (run 16) | met on the probes |
+| Hold buffers | under 8% of cell area | 0.47% (288, 2,882.8 um2, all on paths within one domain, each with a cause, 38 needed at no mode and corner) on rc38's final database with its extracted parasitics (run 21); 0.38% (228, 2,282.2 um2, each with a cause) on rc37p's final database with its extracted parasitics (run 20); 0.33% (199, 1,991.9 um2, all within one domain) on rc36p's final database with its extracted parasitics (run 19); 0.31% (186, 1,861.8 um2, all within one domain) on rc35p's final database with its extracted parasitics (run 17); 0.32% (190, 1,901.8 um2, all within one domain) on rc36's `4_cts` by placement estimate (run 18); 0.29% (170 buffers, 1,701.6 um2, all on paths within one domain) after rc35's tree; 0.25% (151, 1,511.4 um2) after rc22's | own hold report on rc38 (run 21); own hold report on rc37p (run 20; its log count read the tree log of rc37, whose databases rc37p copied); own hold report on rc36p's `6_final` (run 19) and rc35p's (run 17) with sign-off's SPEF; rc35's `4_cts` (run 16) | met on the probes |
 | Setup, ss_100C_1v60 | slack at least 0 | sign-off on rc38 (run 21, repair on the global routes, none after the route): func -1.741 ns (TNS -733.4 ns, 1,448 of 16,811 endpoints), recovery +0.284 ns, shift +13.724 ns; sign-off on rc37p (run 20, no repair after the tree): func -5.182 ns (TNS -2,495 ns, 2,351 endpoints), recovery -0.172 ns; sign-off on rc36p (run 19, no post-route repair, detoured wires): func -2.716 ns (TNS -614.7 ns), shift +14.210 ns; on rc35p (run 17): func -2.128 ns (TNS -557.3 ns), shift +14.321 ns; -0.420 ns on 16 endpoints (`u_core/occupancy[3]`) after repair on rc36's global routes (run 18; -0.019 ns there by placement estimate); -0.253 ns (TNS -549.0 ns, `u_core/occupancy[3]`) after repair on rc35's global routes, the flow's slow-corner view; -0.294 ns on rc22, -0.118 ns on rc21 | sign-off on rc38 (run 21); sign-off on rc37p (run 20); sign-off on rc36p (run 19) and rc35p (run 17); rc35 (run 16, commit 4e1e309) | open |
 | Hold, every corner | slack at least 0 | sign-off on rc38 (run 21): every corner passes in both modes (worst func +0.048 ns, shift +0.051 ns at ff_n40C_1v95); sign-off on rc37p (run 20, no hold repair after the tree): func passes at every corner; shift -0.106 ns at ss, -0.095 ns at tt, -0.066 ns at ff on 8, 26 and 33 scan inputs of table registers; sign-off on rc35p (run 17): every corner passes in both modes, worst func +0.038 ns and shift +0.039 ns at ff_n40C_1v95; +0.050 ns after repair on rc35's global routes (the flow's report, run 16); +0.044 ns after rc21's tree and +0.052 ns after repair on its global routes (the flow's reports, run 15); +0.045 ns after rc19's tree (run 14); func +0.047 ns, shift +0.052 ns at ff_n40C_1v95 after rc12's tree (placement estimates, run 13); the scan inputs are now timed against clk_core in the flow's constraints, which repairs run 11's -0.041 ns; shift mode's functional D-pin checks are cut under scan_en (commit 18470e8) | sign-off on rc38 (run 21); sign-off on rc37p (run 20); sign-off on rc35p (run 17); rc12's tree (run 13, `scripts/timing_paths.py`) | met on rc38, the stopped route; open for the release variant |
 | DRC, LVS, antennas, electrical, clock slew, port skew | clean | on rc38 (run 21): 892 antenna nets, transition over the limit on 1,178 pins and capacitance on 431 at ss, clock transition 385.74 ps at tt on 1,013 of 10,457 clock pins, DRC 4,237 markers, LVS 213 shorts, 9,289 shorts in sign-off's router check, 15 scan ports without a buffer; on rc37p (run 20): 892 antenna nets, transition over the limit on 2,717 pins and capacitance on 653 at ss, clock transition 213.59 ps at tt on 80 of 10,412 clock pins, DRC 4,580 markers, LVS 171 shorts, 11,740 shorts in sign-off's router check; on rc35p, the route stopped with shorts (run 17): DRC 3,209, LVS 207 shorts, 919 antenna nets, transition over 1.5 ns on 1,270 pins, 472 pins over 27.56 fF (SRAM outputs the worst), 14 ports without a buffer (the scan ports; the ECO stage buffers them since run 18, not yet run on a routed database), clock transition 280.53 ps at tt (limit 150) on 1,914 clock pins, port skew passes (clk_link 0.276 ns); on rc36p (run 19, the kept tree with its leaves split): clock transition 278.04 ps on 101 of 10,441 clock pins, port skew passes (clk_link 0.363 ns), 12,322 router markers, 852 antenna nets, transition on 1,379 pins and capacitance on 485 at ss; clock pins over 150 ps at tt by placement estimate: 911 on rc35's tree, 60 on rc36's (run 18; the four buffer macros' far clk1 pins up to 0.562 ns); run 09 on rc5: DRC 77,246, 589 LVS shorts | sign-off on rc38 (run 21); sign-off on rc37p (run 20); sign-off on rc36p (run 19) and rc35p (run 17); rc36's tree (run 18) | open |
