@@ -269,3 +269,42 @@ check lists them) were not traced to it in this run. The 15 scan ports still
 meet logic without a buffer, because the ECO stage that buffers them did
 not run. The goals check found no bench figures, since the function groups
 were not in these runs.
+
+Of the own checks on rc38's extracted parasitics, the clock report failed
+on clk_core's insertion and skew (3.854 and 0.778 ns at ss_100C_1v60) and
+clk_link's skew (0.643 ns, insertion 3.311 ns), with pclk at 3.064 and
+0.128 ns and every clock within limits at ff_n40C_1v95 (clk_core 1.411 and
+0.311 ns). The hold report passed: 288 buffers, 2,882.8 um2, 0.47% of the
+cell area, every one on a path within one domain and 38 needed at no mode
+and corner. ``alive_sim`` and the dont-use check passed, and the floorplan
+rules were OPEN on the starting utilization alone (44.90%).
+
+5. CI and what is open
+======================
+
+A clean clone of ``3370b8e`` ran ``.ci/run`` with only PATH and HOME set and
+passed in 105 min 18 s, at a lowered priority beside rc38's detailed route
+and sign-off. Its function checks gave 17 of 17 bench items with 14.2 s of
+simulation, 98.37% of lines (1,690 of 1,718) and 97.21% of branches (696 of
+716), and mutants 26 of 30 over all modules and 18 of 20 in control logic.
+The survivors are 0, 10, 16, 26, 98 and 109. Mutant 108 of run 20 is now
+caught by the interventions run. Mutants 16, 26, 98 and 109 keep the
+answers of ``runs/10_bench_revision.rst`` section 8, and mutant 10 the
+answer of section 2. Mutant 0 is new: the load condition of entry 10's
+``recall_sent`` inverted, which clears the flag in every cycle without a
+load, so that a recall pushed before its join is forgotten. Only a join on
+entry 10 of a recall pushed earlier shows it, and no run places one there.
+
+The following stay open:
+
+* RV-2, RV-3 and RV-7 of the review (``doc/design_review.rst`` section 4).
+  RV-3's case is kept in ``runs/21_rv3_cut_answer.patch`` and fails on
+  freezes 5 and 6.
+* The RV-8 sweep's own check of a write or DONE after the core reset has not
+  been seen to fail, and the RV-1 sweep keeps no intervention from the
+  block in flight.
+* Mutant 0 has no test.
+* The detailed route, and with it DRC, LVS, antennas, setup, clock slew,
+  clk_core's insertion and skew, clk_link's skew and the electrical items.
+  The ECO stage did not run on rc38.
+* The starting utilization (44.90% against the window of 46 to 50%).
