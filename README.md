@@ -328,10 +328,12 @@ seconds.
   notes, section 8.1).
 - Mutant 10 (`pkt_beat != 2'd3` stuck at 1 in `cgw_link_rx`) has no test:
   no input that the interface allows shows it at the ports
-  (`runs/21_join_hold_and_lanes.rst` section 2). The case written for
-  mutant 108 (bit 1 of entry 5's write count, not entry 11's as runs 10
-  and 20 name it) failed on a scratch copy of the entry-11 fault; the
-  mutants check of CI gives its result on sign-off's own mutant.
+  (`runs/21_join_hold_and_lanes.rst` section 2). Mutant 0 of freeze 6 (the
+  load condition of entry 10's `recall_sent` inverted) survives without a
+  test: only a join on entry 10 of a recall pushed earlier shows it, and no
+  run places one there (section 5 of the same record). Mutant 108 (bit 1 of
+  entry 5's write count, not entry 11's as runs 10 and 20 name it) is
+  caught by the interventions run since run 21.
 - `make own-faults` has not run at freeze 5 or 6. Its three new fault cases for
   the alive-flag simulation (`tests/cases/alive_sync_wrong_clock.sed`,
   `status_link_reset_lost.sed`, `apb_pready_unreset.sed`) were each seen to
