@@ -372,6 +372,18 @@ seconds.
   the testbench does not read them (`doc/design_review.rst` names the runs that
   drive each case).
 
+## Patches kept in the tree
+
+The patches below are kept outside the build and CI. Each applies with `git
+apply` at the commit given, and none is needed by the current RTL or layout.
+
+| Patch | Content | Applies at | State |
+|---|---|---|---|
+| `runs/12_one_line_port.patch` | one table line port for all four header streams (run 12 probe) | cf9a5a1 (freeze 4) | not kept |
+| `runs/17_table_ports.patch` | the intervention read port and one line port (run 17 probe f5-both) | 0a366cf (freeze 4) | not kept |
+| `runs/20_rv4_joined_recall.patch` | the first mend of review case RV-4 and its test (run 20) | cfacc39 (freeze 5) | superseded by freeze 6, which adds `recall_sent` to it |
+| `runs/21_rv3_cut_answer.patch` | the case of review case RV-3 at the end of the link_reset run (run 21) | a937972 (freeze 6) and the bench of 3370b8e | a listed miss: fails on freezes 5 and 6 |
+
 ## Make targets
 
 | Target | Does |
