@@ -41,8 +41,9 @@ recovery, crossings, equivalence, structure, placement, macros and the grid
 pass. What fails is what the shorts and the missing repair after the route
 bring: setup -1.741 ns in func at ss_100C_1v60 (TNS -733.4 ns), clock
 transition 385.74 ps at tt on 1,013 of 10,457 clock pins, 892 antenna nets,
-transition over the limit on 1,178 pins at ss, 9,289 shorts in the router
-check, 4,237 DRC markers and 213 LVS shorts. Power is 119.0 mW and the IR
+transition over the limit on 1,178 pins at ss, clk_core's insertion and
+skew (3.854 and 0.778 ns) and clk_link's skew (0.643 ns) on its SPEF, 9,289
+shorts in the router check, 4,237 DRC markers and 213 LVS shorts. Power is 119.0 mW and the IR
 drop 0.416% (estimates). The ECO stage has not run on it. The paragraphs
 below give the history on freeze 4.
 
