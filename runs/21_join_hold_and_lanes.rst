@@ -276,8 +276,10 @@ clk_link's skew (0.643 ns, insertion 3.311 ns), with pclk at 3.064 and
 0.128 ns and every clock within limits at ff_n40C_1v95 (clk_core 1.411 and
 0.311 ns). The hold report passed: 288 buffers, 2,882.8 um2, 0.47% of the
 cell area, every one on a path within one domain and 38 needed at no mode
-and corner. ``alive_sim`` and the dont-use check passed, and the floorplan
-rules were OPEN on the starting utilization alone (44.90%).
+and corner. The scan shift through the eight chains and the reset simulation
+passed on rc38's final netlist, ``alive_sim`` and the dont-use check passed,
+and the floorplan rules were OPEN on the starting utilization alone
+(44.90%). The script ended with ``OWN_CHECKS signoff FAIL: clock_report``.
 
 5. CI and what is open
 ======================

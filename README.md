@@ -297,8 +297,8 @@ seconds.
   sensitivity probes of run 14 (layer adjustments lowered, the grid removed)
   ran from scripts outside the repository and are not repeated by the flow. The scan shift and reset
   simulations on a final netlist, and the own checks on sign-off's
-  parasitics, ran on rc35p (run 17) and rc36p (run 19), routes with
-  shorts; before that on rc5 (run 09). Run 19's probe sessions on the ECO
+  parasitics, ran on rc35p (run 17), rc36p (run 19), rc37p (run 20) and
+  rc38 (run 21), routes with shorts; before that on rc5 (run 09). Run 19's probe sessions on the ECO
   stage (t1 to t10 in its record) ran from scripts outside the repository
   through the flow's `run` target. Run 17's net tracing of repair buffers and the guides read
   from failed global routes came from scripts outside the repository.
