@@ -2943,14 +2943,19 @@ module cgw_tb;
   // in the block, and the owner's CASTOUT joins it. Both responses leave, but
   // the line stays busy until the owner has answered the recall. A second copy
   // served to the owner before that answer would be given up to the recall,
-  // and its data lost.
-  task automatic queued_recall_joined_castout();
+  // and its data lost. With held above 0, castouts held behind AW and W take
+  // entries 0 to held - 1 first, so that the FLUSH takes entry held.
+  task automatic queued_recall_joined_castout(int held);
     string      what;
     bit [28:0]  line;
     int         owner;
     int         requester;
     int         prober;
     int         retries;
+    bit [28:0]  others[$];
+    int         other_owners[$];
+    int         others_done;
+    int         entry;
     Txn         request;
     Txn         castout;
     Txn         again;
@@ -2966,12 +2971,38 @@ module cgw_tb;
     realtime    deadline;
 
     what = "FLUSH recall queued behind srio_tx_ready, joined by the owner's CASTOUT";
+    if (held > 0) what = $sformatf("%s, on entry %0d", what, held);
     line = window_line(random_free_set());
     owner = random_remote_pe();
     requester = random_remote_pe_except(owner);
     do prober = random_remote_pe(); while (prober == owner || prober == requester);
     home_quiet(owner, K_READ_TO_OWN_HOME, line);
     apb_read(REG_COUNT_STALE, stale_base);
+
+    // held castouts take the entries below
+    if (held > 0) begin
+      for (int n = 0; n < held; n++) begin
+        int other;
+        others.push_back(window_line(random_free_set()));
+        do other = random_remote_pe(); while (other == owner || other == requester || other == prober);
+        other_owners.push_back(other);
+        home_quiet(other, K_READ_TO_OWN_HOME, others[n]);
+      end
+      wait_idle(100000.0);
+      ace_aw_stall = 1;
+      ace_w_stall  = 1;
+      others_done  = 0;
+      for (int n = 0; n < held; n++) begin
+        fork
+          automatic int k = n;
+          begin
+            home_quiet(other_owners[k], K_CASTOUT, others[k]);
+            others_done++;
+          end
+        join_none
+      end
+      link_cycles(150);
+    end
 
     // the recall waits at the port
     tx_ready_percent = 0;
@@ -2985,8 +3016,17 @@ module cgw_tb;
              header_destination(srio_tx_header) == owner && header_address(srio_tx_header) == line;
     end
     if (!seen) fail($sformatf("%s: no recall of %07h offered at srio_tx", what, line));
+    entry = int'(header_tid(srio_tx_header) & 8'h1F);
+    if (seen && held > 0 && entry != held)
+      fail($sformatf("%s: recall of %07h sent from entry %0d", what, line, entry));
 
     castout = castout_from(owner, line);
+    if (held > 0) begin
+      while (!castout.packet.sent) @(posedge clk_link);
+      link_cycles(40);
+      ace_aw_stall = 0;
+      ace_w_stall  = 0;
+    end
     finish_joined(request, castout, 20000.0, what, finished);
     if (!finished) begin
       tx_ready_percent = 100;
@@ -3052,6 +3092,10 @@ module cgw_tb;
     expected = expected_granule(line);
     if (clean && memory != expected)
       fail($sformatf("%s: memory of %07h holds %h after the FLUSH, expected %h", what, line, memory[63:0], expected[63:0]));
+
+    deadline = $realtime + 50000.0;
+    while (others_done < held && $realtime < deadline) @(posedge clk_link);
+    if (others_done < held) fail($sformatf("%s: the held castouts did not finish", what));
   endtask
 
   // Each case runs under its own home number, window and line, and the run's
@@ -3070,7 +3114,8 @@ module cgw_tb;
     void'(line_record(29'h0739D39));
     void'(line_record(29'h7C364D1));
 
-    queued_recall_joined_castout();
+    queued_recall_joined_castout(0);
+    queued_recall_joined_castout(10);
     io_read_joined_castout();
 
     use_home(11, 7'h44);
