@@ -295,7 +295,14 @@ answers of ``runs/10_bench_revision.rst`` section 8, and mutant 10 the
 answer of section 2. Mutant 0 is new: the load condition of entry 10's
 ``recall_sent`` inverted, which clears the flag in every cycle without a
 load, so that a recall pushed before its join is forgotten. Only a join on
-entry 10 of a recall pushed earlier shows it, and no run places one there.
+entry 10 of a recall pushed earlier shows it. The conflicts run now runs
+its queued-recall case a second time on entry 10, with entries 0 to 9 filled
+first by castouts held behind low AW and W (commit ``a0388b4``). Built
+against sign-off's mutated netlist of this CI run, the conflicts run failed
+four checks with ``+signoff_mutant=0``, the first "the owner's
+READ_TO_OWN_HOME answered DATA_ONLY while the recall to it waited in the
+block", and passed with no mutant. The case's own check that its recall
+left with tid 10 has not been seen to fail.
 
 The following stay open:
 
@@ -305,7 +312,7 @@ The following stay open:
 * The RV-8 sweep's own check of a write or DONE after the core reset has not
   been seen to fail, and the RV-1 sweep keeps no intervention from the
   block in flight.
-* Mutant 0 has no test.
+* The entry-10 case's check of the recall's tid has not been seen to fail.
 * The detailed route, and with it DRC, LVS, antennas, setup, clock slew,
   clk_core's insertion and skew, clk_link's skew and the electrical items.
   The ECO stage did not run on rc38.

@@ -330,9 +330,11 @@ seconds.
 - Mutant 10 (`pkt_beat != 2'd3` stuck at 1 in `cgw_link_rx`) has no test:
   no input that the interface allows shows it at the ports
   (`runs/21_join_hold_and_lanes.rst` section 2). Mutant 0 of freeze 6 (the
-  load condition of entry 10's `recall_sent` inverted) survives without a
-  test: only a join on entry 10 of a recall pushed earlier shows it, and no
-  run places one there (section 5 of the same record). Mutant 108 (bit 1 of
+  load condition of entry 10's `recall_sent` inverted) survived CI on
+  3370b8e; the conflicts run now repeats its queued-recall case on entry
+  10, which fails on that mutant and passes without it, but the case's own
+  check that it landed on entry 10 has not been seen to fail (section 5 of
+  the same record). Mutant 108 (bit 1 of
   entry 5's write count, not entry 11's as runs 10 and 20 name it) is
   caught by the interventions run since run 21.
 - `make own-faults` has not run at freeze 5 or 6. Its three new fault cases for
