@@ -302,7 +302,11 @@ against sign-off's mutated netlist of this CI run, the conflicts run failed
 four checks with ``+signoff_mutant=0``, the first "the owner's
 READ_TO_OWN_HOME answered DATA_ONLY while the recall to it waited in the
 block", and passed with no mutant. The case's own check that its recall
-left with tid 10 has not been seen to fail.
+left with tid 10 has not been seen to fail. With the case (commit ``1ea12b0``),
+``signoff run --only design,bench -j 3`` passed 17 of 17 items in its work
+tree. A clean-clone CI run of ``1ea12b0`` was started and had not finished
+when this record was written, so the mutant counts above are those of
+``3370b8e``.
 
 The following stay open:
 

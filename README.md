@@ -268,11 +268,16 @@ CI runs `.ci/run`, which runs `make ci`:
 Open items stand in `signoff/pending` with their figures; a check whose every
 failing item is listed there reports OPEN (the starting utilization is one). On
 this machine, a clean clone of commit 3370b8e (run 21, RTL freeze 6 with its
-tests and the flow of 96c7876; later commits change records, documents and
-the texts of `signoff/pending` rows, whose keys stay as they were) ran
-`.ci/run` with only PATH and HOME set and passed in 105 minutes 18 seconds,
-at a lowered priority beside rc38's detailed route and sign-off, with the
-starting utilization OPEN as listed (44.90%). Unloaded, b60100c (run 19) took 36 minutes 40
+tests and the flow of 96c7876) ran `.ci/run` with only PATH and HOME set and
+passed in 105 minutes 18 seconds, at a lowered priority beside rc38's
+detailed route and sign-off, with the starting utilization OPEN as listed
+(44.90%). Of the later commits, 1ea12b0 changes what CI runs: it adds the
+entry-10 case to the conflicts run (`tb/cgw_tb.sv`, `tb/plan.rst`), with
+which `signoff run --only design,bench` passed 17 of 17 items in its work
+tree. A clean-clone run of `.ci/run` on 1ea12b0 was started but had not
+finished when these figures were written. The other later commits change
+records, documents and the texts of `signoff/pending` rows, whose keys stay
+as they were. Unloaded, b60100c (run 19) took 36 minutes 40
 seconds.
 
 ## Known limits of the checks
