@@ -216,7 +216,7 @@ Rows that still name run 11 were not measured again on freeze 4.
 | Core cycles per request | at most 2.0 | 2.000 over whole 48 ns periods; 2.005 at the link port, kept beside it | bench on freeze 5 (run 20) | met |
 | Link cycles per granule, in / out | at most 4.0 | 4.000 / 4.000 | bench on freeze 5 (run 20) | met |
 | Line and branch coverage | 90% | 98.37% of lines (1,690 of 1,718), 97.21% of branches (696 of 716) with the extra benches on freeze 6; 98.37% of lines, 97.20% of branches with the extra benches, 98.0% / 96.6% by the design's own bench alone (freeze 5) | `signoff --only coverage` in CI on freeze 6 (run 21, commit 3370b8e); `signoff --only coverage` in CI on freeze 5 (run 20) | met; in CI |
-| Mutants | 26 of 30, 17 of 20 in control | 26 of 30 and 18 of 20 on freeze 6 (run 21); survivors 0, 10, 16, 26, 98, 109: 0 (entry 10's `recall_sent` load condition inverted) is new and has no test yet, 10 has none possible (`runs/21_join_hold_and_lanes.rst` section 2), 16, 26, 98 and 109 have the answers of `runs/10_bench_revision.rst` section 8; 108 (entry 5's write count) is now caught by the interventions run; 27 of 30 and 17 of 20 on freeze 5; survivors 10, 16, 25, 97, 98, 108, of which 10, 97 and 108 have no test yet (`runs/20_link_reset_and_joins.rst` section 5); the answers for the others in `runs/10_bench_revision.rst` section 8 | `signoff --only mutants` in CI on freeze 6 (run 21, commit 3370b8e); `signoff --only mutants` in CI on freeze 5 (run 20) | met; mutant 0 without a test |
+| Mutants | 26 of 30, 17 of 20 in control | 26 of 30 and 18 of 20 on freeze 6 (run 21); survivors 0, 10, 16, 26, 98, 109: 0 (entry 10's `recall_sent` load condition inverted) is new, and the entry-10 case that commit 1ea12b0 adds to the conflicts run fails on it and passes without it (not yet through CI's mutants check), 10 has none possible (`runs/21_join_hold_and_lanes.rst` section 2), 16, 26, 98 and 109 have the answers of `runs/10_bench_revision.rst` section 8; 108 (entry 5's write count) is now caught by the interventions run; 27 of 30 and 17 of 20 on freeze 5; survivors 10, 16, 25, 97, 98, 108, of which 10, 97 and 108 have no test yet (`runs/20_link_reset_and_joins.rst` section 5); the answers for the others in `runs/10_bench_revision.rst` section 8 | `signoff --only mutants` in CI on freeze 6 (run 21, commit 3370b8e); `signoff --only mutants` in CI on freeze 5 (run 20) | met; the entry-10 case not yet through CI |
 | Coherence and reset defects of freeze 4 (joined castouts, responses and answers in a link reset, alive flags) | each test fails on freeze 4 and passes on freeze 5 | review cases RV-4 and RV-5 of freeze 5 mended in freeze 6, each with a test that fails on freeze 5 (conflicts and link_reset runs); RV-1, RV-6 and RV-8 swept by the overlap and resets runs (`runs/21_join_hold_and_lanes.rst` section 2); conflicts, link_reset and core_reset runs and `scripts/alive_sim.py` (`runs/20_link_reset_and_joins.rst` section 2) | run 21 (freeze 6, commit a937972); run 20 (freeze 5, commit cfacc39) | met; review cases RV-2, RV-3 and RV-7 open (`doc/design_review.rst` section 4) |
 | Link reset after a protocol error | STATUS.protocol only on an error | the `link_reset` run checks STATUS after one, two and three errors and link resets of 64 cycles and 320 ns; fails on freeze 2, passes on freeze 3 | bench on freeze 3 (run 11) | met |
 | Fixed latencies (allocate or RETRY in one cycle, directory write within six) | assertion | hold on freezes 2 to 4; each fires on its delayed RTL copy (`scripts/bench_faults.sh` passes on freeze 3 and 4) | runs 10d, 11, 12 | met |
