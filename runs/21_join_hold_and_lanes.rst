@@ -304,9 +304,9 @@ READ_TO_OWN_HOME answered DATA_ONLY while the recall to it waited in the
 block", and passed with no mutant. The case's own check that its recall
 left with tid 10 has not been seen to fail. With the case (commit ``1ea12b0``),
 ``signoff run --only design,bench -j 3`` passed 17 of 17 items in its work
-tree. A clean-clone CI run of ``1ea12b0`` was started and had not finished
-when this record was written, so the mutant counts above are those of
-``3370b8e``.
+tree. A clean-clone CI run of ``1ea12b0`` passed the bench (17 of 17 items)
+and had not finished its other checks when this record was written, so the
+mutant counts above are those of ``3370b8e``.
 
 The following stay open:
 

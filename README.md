@@ -274,8 +274,9 @@ detailed route and sign-off, with the starting utilization OPEN as listed
 (44.90%). Of the later commits, 1ea12b0 changes what CI runs: it adds the
 entry-10 case to the conflicts run (`tb/cgw_tb.sv`, `tb/plan.rst`), with
 which `signoff run --only design,bench` passed 17 of 17 items in its work
-tree. A clean-clone run of `.ci/run` on 1ea12b0 was started but had not
-finished when these figures were written. The other later commits change
+tree. A clean-clone run of `.ci/run` on 1ea12b0 passed the bench (17 of 17
+items) and had not finished its coverage, mutants, placement and own checks
+when these figures were written. The other later commits change
 records, documents and the texts of `signoff/pending` rows, whose keys stay
 as they were. Unloaded, b60100c (run 19) took 36 minutes 40
 seconds.
