@@ -130,9 +130,10 @@ module cgw #(
   );
 
   // Link reset asserted on clock edges
-  // The receive path and the inbound buffer's write admission take it two
-  // edges after the link reset asserts, so a packet whose last beat was
-  // taken before the reset still reaches its lane and its slot whole.
+  // The receive side's link session takes it two edges after the link reset
+  // asserts. Its packet state and the inbound buffer's write side take only
+  // the crossing reset, so a packet that a link reset cuts is completed by
+  // the beats that the endpoint delivers after the release.
   cgw_reset_join u_link_sampled_reset (
     .clk        (clk_link),
     .rst_own_n  (rst_link_sync_n),
@@ -461,7 +462,7 @@ module cgw #(
 
   cgw_data_buffer u_in_buf (
     .write_clk         (clk_link),
-    .write_rst_n       (rst_link_sampled_n),
+    .write_rst_n       (cross_link_rst_n),
     .write_cross_rst_n (cross_link_rst_n),
     .write_flush       (!core_alive),
     .write             (rx_buf_write),

@@ -54,8 +54,11 @@ module cgw_link_rx (
   logic        req_ready_at;
   logic        rsp_ready_at;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // A link reset alone does not clear these: the readies are low through it,
+  // so no beat is recorded as taken, and the first beat taken after the
+  // release is seen at once.
+  always_ff @(posedge clk or negedge cross_rst_n) begin
+    if (!cross_rst_n) begin
       rx_valid_q   <= 1'b0;
       rx_sop_q     <= 1'b0;
       rx_eop_q     <= 1'b0;
@@ -209,7 +212,7 @@ module cgw_link_rx (
         write_beat      = 2'd0;
       end
     end else if (follow) begin
-      if (pkt_data && !pkt_drop && link_open) begin
+      if (pkt_data && !pkt_drop) begin
         if (pkt_beat != 2'd3) begin
           if (rx_eop_q) begin
             pkt_active_next = 1'b0;
@@ -242,10 +245,19 @@ module cgw_link_rx (
         end
       end
     end
+
+    // A core reset flushes the inbound lanes and the granule being written,
+    // so a packet under way then is received and dropped through eop
+    if (!core_alive) begin
+      pkt_drop_next = 1'b1;
+    end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The packet state takes only a reset of both domains. A packet that a
+  // link reset cuts stays open, and the beats that the endpoint delivers
+  // after the release complete it.
+  always_ff @(posedge clk or negedge cross_rst_n) begin
+    if (!cross_rst_n) begin
       pkt_active <= 1'b0;
       pkt_rsp    <= 1'b0;
       pkt_data   <= 1'b0;
@@ -315,8 +327,9 @@ module cgw_link_rx (
   assign room_req    = link_open && core_alive && (req_free >= 4'd3) && (buf_write_free >= 7'd4);
   assign room_rsp    = link_open && core_alive && (rsp_free >= 4'd3) && (buf_write_free >= 7'd4);
 
-  // The readies take the link reset at once. Everything else here takes it
-  // two edges later, so a beat taken before the reset is still handled.
+  // The readies take the link reset at once, and the link session two edges
+  // later. After the release the ready of a packet in progress rises first,
+  // because follow_need holds it, and new packets wait for link_open.
   always_ff @(posedge clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       srio_rx_ready     <= 1'b0;
