@@ -4711,14 +4711,16 @@ module cgw_tb;
   endtask
 
   // A request whose only beat was taken just before rst_link_n fell is served
-  // without being sent again. A CASTOUT cut after two beats is dropped,
-  // although the endpoint finishes it after the reset, and is served only
-  // when its owner sends it again.
+  // without being sent again. A CASTOUT cut after one, two or three beats is
+  // finished by the endpoint after the release and served once, with its
+  // granule written to memory.
   task automatic requests_across_link_reset();
     int         delays[2] = '{0, 3};
     int         owner;
     bit [28:0]  line;
     bit [255:0] data;
+    bit [31:0]  requests_base;
+    bit [31:0]  requests_now;
     Txn         txn;
     Txn         cut;
     realtime    deadline;
@@ -4752,43 +4754,50 @@ module cgw_tb;
       check_status(4'b0001, 4'b0001, what);
     end
 
-    what  = "CASTOUT cut by a link reset";
-    owner = random_remote_pe();
-    line  = window_line(random_free_set());
-    home_quiet(owner, K_READ_TO_OWN_HOME, line);
-    data = cache_data(owner, line);
-    cache_set(owner, line, ST_I, 0);
-    cut = new_home(owner, K_CASTOUT, line, data);
-    cut.expected       = home_expectation(owner, K_CASTOUT, line);
-    cut.expected_valid = 1;
-    line_table[line].active = cut;
-    issue(cut);
-    deadline  = $realtime + 20000.0;
-    under_way = 0;
-    while (!under_way && $realtime < deadline) begin
-      @(posedge clk_link);
+    for (int beats = 1; beats <= 3; beats++) begin
+      what  = $sformatf("CASTOUT cut after %0d beat(s) by a link reset", beats);
+      owner = random_remote_pe();
+      line  = window_line(random_free_set());
+      home_quiet(owner, K_READ_TO_OWN_HOME, line);
+      data = cache_data(owner, line);
+      cache_set(owner, line, ST_I, 0);
+      apb_read(REG_COUNT_REQUESTS, requests_base);
+      cut = new_home(owner, K_CASTOUT, line, data);
+      cut.expected       = home_expectation(owner, K_CASTOUT, line);
+      cut.expected_valid = 1;
+      line_table[line].active = cut;
+      issue(cut);
+      deadline  = $realtime + 20000.0;
+      under_way = 0;
+      while (!under_way && $realtime < deadline) begin
+        @(posedge clk_link);
+        #1.0;
+        under_way = rx_current == cut.packet && rx_beat == beats;
+      end
+      if (!under_way) fail({what, ": the CASTOUT was not under way"});
       #1.0;
-      under_way = rx_current == cut.packet && rx_beat == 2;
+      fall = $realtime;
+      assert_resets(0, 1, 0, LINK_RESET_NS);
+      wait_link_ready(what);
+      wait_response(cut, PE_TIMEOUT_NS, answered);
+      if (!answered) begin
+        fail($sformatf("%s: not answered within %0.1f us after the endpoint finished it", what, PE_TIMEOUT_NS / 1000.0));
+        cut.abandoned = 1;
+        line_table[line].uncertain = 1;
+      end else begin
+        if (cut.packet.last_beat_time < fall) fail({what, ": the reset did not cut the CASTOUT"});
+        complete_home(cut);
+
+        // a second DONE would match no open request
+        link_cycles(200);
+        apb_read(REG_COUNT_REQUESTS, requests_now);
+        if (requests_now - requests_base != 1)
+          fail($sformatf("%s: COUNT_REQUESTS rose by %0d, expected 1", what, requests_now - requests_base));
+        if (slave_granule(line[26:0]) != data) fail($sformatf("%s: memory of %07h does not hold the castout's granule", what, line));
+      end
+      line_table[line].active = null;
+      check_status(4'b0001, 4'b0001, what);
     end
-    if (!under_way) fail({what, ": the CASTOUT was not under way"});
-    #1.0;
-    assert_resets(0, 1, 0, LINK_RESET_NS);
-    wait_link_ready(what);
-    wait_response(cut, PE_TIMEOUT_NS, answered);
-    if (answered) fail($sformatf("%s: the cut packet was answered %s", what, kind_name(cut.response_kind)));
-    cut.abandoned = 1;
-    txn = new_home(owner, K_CASTOUT, line, data);
-    txn.expected       = cut.expected;
-    txn.expected_valid = 1;
-    request_by(txn, $realtime + PE_TIMEOUT_NS, answered);
-    if (!answered) begin
-      fail({what, ": the CASTOUT sent again was not answered"});
-      line_table[line].uncertain = 1;
-    end else begin
-      complete_home(txn);
-    end
-    line_table[line].active = null;
-    check_status(4'b0001, 4'b0001, what);
   endtask
 
   // RV-5: a recall leaves whole and its owner's DATA_ONLY is still in the
