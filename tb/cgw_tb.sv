@@ -672,7 +672,10 @@ module cgw_tb;
     rx_beat = 0;
     rx_drive_idle();
     forever begin
+      // A link reset that falls before the edge clears the readies at once,
+      // so the beat is judged 5 ps before the edge, as on srio_tx
       @(negedge clk_link);
+      #(link_period_ns / 2.0 - 0.005);
       fire = 0;
       if (rx_current != null && srio_rx_valid === 1'b1)
         fire = rx_current.response_class ? srio_rx_rsp_ready === 1'b1 : srio_rx_ready === 1'b1;
@@ -1871,13 +1874,7 @@ module cgw_tb;
   bit      safe_pause;
   int      safe_in_flight;
   realtime last_reset_fall;
-
-  function automatic realtime latest_reset_fall();
-    realtime latest;
-    latest = core_reset_fall_time;
-    if (link_reset_fall_time > latest) latest = link_reset_fall_time;
-    return latest;
-  endfunction
+  bit      link_resets_only;
 
   function automatic kind_t random_home_kind();
     case (random_range(0, 9))
@@ -4104,13 +4101,15 @@ module cgw_tb;
   // ===========================================================================
 
   // A packet taken before the readies fall, up to four link cycles into a
-  // core or link reset, is discarded without an answer and is sent again.
+  // core reset, is discarded without an answer and is sent again. A link
+  // reset alone loses no packet, not even one that it cuts, so the
+  // link_reset run, which has no core reset, allows no loss.
   function automatic bit lost_allowed(Txn txn);
     realtime window;
+    if (link_resets_only) return 0;
     window = 4.0 * link_period_ns + 1.0;
-    if (whole_packets_kept()) return lost_in_link_reset(txn, window);
-    if (!txn.packet.sent) return latest_reset_fall() > txn.send_time;
-    return latest_reset_fall() + window > txn.packet.first_beat_time || link_reset_fall_time > txn.send_time;
+    if (!txn.packet.sent) return core_reset_fall_time > txn.send_time;
+    return core_reset_fall_time + window > txn.packet.first_beat_time;
   endfunction
 
   task automatic safe_body(int requester, kind_t kind, bit [28:0] line);
@@ -4425,33 +4424,6 @@ module cgw_tb;
     end
     held_interventions = others;
     foreach (held[i]) void'(pe_answer(pe, held[i]));
-  endfunction
-
-  // In this run a packet whose last beat was taken before rst_link_n fell
-  // must be served. Only a packet that the reset cut, or one taken in the
-  // four link cycles after the fall, may be lost and sent again.
-  bit      keep_whole_packets;
-  realtime link_reset_falls[$];
-
-  always @(negedge rst_link_n) link_reset_falls.push_back($realtime);
-
-  function automatic bit whole_packets_kept();
-    return keep_whole_packets;
-  endfunction
-
-  // The driver stamps a beat 0.5 ns after the edge that takes it
-  function automatic bit lost_in_link_reset(Txn txn, realtime window);
-    realtime first_edge;
-    realtime last_edge;
-    if (!txn.packet.sent) return link_reset_fall_time > txn.send_time;
-    first_edge = txn.packet.first_beat_time - 0.5;
-    last_edge  = txn.packet.last_beat_time - 0.5;
-    foreach (link_reset_falls[i]) begin
-      if (link_reset_falls[i] > txn.send_time && link_reset_falls[i] <= last_edge &&
-          first_edge <= link_reset_falls[i] + window)
-        return 1;
-    end
-    return 0;
   endfunction
 
   // Sends a home request again after each RETRY; answered stays 0 when no
@@ -4900,7 +4872,7 @@ module cgw_tb;
 
     ace_delay_max = 4;
     pe_delay_max  = 6;
-    keep_whole_packets = 1;
+    link_resets_only = 1;
 
     // responses owed and answers taken when the link reset falls
     owed_response_across_link_reset(0);
