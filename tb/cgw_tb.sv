@@ -4855,6 +4855,218 @@ module cgw_tb;
     check_status(4'b0001, 4'b0001, what);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // RV-3: recall answers cut on srio_rx by a link reset
+  // ---------------------------------------------------------------------------
+
+  // Releases the owner's held answer to the recall of a line and asserts
+  // rst_link_n 2 ns after the edge that takes its beat number beats. The
+  // driver keeps the packet through the reset and ends it after the release.
+  task automatic cut_held_answer(int owner, bit [28:0] line, int beats, string what);
+    Answer   answer;
+    realtime deadline;
+    realtime fall;
+    bit      under_way;
+
+    answer   = null;
+    deadline = $realtime + 20000.0;
+    while (answer == null && $realtime < deadline) begin
+      @(posedge clk_link);
+      foreach (held_answers[i])
+        if (held_answers[i].pe == owner && header_address(held_answers[i].packet.header) == line) answer = held_answers[i];
+    end
+    release_pe(owner);
+    if (answer == null) begin
+      fail($sformatf("%s: no recall of %07h reached PE %0d", what, line, owner));
+      return;
+    end
+    if (header_kind(answer.packet.header) != K_DATA_ONLY) begin
+      fail($sformatf("%s: PE %0d answered %s", what, owner, header_text(answer.packet.header)));
+      return;
+    end
+
+    under_way = 0;
+    while (!under_way && $realtime < deadline) begin
+      @(posedge clk_link);
+      #1.0;
+      under_way = rx_current == answer.packet && rx_beat == beats;
+    end
+    if (!under_way) begin
+      fail($sformatf("%s: the DATA_ONLY from PE %0d was not under way", what, owner));
+      return;
+    end
+    #1.0;
+    fall = $realtime;
+    assert_resets(0, 1, 0, LINK_RESET_NS);
+    wait_link_ready(what);
+
+    deadline = $realtime + 2000.0;
+    while (!answer.packet.sent && $realtime < deadline) @(posedge clk_link);
+    if (!answer.packet.sent) fail($sformatf("%s: the rest of the DATA_ONLY was not taken after the release", what));
+    else if (answer.packet.last_beat_time < fall + LINK_RESET_NS) fail($sformatf("%s: the reset did not cut the DATA_ONLY", what));
+  endtask
+
+  // After the cut answer has been used, the line must serve another PE's
+  // request. A line left busy answers RETRY until the deadline.
+  task automatic request_after_cut(int requester, kind_t kind, bit [28:0] line, string what);
+    Txn        txn;
+    LineRecord record;
+    bit        answered;
+    string     outcome;
+
+    record = line_record(line);
+    txn = new_home(requester, kind, line, 0);
+    txn.expected       = home_expectation(requester, kind, line);
+    txn.expected_valid = 1;
+    open_requests++;
+    request_by(txn, $realtime + 20000.0, answered);
+    if (!answered) begin
+      if (txn.responded) outcome = "still answered RETRY";
+      else outcome = "not answered";
+      fail($sformatf("%s: %s from PE %0d for %07h %s within 20 us", what, kind_name(kind), requester, line, outcome));
+      record.uncertain = 1;
+    end else if (!record.uncertain) begin
+      complete_home(txn);
+    end
+    record.active = null;
+    open_requests--;
+  endtask
+
+  // Exactly one intervention since the count was taken, the entry closed and
+  // nothing reported but the link reset
+  task automatic check_after_cut(int interventions_before, bit [31:0] stale_base, string what);
+    bit [31:0] stale_now;
+    link_cycles(200);
+    if (interventions_seen - interventions_before != 1)
+      fail($sformatf("%s: %0d interventions sent for one recall", what, interventions_seen - interventions_before));
+    apb_read(REG_COUNT_STALE, stale_now);
+    if (stale_now != stale_base) fail($sformatf("%s: COUNT_STALE rose by %0d", what, stale_now - stale_base));
+    apb_expect(REG_OCCUPANCY, 32'h3F, 0, {what, ": OCCUPANCY"});
+    check_status(4'b0001, 4'b1111, what);
+  endtask
+
+  // The owner's answer to the recall of a home request
+  task automatic cut_recall_answer(kind_t kind, int beats);
+    int        owner;
+    int        requester;
+    int        reader;
+    bit [28:0] line;
+    bit [31:0] stale_base;
+    int        interventions_before;
+    Txn        request;
+    LineRecord record;
+    bit        answered;
+    bit        done;
+    string     what;
+
+    owner     = random_remote_pe();
+    requester = random_remote_pe_except(owner);
+    do reader = random_remote_pe(); while (reader == owner || reader == requester);
+    line   = window_line(random_free_set());
+    record = line_record(line);
+    home_quiet(owner, K_READ_TO_OWN_HOME, line);
+    what = $sformatf("RV-3: answer to the recall of %s %07h cut after %0d beat(s)", kind_name(kind), line, beats);
+
+    apb_write(REG_STATUS, 32'hF);
+    apb_read(REG_COUNT_STALE, stale_base);
+    interventions_before = interventions_seen;
+    hold_pe[owner] = 1;
+    request = new_home(requester, kind, line, 0);
+    request.expected       = home_expectation(requester, kind, line);
+    request.expected_valid = 1;
+    done = 0;
+    open_requests++;
+    fork
+      begin
+        request_by(request, $realtime + PE_TIMEOUT_NS, answered);
+        done = 1;
+      end
+    join_none
+    cut_held_answer(owner, line, beats, what);
+    while (!done) @(posedge clk_link);
+
+    if (!answered) begin
+      fail($sformatf("%s: PE %0d not answered within %0.1f us", what, requester, PE_TIMEOUT_NS / 1000.0));
+      record.uncertain = 1;
+      record.interventions.delete();
+    end else begin
+      complete_home(request);
+      if (slave_granule(line[26:0]) != expected_granule(line))
+        fail($sformatf("%s: memory does not hold PE %0d's data", what, owner));
+    end
+    record.active = null;
+    open_requests--;
+
+    check_after_cut(interventions_before, stale_base, what);
+    request_after_cut(reader, K_READ_HOME, line, what);
+  endtask
+
+  // The owner's answer to an eviction recall. The request to a full set is
+  // for another line, so the victim's data is checked in memory and by an
+  // IO_READ_HOME, which needs no directory entry.
+  task automatic cut_eviction_answer(int beats);
+    bit [8:0]  set;
+    bit [28:0] ways[4];
+    int        owners[4];
+    int        requester;
+    int        owner;
+    bit [28:0] victim;
+    bit [31:0] stale_base;
+    int        interventions_before;
+    SetRecord  set_entry;
+    realtime   deadline;
+    bit        done;
+    string     what;
+
+    set = random_free_set();
+    requester = random_remote_pe();
+    fill_set(set, requester, ways, owners);
+    wait_idle(100000.0);
+    apb_write(REG_STATUS, 32'hF);
+    apb_read(REG_COUNT_STALE, stale_base);
+    interventions_before = interventions_seen;
+    for (int w = 0; w < 4; w++) hold_pe[owners[w]] = 1;
+    done = 0;
+    fork
+      begin
+        home_in_set(requester, K_READ_HOME, window_line(set));
+        done = 1;
+      end
+    join_none
+
+    set_entry = set_record(set);
+    deadline = $realtime + 50000.0;
+    while ((set_entry.eviction == null || !set_entry.eviction.found) && $realtime < deadline) @(posedge clk_link);
+    if (set_entry.eviction == null || !set_entry.eviction.found) begin
+      fail($sformatf("RV-3: the request to full set %03h sent no eviction recall", set));
+      for (int w = 0; w < 4; w++) release_pe(owners[w]);
+      while (!done) @(posedge clk_link);
+      return;
+    end
+    victim = set_entry.eviction.victim;
+    owner  = owner_of(set_entry.eviction.targets);
+    what   = $sformatf("RV-3: answer to the eviction recall of %07h cut after %0d beat(s)", victim, beats);
+    for (int w = 0; w < 4; w++) if (owners[w] != owner) release_pe(owners[w]);
+    cut_held_answer(owner, victim, beats, what);
+    while (!done) @(posedge clk_link);
+    wait_idle(100000.0);
+
+    if (slave_granule(victim[26:0]) != expected_granule(victim))
+      fail($sformatf("%s: memory does not hold PE %0d's data", what, owner));
+    check_after_cut(interventions_before, stale_base, what);
+    request_after_cut(random_remote_pe_except(owner), K_IO_READ_HOME, victim, what);
+  endtask
+
+  // Every recall that the block sends, with the answer cut after each beat
+  // that leaves part of it to follow the release
+  task automatic cut_answers_across_link_reset();
+    kind_t causes[5] = '{K_READ_HOME, K_READ_TO_OWN_HOME, K_IO_READ_HOME, K_DKILL_HOME, K_FLUSH};
+    for (int beats = 1; beats <= 3; beats++) begin
+      foreach (causes[i]) cut_recall_answer(causes[i], beats);
+      cut_eviction_answer(beats);
+    end
+  endtask
+
   task automatic test_link_reset();
     bit [28:0] line;
     bit [28:0] second_line;
@@ -4998,6 +5210,9 @@ module cgw_tb;
     protocol_across_link_resets();
     random_traffic(30, 4, 3, 4, 10);
     wait_idle(200000.0);
+
+    // last, because an answer lost on a faulty block leaves its line busy
+    cut_answers_across_link_reset();
   endtask
 
   // ===========================================================================
