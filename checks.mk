@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 SIGNOFF_CONFIG  := signoff/cgw.toml
-ROUTED_VARIANT  := rc38
+ROUTED_VARIANT  := rc39
 RELEASE_VARIANT := $(ROUTED_VARIANT)_eco
 RELEASE_RESULTS := $(WORK_HOME)/results/sky130hd/cgw/$(RELEASE_VARIANT)
 SIGNOFF_OUT     := build/signoff/cgw

@@ -312,8 +312,8 @@ joined castout answer its recall was reviewed in the same way, from the
 requirements and the documents alone. The faults below were shown by cases
 worked on the documents, not by simulation. Where the RTL already covers a
 case, the evidence named is a directed simulation made during the change,
-which the repository does not keep. RTL freeze 6 mends RV-4 and RV-5. The
-faults are listed in the following table.
+which the repository does not keep. RTL freeze 6 mends RV-4 and RV-5, and
+freeze 7 mends RV-3. The faults are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -360,22 +360,22 @@ faults are listed in the following table.
      - No committed run.
    * - RV-3
      - A DATA_ONLY answering a recall is cut on ``srio_rx`` by rst_link_n.
-       The entry sends the recall again, the owner (now in I) answers DONE,
-       and the entry waits for a castout that never comes.
+       The block drops the packet, and neither the owner nor the table sends
+       anything again, so the entry waits for good, the line stays busy and
+       the owner's data is lost.
      - high
-     - Open. The interface specification, section 6.1, drops an inbound
-       packet cut by the reset, and no PE sends an answer again. Proposed:
-       ``cgw_link_rx`` keeps a packet in progress across a link reset alone
-       and completes it from the beats that follow, which the endpoint still
-       owes (integration notes, section 8.1). That changes sections 6.1 and
-       6.2 of the interface specification and the cut CASTOUT case of run
-       link_reset. Since the RV-5 fix the entry waits for the lost answer
-       instead of a castout.
-     - A case at the end of run link_reset (an owner's DATA_ONLY cut after
-       two beats, the endpoint finishing it after the release), kept in
-       ``runs/21_rv3_cut_answer.patch`` and listed as a miss. It fails on RTL
-       freezes 5 and 6. It checks the proposed rule, not the interface
-       specification as it stands, so the committed bench leaves it out.
+     - Mended in RTL freeze 7. ``cgw_link_rx`` keeps its packet state, and
+       the inbound buffer its write side, through a link reset alone, and
+       the beats that the endpoint delivers after the release complete the
+       packet (interface specification, sections 6.1 and 6.2). The ready of
+       the cut packet's class rises first after the release.
+     - Run link_reset cuts the owner's DATA_ONLY after one, two and three
+       beats for each recall (READ_OWNER, READ_TO_OWN_OWNER from
+       READ_TO_OWN_HOME, DKILL_HOME and FLUSH, IO_READ_OWNER, and an
+       eviction recall), 18 cases, and a CASTOUT after one, two and three
+       beats. Each checks the requester's answer, memory, a single
+       intervention, OCCUPANCY and a later request to the line. They fail
+       on RTL freeze 6 and pass on freeze 7.
    * - RV-4
      - A castout joins a recall whose intervention still waits in the
        outbound intervention lane (``srio_tx_ready`` low). The entry closes,
@@ -448,8 +448,7 @@ and the length of the crossing reset decision were corrected with the
 change. Still open are the flush handshake's definition and its behaviour
 under a link reset, the number of link edges from an inbound ``eop`` to its
 header push, the slot order that a restart from the outbound buffer's release
-pointer assumes, the state of an inbound packet cut by a reset (whether its
-remaining beats count as protocol errors), and whether the endpoint may lose
-packets across rst_link_n. The protocol models do not cover the link-reset
+pointer assumes, and whether the endpoint may lose packets across
+rst_link_n. The protocol models do not cover the link-reset
 rules.
 

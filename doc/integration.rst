@@ -182,8 +182,11 @@ rst_link_n    ``srio_rx_ready``, ``srio_rx_rsp_ready`` and ``srio_tx_valid`` fal
               and a packet under way on ``srio_tx`` is cut. Open transactions stay
               open. Responses and interventions that the block owes are sent whole
               after the release, and those that left whole are not sent again. Inbound
-              packets taken whole before the reset are served. The readies rise
-              within 16 link cycles of the release if the core is out of reset.
+              packets taken whole before the reset are served. A packet cut on
+              ``srio_rx`` is kept, and its ready rises within four link cycles of
+              the release for its remaining beats. The readies rise for new
+              packets within 16 link cycles of the release if the core is out of
+              reset.
 rst_core_n    The ACE-Lite valids fall, and the SRIO readies fall within four link
               cycles. The top must apply
               the same reset to the coherent interconnect, because ACE-Lite
@@ -331,8 +334,12 @@ specification gives in section 3.3. Their rules at the top are the following.
   ready. A packet whose ``eop`` transferred before the reset is not sent
   again, so the endpoint must still deliver it, and also the answer that an
   intervention of this kind receives.
-  An interrupted inbound packet is dropped through ``eop``, and the
-  endpoint must itself end a packet that it has started.
+  The endpoint must itself end a packet that it has started on ``srio_rx``,
+  so the remaining beats of an inbound packet cut by a link reset follow after
+  the release. The block keeps such a packet and serves it once, which an
+  owner's answer to a recall relies on, because neither side sends it again.
+  Across a core reset an interrupted inbound packet is received and dropped
+  through ``eop``.
 
 8.2 ACE-Lite interconnect
 -------------------------

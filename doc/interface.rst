@@ -503,9 +503,10 @@ rst_link_n   Link receive and transmit return to idle. The reset cuts a packet
              under way on ``srio_tx`` (``srio_tx_valid`` is low during the
              reset), and the endpoint discards it. Every response that the block
              owes, whether queued or cut in this way, is sent whole once the link
-             side is ready. A packet in progress on ``srio_rx`` is dropped through
-             ``eop``, and every inbound packet whose last beat was taken before
-             the reset is served. Open table entries stay open. An
+             side is ready. A packet in progress on ``srio_rx`` is kept, and the
+             beats that the endpoint delivers after the release complete it.
+             Every inbound packet, whole or cut in this way, is served once.
+             Open table entries stay open. An
              intervention cut by the reset or still queued is sent whole once the
              link side is ready, and one whose last beat transferred before the
              reset is not sent again. ``STATUS.link_reset`` is set.
@@ -538,11 +539,15 @@ four link cycles when ``rst_core_n`` falls. After ``rst_core_n`` falls, a
 packet accepted before they fall, and every header and granule between the
 domains, is discarded without an answer, so a request accepted in those cycles
 must be sent again by its requester after its own timeout. ``rst_link_n``
-discards only an inbound packet whose last beat had not transferred.
+discards no inbound packet. The endpoint must deliver the remaining beats of a
+packet that the reset cut, and they complete it, unless a core reset came
+before its ``eop`` (then it is discarded as above).
 
-After ``rst_link_n`` rises, ``srio_rx_ready`` and ``srio_rx_rsp_ready`` rise
-within 16 link cycles provided the core is out of reset, and a beat offered in
-the first cycle in which they are high is accepted. After ``rst_core_n``
+After ``rst_link_n`` rises, the ready of the class of a packet cut by the
+reset rises within four link cycles, and stays high until its last beat can
+have transferred. Both readies rise for new packets within 16 link cycles
+provided the core is out of reset. A beat offered in the first cycle in which
+its ready is high is accepted. After ``rst_core_n``
 rises, ``ace_rready`` and ``ace_bready`` are high from the fourth core cycle
 (the reset synchronizer takes two), before any request can have been issued.
 After

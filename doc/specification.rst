@@ -280,10 +280,13 @@ are out of reset).
 
 A link reset alone flushes no data. Whole headers and granules stay in their
 crossings in both directions, and the core takes no header from an inbound
-lane while ``link_alive`` is low. ``cgw_link_rx`` and the inbound buffer's
-write side take the link reset two ``clk_link`` edges after it asserts, so a
-packet whose last beat was taken before the reset still reaches its lane and
-its slot whole, and a packet cut by the reset is dropped. The core queues no
+lane while ``link_alive`` is low. ``cgw_link_rx`` keeps its port registers
+and packet state, and the inbound buffer its write side, through a link reset
+alone (they take the crossing reset). A packet whose last beat was taken
+before the reset therefore reaches its lane and its slot whole. A packet that
+the reset cuts stays open, the ready of its class rises first after the
+release, and the beats that the endpoint then delivers complete it, so an
+owner's answer cut by the reset still completes its recall. The core queues no
 response while ``link_up`` is low, so a response chosen meanwhile waits in its
 table entry. ``cgw_link_tx`` commits a response's lane entry and releases its
 granule only after the packet's ``eop`` has transferred. After the reset it
@@ -326,10 +329,11 @@ given in the following table.
      - Effect
    * - rst_link_n
      - Link receive and transmit return to idle. The reset cuts a packet
-       under way on ``srio_tx``, and ``cgw_link_rx`` drops an interrupted
-       inbound packet through ``eop``. Whole headers and granules stay in the
-       crossings (section 7.2), so a response cut or still queued is sent
-       again whole and an inbound packet taken whole is served. The
+       under way on ``srio_tx``. ``cgw_link_rx`` keeps an inbound packet in
+       progress, and its remaining beats after the release complete it. Whole
+       headers and granules stay in the crossings (section 7.2), so a response
+       cut or still queued is sent again whole and every inbound packet is
+       served once. The
        intervention lane is kept in the same way, and no intervention whose
        ``eop`` transferred is sent again. Open table entries stay open.
        ``STATUS.link_reset`` is set on every fall of ``link_alive``.
@@ -414,7 +418,8 @@ R2-6 of the design review record).
   intervention.
 * Link reset during an eviction. Open entries stay open across a link reset.
   An eviction recall that left whole is not sent again, and the owner's answer,
-  which the endpoint delivers after the release, completes the entry. A recall
+  whether still in the endpoint or cut on ``srio_rx`` by the reset, completes
+  the entry with the beats that the endpoint delivers after the release. A recall
   cut by the reset or still queued is sent whole after the release.
 * Core reset and late answers. No request is accepted until ``RESP_TIMEOUT``
   core cycles after a core reset and the 512-cycle walk. Responses that arrive

@@ -7,7 +7,7 @@ design   = "design.json"
 patience = 4
 
 [vars]
-results = "build/flow/results/sky130hd/cgw/rc38_eco"
+results = "build/flow/results/sky130hd/cgw/rc39_eco"
 views   = "build/flow/views"
 
 [files]
