@@ -38,29 +38,30 @@ SEAFARER-CGW integration notes give them per mode.
 ==============
 
 The following table gives the worst setup and hold slack of each mode and
-corner. Its figures are those of run 21 on rc38, RTL freeze 6 with repair on
+corner. Its figures are those of run 22 on rc39, RTL freeze 7 with repair on
 its global routes and a detailed route stopped after five iterations, and
 are to be replaced by the release run's. Recovery and removal pass at every
-corner (+0.284 ns recovery at ss_100C_1v60).
+corner (+0.674 ns recovery at ss_100C_1v60).
 
 ======  =============  ===================  ===================================
 Mode    Corner         Setup slack          Hold slack
 ======  =============  ===================  ===================================
-func    ss_100C_1v60   -1.741 ns (run 21)   +0.348 ns (run 21)
-func    tt_025C_1v80   +2.259 ns (run 21)   +0.127 ns (run 21)
-func    ff_n40C_1v95   +3.376 ns (run 21)   +0.048 ns (run 21)
-shift   ss_100C_1v60   +13.724 ns (run 21)  +0.367 ns (run 21)
-shift   tt_025C_1v80   +15.151 ns (run 21)  +0.121 ns (run 21)
-shift   ff_n40C_1v95   +15.772 ns (run 21)  +0.051 ns (run 21)
+func    ss_100C_1v60   -2.599 ns (run 22)   +0.162 ns (run 22)
+func    tt_025C_1v80   +2.400 ns (run 22)   +0.038 ns (run 22)
+func    ff_n40C_1v95   +3.422 ns (run 22)   +0.040 ns (run 22)
+shift   ss_100C_1v60   +13.806 ns (run 22)  +0.054 ns (run 22)
+shift   tt_025C_1v80   +15.236 ns (run 22)  -0.020 ns (run 22)
+shift   ff_n40C_1v95   +15.835 ns (run 22)  +0.007 ns (run 22)
 ======  =============  ===================  ===================================
 
 The functional setup miss runs from the decoder's request line
-(``u_core/u_decoder/request_line[1]``) to a table entry's join enable
-(``u_core/u_txn_table/entry_join_tid[23]``) on a route with shorts and no
-repair after it, and 1,448 of 16,811 endpoints miss. On rc37p (run 20,
-freeze 5, global route kept with overflow and no repair) func setup was
--5.182 ns at ss_100C_1v60 and shift hold missed by -0.106 ns on scan inputs
-of table registers, which the repair on rc38's global routes took out.
+(``u_core/u_decoder/request_line[5]``) to a table entry's join enable
+(``u_core/u_txn_table/entry_join_tid[114]``) on a route with shorts and no
+repair after it, and 1,184 of 16,811 endpoints miss (TNS -870.3 ns). The
+shift hold miss is one scan path between two table line registers
+(``g_entry[23].line_q[3]`` to ``g_entry[21].line_q[3]``) on the same route.
+On rc38 (run 21, freeze 6, the same kind of route) func setup was -1.741 ns
+at ss_100C_1v60 and every hold item passed.
 
 Sign-off writes the paths of each mode and corner under
 ``build/signoff/cgw/timing/MODE/CORNER/``, and its figures

@@ -77,6 +77,7 @@ Run       Commit    Stage reached  WNS (ns)    TNS (ns)   Hold      Overflow   D
 20rc37p   9532eea   GDS, signoff   -5.182 (s)  -2,495     -0.066    110        33,108 (r)   603,485    20_link_reset_and_joins.rst
 21rc38b   probe     global route   -0.608 (g)  -          +0.050    0          -            -          21_join_hold_and_lanes.rst
 21rc38    a937972   GDS, signoff   -1.741 (s)  -733.4     +0.048    0          27,652 (r)   607,829    21_join_hold_and_lanes.rst
+22rc39    3749194   GDS, signoff   -2.599 (s)  -870.3     +0.007    0          28,150 (r)   614,355    22_cut_answer.rst
 ========  ========  =============  ==========  =========  ========  =========  ===========  =========  ===============================
 
 Run 15 changes only the flow after synthesis, on rc11's synthesis of freeze
