@@ -238,8 +238,22 @@ clock_report hold_report``.
 
 A clean clone of ``d8725fd`` (freeze 7 with the bench of the link_reset
 cases) ran ``.ci/run`` with only PATH and HOME set, at a lowered priority
-beside rc39's sign-off. Its bench passed 17 of 17 items. Its coverage, mutants, placement
-and own checks had not finished when this record was written.
+beside rc39's sign-off, and passed in 105 min 16 s. Its function checks
+gave 17 of 17 bench items with 12.5 s of simulation, 98.37% of lines (1,692
+of 1,720) and 97.21% of branches (698 of 718), 98.0% and 96.7% by the
+design's own bench alone, and mutants 28 of 30 over all modules and 19 of 20
+in control logic. Freeze 7's draw differs from freeze 6's. The survivors
+are 16 (the core reset synchronizer's first stage not reset), 26 (bit 2 of
+``recall_pe`` inverted at a register input) and 108 (``stage2_op ==
+OP_FLUSH_DATA`` stuck at 0 in ``op_castout``), the same changes as the
+survivors answered in ``runs/10_bench_revision.rst`` section 8 (there 16, 26
+and 109); the entry of mutant 26 was not read off this draw, so its answer
+was not checked again. Mutant 0 (entry 10's ``recall_sent`` load condition
+inverted, which survived run 21's CI) is caught by the conflicts run, and
+this draw's mutant 10 (the data path's ``pkt_beat != 2'd3`` stuck at 1 in
+``cgw_link_rx``, which loses every packet with data) by the link_reset run.
+The placement checks, the early sign-off and the own checks passed, with the
+starting utilization OPEN as listed (44.94%).
 
 The following stay open:
 

@@ -20,7 +20,8 @@ always completes its entry (interface specification, sections 6.1 and 6.2).
 Review cases RV-3, RV-4 and RV-5 are mended, each with tests that fail on
 the freeze before; RV-1, RV-6 and RV-8 have directed sweeps that pass; RV-2
 and RV-7 are open (known limits below). The function checks pass on freeze 7
-(bench 17 of 17; coverage and mutants in the CI paragraph below). rc39,
+(in CI on commit d8725fd: bench 17 of 17, coverage 98.37% of lines and
+97.21% of branches, mutants 28 of 30 and 19 of 20). rc39,
 freeze 7 with the flow of commit 96c7876, passes its global route (no
 overflow, 4.44 m of wire) and the repair on it; its detailed route was
 stopped after iteration 5 (28,150 violations), filled and taken through
@@ -206,12 +207,12 @@ Rows that still name run 11 were not measured again on freeze 4.
 
 | Target | Limit | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| Testbench runs on the RTL | all pass | 17 of 17 bench items (the 12 runs and five structural items; the bound and two-gateway benches run under coverage and mutants), 14.2 s of simulation on freeze 6 | `signoff --only bench` in CI on freeze 6 (run 21, commit 3370b8e) | met |
+| Testbench runs on the RTL | all pass | 17 of 17 bench items (the 12 runs and five structural items; the bound and two-gateway benches run under coverage and mutants), 12.5 s of simulation on freeze 7; 17 of 17, 14.2 s, on freeze 6 | `signoff --only bench` in CI on freeze 7 (run 22, commit d8725fd); in CI on freeze 6 (run 21, commit 3370b8e) | met |
 | Testbench runs on the netlists (gatesim) | all pass | 24 of 24 netlist items on rc39 (freeze 7, run 22: the stopped route); 24 of 24 netlist items on rc38 (freeze 6, run 21: the stopped route); 23 of 24 on rc37p (freeze 5), whose resets-run failure run 21 traced to the bench; 23 of 24 items on rc37p (freeze 5): the resets run fails on the final netlist from one random start (a response queued before a core and link reset of minimum length is sent); pass on the synthesized and final netlists of rc35p, the stopped-route probe (24 of 25 items, the 25th its pending row); no final netlist of rc36_eco, the release variant since run 18 | sign-off on rc39 (run 22); sign-off on rc38 (run 21); sign-off on rc37p (run 20); sign-off on rc35p (run 17, commit 4e1e309's flow) | met on rc39, the stopped route; open for the release variant |
 | Core cycles per request | at most 2.0 | 2.000 over whole 48 ns periods; 2.005 at the link port, kept beside it | bench on freeze 5 (run 20) | met |
 | Link cycles per granule, in / out | at most 4.0 | 4.000 / 4.000 | bench on freeze 5 (run 20) | met |
-| Line and branch coverage | 90% | 98.37% of lines (1,690 of 1,718), 97.21% of branches (696 of 716) with the extra benches on freeze 6; 98.37% of lines, 97.20% of branches with the extra benches, 98.0% / 96.6% by the design's own bench alone (freeze 5) | `signoff --only coverage` in CI on freeze 6 (run 21, commit 3370b8e); `signoff --only coverage` in CI on freeze 5 (run 20) | met; in CI |
-| Mutants | 26 of 30, 17 of 20 in control | 26 of 30 and 18 of 20 on freeze 6 (run 21); survivors 0, 10, 16, 26, 98, 109: 0 (entry 10's `recall_sent` load condition inverted) is new, and the entry-10 case that commit 1ea12b0 adds to the conflicts run fails on it and passes without it (not yet through CI's mutants check), 10 has none possible (`runs/21_join_hold_and_lanes.rst` section 2), 16, 26, 98 and 109 have the answers of `runs/10_bench_revision.rst` section 8; 108 (entry 5's write count) is now caught by the interventions run; 27 of 30 and 17 of 20 on freeze 5; survivors 10, 16, 25, 97, 98, 108, of which 10, 97 and 108 have no test yet (`runs/20_link_reset_and_joins.rst` section 5); the answers for the others in `runs/10_bench_revision.rst` section 8 | `signoff --only mutants` in CI on freeze 6 (run 21, commit 3370b8e); `signoff --only mutants` in CI on freeze 5 (run 20) | met; the entry-10 case not yet through CI |
+| Line and branch coverage | 90% | 98.37% of lines (1,692 of 1,720), 97.21% of branches (698 of 718) with the extra benches, 98.0% / 96.7% by the design's own bench alone, on freeze 7; 98.37% of lines (1,690 of 1,718), 97.21% of branches (696 of 716) with the extra benches on freeze 6; 98.37% of lines, 97.20% of branches with the extra benches, 98.0% / 96.6% by the design's own bench alone (freeze 5) | `signoff --only coverage` in CI on freeze 7 (run 22, commit d8725fd); `signoff --only coverage` in CI on freeze 6 (run 21, commit 3370b8e); `signoff --only coverage` in CI on freeze 5 (run 20) | met; in CI |
+| Mutants | 26 of 30, 17 of 20 in control | 28 of 30 and 19 of 20 on freeze 7 (run 22); survivors 16 (the core reset synchronizer's first stage not reset), 26 (bit 2 of `recall_pe` inverted at its register input) and 108 (`stage2_op == OP_FLUSH_DATA` stuck at 0 in `op_castout` of `cgw_dir_pipe`), the same changes as the survivors answered in `runs/10_bench_revision.rst` section 8 (there numbered 16, 26 and 109; 26's entry was not read off freeze 7's draw, so its answer was not checked again); mutant 0 (entry 10's `recall_sent` load condition inverted) is caught by the conflicts run; freeze 7's draw is not freeze 6's, and its mutant 10 is another change, caught by the link_reset run; 26 of 30 and 18 of 20 on freeze 6 (run 21); survivors 0, 10, 16, 26, 98, 109: 0 (entry 10's `recall_sent` load condition inverted) is new, and the entry-10 case that commit 1ea12b0 adds to the conflicts run fails on it and passes without it (not yet through CI's mutants check), 10 has none possible (`runs/21_join_hold_and_lanes.rst` section 2), 16, 26, 98 and 109 have the answers of `runs/10_bench_revision.rst` section 8; 108 (entry 5's write count) is now caught by the interventions run; 27 of 30 and 17 of 20 on freeze 5; survivors 10, 16, 25, 97, 98, 108, of which 10, 97 and 108 have no test yet (`runs/20_link_reset_and_joins.rst` section 5); the answers for the others in `runs/10_bench_revision.rst` section 8 | `signoff --only mutants` in CI on freeze 7 (run 22, commit d8725fd); `signoff --only mutants` in CI on freeze 6 (run 21, commit 3370b8e); `signoff --only mutants` in CI on freeze 5 (run 20) | met |
 | Coherence and reset defects of freeze 4 (joined castouts, responses and answers in a link reset, alive flags) | each test fails on freeze 4 and passes on freeze 5 | review case RV-3 (an owner's answer cut on `srio_rx` by a link reset) mended in freeze 7, its 18 link_reset cases and the three cut CASTOUT cases failing on freeze 6 (`runs/22_cut_answer.rst` section 2); review cases RV-4 and RV-5 of freeze 5 mended in freeze 6, each with a test that fails on freeze 5 (conflicts and link_reset runs); RV-1, RV-6 and RV-8 swept by the overlap and resets runs (`runs/21_join_hold_and_lanes.rst` section 2); conflicts, link_reset and core_reset runs and `scripts/alive_sim.py` (`runs/20_link_reset_and_joins.rst` section 2) | run 22 (freeze 7, commit 3749194); run 21 (freeze 6, commit a937972); run 20 (freeze 5, commit cfacc39) | met; review cases RV-2 and RV-7 open (`doc/design_review.rst` section 4) |
 | Link reset after a protocol error | STATUS.protocol only on an error | the `link_reset` run checks STATUS after one, two and three errors and link resets of 64 cycles and 320 ns; fails on freeze 2, passes on freeze 3 | bench on freeze 3 (run 11) | met |
 | Fixed latencies (allocate or RETRY in one cycle, directory write within six) | assertion | hold on freezes 2 to 4; each fires on its delayed RTL copy (`scripts/bench_faults.sh` passes on freeze 3 and 4) | runs 10d, 11, 12 | met |
@@ -262,19 +263,16 @@ CI runs `.ci/run`, which runs `make ci`:
 
 Open items stand in `signoff/pending` with their figures; a check whose every
 failing item is listed there reports OPEN (the starting utilization is one). On
-this machine, a clean clone of commit 3370b8e (run 21, RTL freeze 6 with its
+this machine, a clean clone of commit d8725fd (run 22, RTL freeze 7 with its
 tests and the flow of 96c7876) ran `.ci/run` with only PATH and HOME set and
-passed in 105 minutes 18 seconds, at a lowered priority beside rc38's
-detailed route and sign-off, with the starting utilization OPEN as listed
-(44.90%). Of the later commits, 1ea12b0 changes what CI runs: it adds the
-entry-10 case to the conflicts run (`tb/cgw_tb.sv`, `tb/plan.rst`), with
-which `signoff run --only design,bench` passed 17 of 17 items in its work
-tree. A clean-clone run of `.ci/run` on 1ea12b0 passed the bench (17 of 17
-items) and had not finished its coverage, mutants, placement and own checks
-when these figures were written. The other later commits change
-records, documents and the texts of `signoff/pending` rows, whose keys stay
-as they were. Unloaded, b60100c (run 19) took 36 minutes 40
-seconds.
+passed in 105 minutes 16 seconds, at a lowered priority beside rc39's
+sign-off: bench 17 of 17 items (12.5 s of simulation), coverage 98.37% of
+lines and 97.21% of branches, mutants 28 of 30 and 19 of 20, the placement
+checks, the early sign-off and the own checks, with the starting utilization
+OPEN as listed (44.94%). The later commits change records, documents, the
+texts of `signoff/pending` rows and its own-check row `hold_report_log`,
+which CI's own checks do not read. Unloaded, b60100c (run 19) took 36
+minutes 40 seconds.
 
 ## Known limits of the checks
 
@@ -329,14 +327,15 @@ seconds.
   before a link reset, interventions as well as responses, and since
   freeze 7 on the endpoint ending an inbound packet that a link reset cut
   (integration notes, section 8.1).
-- Mutant 10 (`pkt_beat != 2'd3` stuck at 1 in `cgw_link_rx`) has no test:
-  no input that the interface allows shows it at the ports
-  (`runs/21_join_hold_and_lanes.rst` section 2). Mutant 0 of freeze 6 (the
-  load condition of entry 10's `recall_sent` inverted) survived CI on
-  3370b8e; the conflicts run now repeats its queued-recall case on entry
-  10, which fails on that mutant and passes without it, but the case's own
-  check that it landed on entry 10 has not been seen to fail (section 5 of
-  the same record). Mutant 108 (bit 1 of
+- Mutant 10 of freeze 6's draw (`pkt_beat != 2'd3` stuck at 1 in the drop
+  path of `cgw_link_rx`) has no test: no input that the interface allows
+  showed it at the ports (`runs/21_join_hold_and_lanes.rst` section 2);
+  freeze 7's draw does not contain it, and whether freeze 7's drop path on
+  a core reset lets a test show it was not studied. Mutant 0 (the load
+  condition of entry 10's `recall_sent` inverted) is caught by the
+  conflicts run's entry-10 case since run 22's CI, but the case's own check
+  that it landed on entry 10 has not been seen to fail (section 5 of the
+  run 21 record). Mutant 108 (bit 1 of
   entry 5's write count, not entry 11's as runs 10 and 20 name it) is
   caught by the interventions run since run 21.
 - `make own-faults` has not run at freeze 5 or 6. Its three new fault cases for
