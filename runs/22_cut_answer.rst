@@ -262,7 +262,9 @@ The following stay open:
   do not step the reset through the link cycle; their checks of
   ``COUNT_STALE``, ``STATUS``, the rest taken after the release and the cut
   itself have not been seen to fail on a fault of the block. The narrowed
-  loss rule has caught only the bench's own driver fault.
+  loss rule has caught only the bench's own driver fault. No check times
+  the rise of the cut packet's ready after the release against the four
+  link cycles that the interface specification (section 6.2) gives.
 * The RV-8 sweep's own check of a write or DONE after the core reset, and the
   entry-10 case's check of the recall's tid, have not been seen to fail, and
   the RV-1 sweep keeps no intervention from the block in flight.
