@@ -184,15 +184,18 @@ rst_link_n    ``srio_rx_ready``, ``srio_rx_rsp_ready`` and ``srio_tx_valid`` fal
               after the release, and those that left whole are not sent again. Inbound
               packets taken whole before the reset are served. A packet cut on
               ``srio_rx`` is kept, and its ready rises within four link cycles of
-              the release for its remaining beats. The readies rise for new
-              packets within 16 link cycles of the release if the core is out of
-              reset.
+              the release for its remaining beats. If ``rst_core_n`` also fell
+              before the release, the packet is discarded, and its remaining beats
+              may wait until the readies rise for new packets. The readies rise for
+              new packets within 16 link cycles of the release if the core is out
+              of reset.
 rst_core_n    The ACE-Lite valids fall, and the SRIO readies fall within four link
-              cycles. The top must apply
-              the same reset to the coherent interconnect, because ACE-Lite
-              transactions open at the reset are abandoned by both sides. After
-              the release the directory walk takes 512 core cycles and no request is
-              accepted until ``RESP_TIMEOUT`` core cycles have passed.
+              cycles, except that the ready of a packet in progress stays high until
+              its last beat can have transferred. That packet is dropped. The top
+              must apply the same reset to the coherent interconnect, because
+              ACE-Lite transactions open at the reset are abandoned by both sides.
+              After the release the directory walk takes 512 core cycles and no
+              request is accepted until ``RESP_TIMEOUT`` core cycles have passed.
               ``ace_rready`` and ``ace_bready`` are high from the fourth core cycle.
 rst_apb_n     Only the APB registers. ``apb_pready`` is low during the reset, and an
               access may start in the first cycle after the release.

@@ -533,26 +533,29 @@ rst_apb_n    Only the APB registers and the APB side of their handshakes. The co
 6.2 Access around a reset
 -------------------------
 
-A reset reaches the other domains through synchronizers. ``srio_rx_ready``
-and ``srio_rx_rsp_ready`` fall at once when ``rst_link_n`` falls, and within
-four link cycles when ``rst_core_n`` falls. After ``rst_core_n`` falls, a
-packet accepted before they fall, and every header and granule between the
-domains, is discarded without an answer, so a request accepted in those cycles
-must be sent again by its requester after its own timeout. ``rst_link_n``
-discards no inbound packet. The endpoint must deliver the remaining beats of a
-packet that the reset cut, and they complete it, unless a core reset came
-before its ``eop`` (then it is discarded as above).
+A reset reaches the other domains through synchronizers. ``srio_rx_ready`` and
+``srio_rx_rsp_ready`` fall at once when ``rst_link_n`` falls, and within four
+link cycles when ``rst_core_n`` falls, except that the ready of a packet in
+progress stays high until its last beat can have transferred. That packet is
+dropped. After ``rst_core_n`` falls, a packet accepted before they fall, and
+every header and granule between the domains, is discarded without an answer,
+so a request accepted in those cycles must be sent again by its requester
+after its own timeout. ``rst_link_n`` discards no inbound packet. The endpoint
+must deliver the remaining beats of a packet that the reset cut, and they
+complete it, unless a core reset came before its ``eop`` (then it is discarded
+as above).
 
 After ``rst_link_n`` rises, the ready of the class of a packet cut by the
 reset rises within four link cycles, and stays high until its last beat can
-have transferred. Both readies rise for new packets within 16 link cycles
-provided the core is out of reset. A beat offered in the first cycle in which
-its ready is high is accepted. After ``rst_core_n``
-rises, ``ace_rready`` and ``ace_bready`` are high from the fourth core cycle
-(the reset synchronizer takes two), before any request can have been issued.
-After
-``rst_apb_n`` rises, an APB access may start in the first cycle; it completes
-when ``apb_pready`` rises.
+have transferred. If ``rst_core_n`` also fell before the release, the packet
+is discarded, and its remaining beats may wait until the readies rise for new
+packets. Both readies rise for new packets within 16 link cycles provided the
+core is out of reset. A beat offered in the first cycle in which its ready is
+high is accepted. After ``rst_core_n`` rises, ``ace_rready`` and
+``ace_bready`` are high from the fourth core cycle (the reset synchronizer
+takes two), before any request can have been issued. After ``rst_apb_n``
+rises, an APB access may start in the first cycle; it completes when
+``apb_pready`` rises.
 
 7. Registers
 ============
